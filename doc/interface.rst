@@ -1,0 +1,388 @@
+Norbergite-FFT interface
+========================
+
+This document gives what is seen at the ports and registers of both levels,
+fully enough to verify from. ``W`` is ``BF_WIDTH`` (18). Numbers and formats
+of the data are in the specification.
+
+Top-level ports (``fft_top``)
+-----------------------------
+
+All ``clk``-domain ports are registered beside their pins. Budgets count from
+the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - side
+     - budget
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     -
+     - south, west end of the foot
+     -
+   * - ``cube{k}_valid``, ``cube{k}_last`` (k = 0 to 3)
+     - in
+     - 1
+     - ``clk``
+     - west, in lane k's channel
+     - 470 ps
+   * - ``cube{k}_i``, ``cube{k}_q``
+     - in
+     - 16
+     - ``clk``
+     - west
+     - 470 ps
+   * - ``cube{k}_i_res``, ``cube{k}_q_res``
+     - in
+     - 2
+     - ``clk``
+     - west
+     - 470 ps
+   * - ``cube{k}_ready``
+     - out
+     - 1
+     - ``clk``
+     - west
+     - 470 ps
+   * - ``det_valid``, ``det_data``
+     - out
+     - 1, 64
+     - ``clk``
+     - south
+     - 425 ps
+   * - ``det_ready``
+     - in
+     - 1
+     - ``clk``
+     - south
+     - 425 ps
+   * - ``fault_code``
+     - out
+     - 8
+     - ``clk``
+     - south edge of the notch
+     - 330 ps
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     -
+     - south
+     -
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ``ring_clk``
+     - south
+     - 4.0 ns
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ``ring_clk``
+     - south
+     - 4.0 ns
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - south
+     - 4.0 ns in shift
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 24
+     - chain's clock
+     - south
+     - 4.0 ns in shift
+
+Scan chains 0 to 15 are the lanes' (lane ``k`` chain ``c`` on bit
+``4k + c``), chains 16 to 22 are the top's ``clk`` chains and chain 23 is the
+``ring_clk`` chain. In the RTL the scan outputs are driven low; the chains
+are stitched after placement.
+
+Cube streams
+~~~~~~~~~~~~
+
+Each cube port is a valid/ready stream: a word is transferred in a cycle in
+which ``cube{k}_valid`` and ``cube{k}_ready`` are both high. Lane ``k``
+receives, for each range bin, four frames of 256 chirps (passes 0 to 3), each
+frame in chirp order. ``cube{k}_i`` and ``cube{k}_q`` are signed. Their
+residue fields are the residue of the signed value (0 to 2). A residue field
+that does not match its component, or the code 3, sets bit 0 of
+``fault_code`` within 8 ``clk`` cycles of the word's transfer (port register,
+lane input register, then the 6-cycle fault path), whether or not the lanes
+advance. The sample is still processed as given.
+
+``cube{k}_last`` is high on the last sample of a cube, which is the last
+sample of the last frame of a range bin. The four streams must carry the same
+number of samples and raise ``_last`` on the same sample index. The streams
+are independent otherwise: each can pause at any word, and the top advances
+the lanes only when all four have data.
+
+``cube{k}_ready`` is registered. It is low during a core reset and until the
+configuration has been reloaded after it (see Resets).
+
+Detections
+~~~~~~~~~~
+
+``det_valid``/``det_ready`` is a valid/ready stream of 64-bit words (format in
+the specification). ``det_data`` is stable while ``det_valid`` is high and
+``det_ready`` is low. Detections of one range bin leave in increasing
+Doppler bin, and range bins leave in order.
+
+Fault code
+~~~~~~~~~~
+
+``fault_code[c]`` is the sticky flag of checker class ``c`` (classes in the
+specification). It is set within 6 ``clk`` cycles of the register of the
+checked result that mismatched, and stays set until a core reset or a clear
+through the ring. A set and a clear of one flag in the same cycle leave it
+set.
+
+Register ring
+-------------
+
+The ring is clocked by ``ring_clk``. A command is one 32-bit word presented
+with ``ring_in_valid``; there is no backpressure, and one command can enter
+every cycle. The word passes six nodes, one ``ring_clk`` cycle each, and
+leaves on ``ring_out_data`` with ``ring_out_valid`` six cycles later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 31
+     - 1 write, 0 read
+   * - 30:28
+     - node
+   * - 27:24
+     - register
+   * - 23:17
+     - zero
+   * - 16
+     - acknowledge, set by the node that served the command
+   * - 15:0
+     - data: written value, or the value read
+
+A node serves a command whose node field is its own and whose register
+exists. A write updates the register; a read replaces the data field with the
+register's value. Both set the acknowledge bit. Any other command passes
+unchanged, so a command that leaves with the acknowledge bit low addressed
+nothing. Unused data bits of a read are 0.
+
+Node 0: control
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - reg
+     - name
+     - bits
+     - reset
+     - access
+   * - 0
+     - ``GUARD``
+     - 1:0, guard cells ``G``
+     - 2
+     - read, write
+   * - 1
+     - ``TRAIN``
+     - 1:0, training cells ``T``: 0 for 4, 1 for 8, 2 or 3 for 16
+     - 1
+     - read, write
+   * - 2
+     - ``ALPHA``
+     - 7:0, threshold scale with 4 fractional bits
+     - 0x16 (1.375)
+     - read, write
+   * - 3
+     - ``COMMIT``
+     - write 1 to bit 0 to commit; read bit 0 is busy
+     - 0
+     - read, write
+   * - 4
+     - ``INJECT``
+     - 7 arm, 6:4 target (0 to 3 lane, 4 top), 2:0 class; read bit 7 is busy
+     - 0
+     - read, write
+   * - 5
+     - ``FAULT_CLEAR``
+     - 7:0 class mask, write one to clear; read bit 0 is busy
+     - 0
+     - read, write
+
+``GUARD``, ``TRAIN`` and ``ALPHA`` are ring-side values. A write to
+``COMMIT`` copies them into a commit buffer and starts a request to the core,
+which copies the buffer into its pending registers and acknowledges. Pending
+values become active at the next range-bin boundary of the input, or at once
+when no range bin is in progress. Each bank keeps the values that were active
+when its range bin started, and its CFAR pass uses them. Reads of these
+registers return the ring-side values, not the core's active ones.
+
+A write to ``INJECT`` with bit 7 set, or to ``FAULT_CLEAR``, crosses to the
+core by a handshake of its own and acts at once, not at a boundary. An armed
+injection inverts bit 0 of the predicted residue of the next checked result
+of that class in the target, then disarms. A write to ``COMMIT``, ``INJECT``
+or ``FAULT_CLEAR`` while that register reads busy is dropped.
+
+Nodes 1 to 4: lane status
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Node ``1 + k`` holds lane ``k``'s status. Registers 0 to 4 are the event
+counts of classes 0 to 4 in that lane (bits 3:0, saturating at 15). Register
+5 holds the lane's sticky status: bit 0 FIFO overflow, bit 1 FIFO underflow,
+bit 2 framing (``_last`` on a word that is not the last of a frame). All are
+read-only and cleared only by a core reset.
+
+Node 5: fault status
+~~~~~~~~~~~~~~~~~~~~
+
+Register 0 is ``fault_code`` (bits 7:0). Registers 1 to 4 are the top's event
+counts of classes 0, 5, 6 and 7 (bits 3:0, saturating). All are read-only.
+
+An event is one ``clk`` cycle in which a checker of that class and place
+mismatches. Counts cross to ``ring_clk`` Gray-coded, so a read always
+returns a value that the count held.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clears
+     - keeps
+   * - ``rst_n`` (core) alone
+     - lanes, flow control, banks' state, CFAR, detection FIFO, fault flags,
+       counts, the core's pending and active configuration
+     - ring registers and commit buffer
+   * - ``ring_rst_n`` alone
+     - ring registers, commit buffer, commands in flight
+     - everything in ``clk``, the active configuration among it
+
+During a core reset ``cube{k}_ready`` and ``det_valid`` are low. After it the
+core requests the committed values from the ring (the commit buffer, which
+holds defaults if nothing was committed since the last ring reset) and keeps
+``cube{k}_ready`` low until they have arrived. If the ring is in reset the
+request waits for it. During a ring reset ``ring_out_valid`` is low and
+``ring_in_valid`` is ignored. The first command after a ring reset ends is
+served normally.
+
+A ring reset during a commit drops the request, and the core then either has
+copied the whole buffer or none of it. The buffer is cleared only after the
+request has dropped, and the core copies within three ``clk`` cycles of
+seeing the request, which is less than one ``ring_clk`` period.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - feedback memory read and write
+     - never the same address in one cycle: the read address leads the write
+       address by one
+   * - bank read-modify-write and CFAR read
+     - always different banks; the banks swap only after CFAR is done, and
+       the input waits at the range-bin boundary until then
+   * - two read-modify-writes of one bin
+     - 256 advances apart (one per pass), far more than the 3-cycle loop
+   * - detection FIFO full and a new detection
+     - CFAR stalls; fullness is judged before a pop of the same cycle
+   * - detection FIFO empty
+     - ``det_valid`` is low
+   * - ring write during a commit
+     - changes the ring register only; the commit carries the values of the
+       ``COMMIT`` write
+   * - set and clear of one fault flag in one cycle
+     - the flag stays set and the event is counted
+   * - commit, injection or clear while the same is busy
+     - the write is dropped
+
+Lane ports (``fft_lane``)
+-------------------------
+
+Every lane input enters a register and every lane output leaves from one. All
+pins are on the lane's north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - core clock; synchronous reset, active low, registered in the top
+   * - ``in_valid``, ``in_last``
+     - in
+     - 1
+     - a word for the input FIFO; last word of a cube
+   * - ``in_i``, ``in_q``
+     - in
+     - 16
+     - sample components
+   * - ``in_i_res``, ``in_q_res``
+     - in
+     - 2
+     - their residues
+   * - ``fc_adv``
+     - in
+     - 1
+     - advance the pipeline by one word
+   * - ``fc_zero``
+     - in
+     - 1
+     - with ``fc_adv``: enter a dummy zero word instead of popping the FIFO
+   * - ``cfg_inject``
+     - in
+     - 1
+     - one-cycle arm of an injection
+   * - ``cfg_inject_class``
+     - in
+     - 3
+     - its class (0 to 4)
+   * - ``pwr_valid``
+     - out
+     - 1
+     - one-cycle strobe of a valid output word
+   * - ``pwr_first``
+     - out
+     - 1
+     - with ``pwr_valid``: the word at position 0 of a frame
+   * - ``pwr_data``
+     - out
+     - 2W
+     - ``re**2 + im**2``
+   * - ``pwr_res``
+     - out
+     - 2
+     - its residue
+   * - ``flt_class``
+     - out
+     - 5
+     - mismatch in classes 0 to 4, one cycle per event
+   * - ``st_overflow``, ``st_underflow``, ``st_framing``
+     - out
+     - 1
+     - one-cycle event strobes
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan, stitched after placement
+
+The lane's input FIFO holds 12 words. A word that arrives when it is full is
+lost and raises ``st_overflow``; an advance without ``fc_zero`` while it is
+empty enters a zero word and raises ``st_underflow``. The top's counts keep
+both from happening in normal operation.

@@ -1,0 +1,536 @@
+Norbergite-FFT specification
+=============================
+
+Norbergite-FFT is one of the two Doppler datapaths of a 4D imaging-radar
+processor. Four lanes each take one virtual channel's 256 chirps per range
+bin, transform them with a 256-point radix-2\ :sup:`4` single-path
+delay-feedback (SDF) FFT and square the result. The top level adds the four
+lanes, integrates power over four passes (16 channels) in ping-pong buffers,
+runs cell-averaging CFAR along Doppler on the finished buffer, and queues the
+detections behind a 64-bit valid/ready port. Every arithmetic result and
+memory word carries a modulo-3 residue, and any mismatch sets a bit of the
+8-bit fault code within 6 core cycles.
+
+The block is built in ASAP7 for 1.06 GHz (943 ps) at the slow corner (SS,
+0.63 V, 100 C). The port and register view is in the interface document, and
+the faults that the plan's review found are in the design review document.
+
+Levels and revisions
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - own cells, estimate
+     - routing layers
+   * - ``fft_lane``
+     - ``u_lane0`` to ``u_lane3`` in ``fft_top``
+     - 25,000
+     - M1 to M6
+   * - ``fft_top``
+     - the block
+     - 12,000
+     - M1 to M7
+
+``fft_lane`` is hardened once and placed four times. Revision A0 is the base
+design. Revision B0 adds ECO A in the lane and ECO B in the top, each scripted
+on the A0 routed database.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock (port)
+     - mode ``func``
+     - mode ``shift``
+   * - ``clk``
+     - 0.943 ns
+     - 10 ns
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+
+The two clocks are asynchronous. Uncertainty is 28 ps for setup and 8 ps for
+hold in both modes. Mode ``func`` holds ``scan_en`` at 0 and mode ``shift``
+holds it at 1. A scan chain never mixes the two clocks.
+
+Each domain has its own active-low reset, ``rst_n`` and ``ring_rst_n``. The top
+synchronizes each one with a two-stage synchronizer. Every other register uses
+a synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
+The lanes receive the synchronized core reset through one register in channel
+0-1, so all four leave reset in the same cycle.
+
+Number format and residues
+--------------------------
+
+The internal width ``W`` is the parameter ``BF_WIDTH``. It is 18 in this
+design and may be set from 17 to 20. All values are two's complement.
+
+A residue is the value modulo 3 of the signed number, in the range 0 to 2
+(Python's ``x % 3``). For example, -1 has residue 2 and -2 has residue 1.
+A residue is carried as two bits, and the code 3 is always a mismatch.
+Because 2 is congruent to -1 modulo 3, the residue of ``x * 2**t`` is
+``r(x) * (-1)**t``, which is what every scaling and rounding below uses.
+
+A 16-bit input sample ``x`` enters the lane as ``x * 2**(W-17)``, so one
+guard bit sits above it. Its magnitude is then at most ``2**(W-2)``, and the
+complex magnitude at most ``sqrt(2) * 2**(W-2)``. Butterflies with scaling
+never increase the largest magnitude and rotations keep it, so no component
+exceeds ``2**(W-1)`` anywhere in the pipeline, and no adder, rounding or
+product can wrap. ``W = 16`` would overflow at full scale (BF1 difference of
++32767 and -32768), which is why the range starts at 17.
+
+Rounding
+~~~~~~~~
+
+Every rounding drops ``t`` low bits of a value ``v`` and adds the first
+dropped bit (round-half-up)::
+
+    q = (v >> t) + v[t-1]             # arithmetic shift
+
+The residue prediction splits ``v`` into ``(v >> t) * 2**t + low``, where
+``low`` is the unsigned value of the dropped bits. This is the split of the
+reference "Implementation of a modular-arithmetic reverse converter combined
+with rounding for DSP tasks", section III. So::
+
+    r(q) = (-1)**t * (r(v) - r(low)) + v[t-1]     (mod 3)
+
+The butterfly halves (``t = 1``), which gives
+``r(q) = 2 * (r(v) - v[0]) + v[0]``. The rotations drop ``t = W - 1`` bits.
+
+With ECO A the butterfly rounds half to even: the increment ``v[0]`` becomes
+``v[0] & v[1]`` in the result and in the prediction. Each rounding is a module
+of its own (``round_half``) that synthesis keeps, so that the ECO touches only
+the increment.
+
+Lane datapath
+-------------
+
+Each lane is a 256-point radix-2\ :sup:`4` SDF pipeline of eight radix-2
+butterfly stages. Stage ``s`` (``BF1`` to ``BF8``) has a delay of
+``D = 2**(8-s)``. All stages work on the same frame of 256 samples, and each
+stage's output stream is again a frame in which every word has a position
+``p`` from 0 to 255 (bits ``p7`` down to ``p0``).
+
+Butterfly stage
+~~~~~~~~~~~~~~~
+
+Within each block of ``2D`` input words ``x[0..2D-1]`` of a frame, the stage
+outputs, for ``m`` from 0 to ``D-1``::
+
+    y[m]     = round_half(x[m] + x[m+D])
+    y[m + D] = round_half(x[m] - x[m+D])
+
+each component separately. The sum and difference are ``W+1`` bits wide and
+the result ``W`` bits. In hardware the first ``D`` words of each block go into
+the feedback delay, the sum leaves as the second half arrives, and the
+difference goes back into the delay and leaves ``D`` advances later.
+
+Rotations between stages
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The output of each stage is multiplied by a factor that depends on its
+position ``p``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - after
+     - factor
+     - unit
+   * - BF1
+     - ``-j`` when ``p7 & p6``
+     - swap and negate
+   * - BF2
+     - ``W16**e``, ``e = (p7 + 2*p6) * (2*p5 + p4)``
+     - W16 constant multiplier
+   * - BF3
+     - ``-j`` when ``p5 & p4``
+     - swap and negate
+   * - BF4
+     - ``W256**e``, ``e = p[3:0] * bitrev4(p[7:4])``
+     - twiddle multiplier
+   * - BF5
+     - ``-j`` when ``p3 & p2``
+     - swap and negate
+   * - BF6
+     - ``W16**e``, ``e = (p3 + 2*p2) * (2*p1 + p0)``
+     - W16 constant multiplier
+   * - BF7
+     - ``-j`` when ``p1 & p0``
+     - swap and negate
+   * - BF8
+     - none
+     -
+
+Here ``WN = exp(-2j*pi/N)``. Multiplying ``(a, b)`` by ``-j`` gives
+``(b, -a)``, with residues ``(r(b), -r(a))``. After BF8 the word at position
+``p`` is bin ``k = bitrev8(p)`` of the DFT of the frame, divided by 256 apart
+from rounding.
+
+The derivation is the usual one for radix-2\ :sup:`k`: the radix-2 twiddle
+after each stage is split so that the factor of a stage moves past the next
+butterflies, which combine words that share it. The 256-point transform is
+two 16-point transforms (BF1 to BF4 over the chirp index's high nibble, BF5
+to BF8 over the low one) with ``W256**(n2*k1)`` between them.
+
+Multipliers
+~~~~~~~~~~~
+
+Both kinds of multiplier compute, for a factor ``W256**e`` with quantized
+coefficients ``c`` and ``s`` (``W`` bits, ``W-1`` fractional bits)::
+
+    v_re = a*c + b*s                  # 2W+1 bits, exact
+    v_im = b*c - a*s
+    re   = round(v_re, t = W-1)
+    im   = round(v_im, t = W-1)
+
+The coefficients come from one table of 33 entries for angles
+``2*pi*i/256``, ``i`` from 0 to 32 (0 to pi/4)::
+
+    C[i] = min(floor(cos(2*pi*i/256) * 2**(W-1) + 0.5), 2**(W-1) - 1)
+    S[i] = floor(sin(2*pi*i/256) * 2**(W-1) + 0.5)
+
+With octant ``o = e >> 5`` and offset ``f = e & 31``, and ``g = 32 - f``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``o``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - ``c``
+     - ``C[f]``
+     - ``S[g]``
+     - ``-S[f]``
+     - ``-C[g]``
+     - ``-C[f]``
+     - ``-S[g]``
+     - ``S[f]``
+     - ``C[g]``
+   * - ``s``
+     - ``S[f]``
+     - ``C[g]``
+     - ``C[f]``
+     - ``S[g]``
+     - ``-S[f]``
+     - ``-C[g]``
+     - ``-C[f]``
+     - ``-S[g]``
+
+A coefficient of 1.0 does not fit ``W`` signed bits. Exponents that are
+multiples of 64 therefore bypass the multiplier, exactly and without
+rounding: 0 gives ``(a, b)``, 64 gives ``(b, -a)``, 128 gives ``(-a, -b)`` and
+192 gives ``(-b, a)``. Entry 0 of the table is never used by a product.
+
+The twiddle multiplier after BF4 reads ``C`` and ``S`` from a synthesized ROM
+that holds each word with its residue, forms the four products in carry-save
+form with one final adder each, combines them in two ``2W+1``-bit adders and
+rounds. The W16 constant multipliers use ``W256**(16*e)``, which gives the
+constants ``C[16], S[16]`` (e = 1), ``C[32], S[32]`` (e = 2), ``S[16], C[16]``
+(e = 3), ``-C[32], S[32]`` (e = 6) and ``-C[16], -S[16]`` (e = 9), as
+shift-and-add products. Exponents 0 and 4 bypass them as a swap and
+negation. The predicted residue of each product is ``r(a) * r(c)``.
+
+Power stage
+~~~~~~~~~~~
+
+The lane output is ``re**2 + im**2`` of the BF8 output, unsigned and ``2W``
+bits wide (``pwr_data``), with its residue (``pwr_res``).
+
+Feedback memories
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - delay
+     - storage
+   * - BF1
+     - 128
+     - ``fakeregfile_128x64``
+   * - BF2
+     - 64
+     - ``fakeregfile_64x64``
+   * - BF3
+     - 32
+     - ``fakeregfile_32x46``
+   * - BF4 to BF8
+     - 16, 8, 4, 2, 1
+     - flops
+
+A memory word is one complex value with both residues,
+``{re, r(re), im, r(im)}``, which is ``2W + 4`` bits (40 at ``W = 18``, 48 at
+the largest ``W``, so it fits all three memories). A stage with ``p``
+pipeline registers inside its feedback loop keeps ``D - p`` words in its
+memory. The read address leads the write address by one, so no word is read
+in the cycle in which it is written. BF1 to BF3 register the macro's read
+data before any logic, and that register is the checked result of the memory
+check. Stages with ``D <= 2`` keep the butterfly and its rounding in one
+cycle.
+
+Advance and stalls
+~~~~~~~~~~~~~~~~~~
+
+All four lanes advance in lockstep on ``fc_adv`` from the top. Each advance
+moves every stage by one word. With ``fc_zero`` also high, the lane enters a
+zero word (residue 0) that belongs to a dummy frame, in place of the next
+word of its input FIFO. The lane registers ``fc_adv``, and clock gates enable
+the datapath registers and memory ports with the registered advance OR the
+lane's reset, so a synchronous reset always reaches them.
+
+The input FIFO, the counters, the valid flags, the checkers from the compare
+onwards, ``flt_class`` and ``pwr_valid`` stay on the free-running clock.
+``pwr_valid`` is a one-cycle strobe, so a stall never repeats a word. Memory
+write enables are low during reset.
+
+After a reset every feedback memory holds stale data. One advance counter
+masks the checks and outputs of stage ``s`` until its input has been valid
+for its own delay, which is after 128, 192, 224, 240, 248, 252, 254 and 255
+advances for BF1 to BF8. An output frame is valid when its input frame was
+made of real words. Dummy frames give no ``pwr_valid``.
+
+Top datapath
+------------
+
+Flow control
+~~~~~~~~~~~~
+
+Each cube port has a port register beside its west pins, in the channel of
+its lane, and a registered ``cube{k}_ready``. The top counts the transfers at
+each port register and the non-dummy advances that it has issued, so it knows
+the occupancy of each 12-entry lane FIFO exactly. ``cube{k}_ready`` is high
+only when the FIFO has room for every word that can still arrive, and
+``fc_adv`` is issued when every lane's FIFO holds a word. The FIFO depth
+covers the round trip of port register, lane input register, FIFO and the
+registered ready, so a steady stream runs at one sample a cycle and a range
+bin takes 1,024 cycles.
+
+At a range-bin boundary on the input side, ``fc_adv`` also waits until CFAR
+has finished with the bank that the next range bin will fill.
+
+``cube{k}_last`` marks the last sample of a cube. After that range bin the
+top issues dummy advances (``fc_zero``) in whole frames until the last valid
+output has left the lanes, which is two frames of 256 advances. The last
+range bin of the cube then completes without further input.
+
+Lane capture, power sum and integration
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every signal between a lane and the top's logic passes exactly one register
+in channel 0-1, the same for all four lanes, so the lanes stay aligned bin
+for bin. The top registers each lane's ``pwr_*`` and checks its residue,
+then adds the four powers (``2W + 2`` bits). The four lanes raise
+``pwr_valid`` together.
+
+A range bin is four frames from each lane (passes 0 to 3, 16 channels in
+all). Word ``p`` of a pass goes to bin ``k = bitrev8(p)`` of the filling
+bank. Pass 0 writes the sum, and passes 1 to 3 read the bank word, register
+it, add the new sum and write it back. The integrated power is ``2W + 4``
+bits wide and is stored with its residue.
+
+Each bank is two ``fakeregfile_128x64`` macros, bins 0 to 127 and 128 to
+255. One bank fills while CFAR reads the other, and they swap after pass 3
+once CFAR is done. The range index, counted within a cube from 0 and
+restarted after ``cube{k}_last``, is stored with the bank at pass 0.
+
+CFAR
+~~~~
+
+CFAR starts after the last write of pass 3 to a bank, and reads the bank in
+natural order with circular wrap. With guard ``G`` (0 to 3) and training
+``T`` (4, 8 or 16) cells on each side, and ``x`` the integrated power::
+
+    lead[k]  = sum(x[(k - i) % 256] for i in G+1 .. G+T)
+    trail[k] = sum(x[(k + i) % 256] for i in G+1 .. G+T)
+    detect   = 16 * x[k] > alpha * (lead[k] + trail[k])
+
+``alpha`` is an unsigned 8-bit scale with 4 fractional bits. Detections are
+queued in increasing ``k``. The lead and trail sums are running sums in
+registers of their own, with residues, and the sum and the threshold product
+are checked too. With ECO B the noise estimate becomes
+``max(lead[k], trail[k])``, with the residue of the chosen sum.
+
+A detection is one 64-bit word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:54
+     - range index within the cube
+   * - 53:46
+     - Doppler bin ``k``
+   * - 45:2
+     - integrated power ``x[k]``, zero-extended
+   * - 1:0
+     - residue of bits 63:2 read as an unsigned number
+
+The detection FIFO is a ``fakeregfile_64x64``. CFAR stalls while it is full.
+
+Checking and the fault path
+---------------------------
+
+Every adder, multiplier, rounding, memory word and CFAR sum has a predicted
+residue that is compared with the residue of its registered result. The
+eight classes are the bits of ``fault_code``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - class
+     - checkers
+   * - 0
+     - interface words
+     - lane input components, lane output words at the top's capture
+   * - 1
+     - lane adders
+     - butterfly sums and differences, twiddle combining adders, power adder
+   * - 2
+     - roundings
+     - butterfly, twiddle and W16 roundings
+   * - 3
+     - lane multipliers
+     - twiddle products, W16 constant products, power squares
+   * - 4
+     - lane memory words
+     - BF1 to BF3 read data
+   * - 5
+     - top adders
+     - power sum, integration adder
+   * - 6
+     - top memory words
+     - bank read data, detection FIFO read data
+   * - 7
+     - CFAR
+     - lead and trail sums, their sum, threshold product
+
+The path from a checked result to ``fault_code`` has a fixed number of
+registers on the free-running clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the result register loads
+     - lane checker
+     - top checker
+   * - 0
+     - result and predicted residue registered
+     - same
+   * - 1
+     - residue of the result compared, mismatch registered
+     - same
+   * - 2
+     - class OR, lane port register ``flt_class``
+     - class OR
+   * - 3
+     - register in channel 0-1
+     -
+   * - 4
+     - sticky flag, which is the ``fault_code`` port register
+     - sticky flag
+   * - 5, 6
+     - margin
+     - margin
+
+Injection inverts bit 0 of the predicted residue of the next checked result
+of one class in one lane or in the top, so it always mismatches.
+
+Throughput and CFAR timing
+--------------------------
+
+Each lane takes one sample a cycle, and a range bin is four frames of 256,
+so a range bin takes 1,024 cycles. The last write of a bank comes about
+``255 + p`` cycles after the next range bin's input has started, where ``p``
+is the lane's pipeline depth beyond its delays (about 30). CFAR then has
+about 730 cycles before the input must wait for the bank. It needs
+``256 + 2(G + T)`` reads plus its pipeline, at most 310 cycles, which leaves
+over 400 cycles for ``det_ready`` stalls.
+
+Floorplan
+---------
+
+The die is L-shaped: the safety island fills a north-east notch of about 30%
+of the bounding box. The four lanes are stacked on the west, mirrored in
+pairs that face their shared channel, and the top's own logic fills the
+short leg (the foot) in the south-east.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - extent (um), first estimate
+     - holds
+   * - bounding box
+     - 220 x 290
+     -
+   * - notch
+     - x 130 to 220, y 78 to 290
+     - nothing
+   * - lane 0, R0
+     - x 0 to 130, y 0 to 66
+     -
+   * - channel 0-1
+     - y 66 to 78
+     - cube port registers of lanes 0 and 1, lane registers
+   * - lane 1, MX
+     - y 78 to 144
+     -
+   * - lane 2, R0
+     - y 146 to 212
+     -
+   * - channel 2-3
+     - y 212 to 224
+     - cube port registers of lanes 2 and 3
+   * - lane 3, MX
+     - y 224 to 290
+     -
+   * - foot
+     - x 130 to 220, y 0 to 78
+     - top logic and its five macros
+
+The lane outline is sized for 46% utilization. Inside it the stages run west
+to east, the three register files stand on the south edge in stage order
+with their pins facing their stage's logic, the twiddle multiplier takes the
+middle third, and the power stage and port registers sit at the north-east.
+All lane pins are on the lane's north edge: the input stream at the west end,
+clock and reset in the middle, and the rest at the east end.
+
+In the foot the four bank macros stand at the east edge in two columns of
+two, pins facing west, with a gap of at least 2 um. The detection FIFO sits by
+the ``det_*`` pins on the south edge and the fault collector in the
+north-west corner of the foot, under the ``fault_code`` pins on the notch's
+inner edge.
+
+Power
+-----
+
+Lanes use M1 to M6 with their supply pins on M6 straps. The top uses M1 to M7,
+and its vertical M7 straps connect down to the lanes' M6 straps. Macros are
+budgeted at 4 mW for each 128x64 or 64x64 and 3 mW for each 32x46. The static
+drop limit of 2% per rail is split into 0.8% in the lane and 1.2% in the top,
+because the drops of the two levels add.
+
+Timing budget
+-------------
+
+Of the 943 ps period, 28 ps go to uncertainty and about 105 to 130 ps to
+clock-to-Q and setup of the scan flops at SS, plus 5% OCV. That leaves about
+730 ps of logic per stage. The register files have a typical view only. The
+kit's cells slow by about 1.45 to 1.5 from TT to SS, so the SDC derates the
+register files by 1.5 at SS, which also covers the required 10%, and by 10%
+at FF. That gives about 330 ps of clock-to-Q and 75 ps of setup, and every
+figure that rests on these views is an estimate.
