@@ -228,8 +228,14 @@ registers return the ring-side values, not the core's active ones.
 A write to ``INJECT`` with bit 7 set, or to ``FAULT_CLEAR``, crosses to the
 core by a handshake of its own and acts at once, not at a boundary. An armed
 injection inverts bit 0 of the predicted residue of the next checked result
-of that class in the target, then disarms. A write to ``COMMIT``, ``INJECT``
-or ``FAULT_CLEAR`` while that register reads busy is dropped.
+of that class in the target, then disarms, so it waits while no data flows.
+A lane takes classes 0 to 4 and the top classes 0, 5, 6 and 7 (its class 0
+is the capture of the lane words); other combinations are accepted and do
+nothing. A write to ``COMMIT``, ``INJECT`` or ``FAULT_CLEAR`` while that
+register reads busy is dropped, and so is an ``INJECT`` write without bit 7
+or a ``FAULT_CLEAR`` write with a zero mask. Reads of these three registers
+return only the busy bit. A write to a read-only register is acknowledged
+and changes nothing.
 
 Nodes 1 to 4: lane status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,8 +253,10 @@ Register 0 is ``fault_code`` (bits 7:0). Registers 1 to 4 are the top's event
 counts of classes 0, 5, 6 and 7 (bits 3:0, saturating). All are read-only.
 
 An event is one ``clk`` cycle in which a checker of that class and place
-mismatches. Counts cross to ``ring_clk`` Gray-coded, so a read always
-returns a value that the count held.
+mismatches. Counts cross to ``ring_clk`` Gray-coded, so a read returns a
+value that the count held. The one exception is a read in the ``ring_clk``
+cycle in which a core reset clears the counts, which can return a mix of
+the old and the cleared value.
 
 Resets
 ------
@@ -272,8 +280,11 @@ core requests the committed values from the ring (the commit buffer, which
 holds defaults if nothing was committed since the last ring reset) and keeps
 ``cube{k}_ready`` low until they have arrived. If the ring is in reset the
 request waits for it. During a ring reset ``ring_out_valid`` is low and
-``ring_in_valid`` is ignored. The first command after a ring reset ends is
-served normally.
+``ring_in_valid`` is ignored. Each reset passes a two-stage synchronizer, so
+a reset ends two cycles of its clock after its pin rises: commands in those
+two ``ring_clk`` cycles are ignored, and the first command after them is
+served normally. Likewise the core leaves reset two ``clk`` cycles after
+``rst_n`` rises.
 
 A ring reset during a commit drops the request, and the core then either has
 copied the whole buffer or none of it. The buffer is cleared only after the
