@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and who worked concrete cases through it.
+Each row below is a fault that they could show, with the fix that the
+specification now carries and the test or run that covers it. Bench runs are
+named by their ``+test`` plusarg (see the testbench notes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Clock gates enabled by ``fc_adv`` alone. During reset ``fc_adv`` is
+       low, so gated registers never see the synchronous reset and leave it
+       unknown. A core reset while one stream is paused leaves the lanes out
+       of step with the top. A mismatch just before a long input pause
+       reaches ``fault_code`` only when the input resumes. A ``pwr_valid``
+       held through a stall adds one word into several bins. A gated input
+       FIFO deadlocks after reset.
+     - high
+     - The gates enable datapath registers and memory ports with the
+       registered advance OR the lane's reset. FIFO, counters, valid flags,
+       checkers from the compare on, ``flt_class`` and a one-cycle
+       ``pwr_valid`` strobe run on the free-running clock. Memory write
+       enables are low in reset.
+     - ``inject`` (armed before a 500-cycle pause), ``stalls`` (one-cycle gap per lane), ``core_reset`` (lane 2 paused), ``corners`` (random start)
+   * - 2
+     - No drain. After the last range bin of a cube the last frame needs
+       about 255 more advances, but advances need input, so that range bin
+       is never integrated, or is judged inside the next cube.
+     - high
+     - ``cube{k}_last`` ends a cube, and the top then issues dummy advances
+       in whole frames until the last valid output has left the lanes.
+     - ``workload`` (last detection within 1,024 cycles), ``config`` (two cubes back to back)
+   * - 3
+     - Overflow at ``W = 16`` or with the input at the top of the word. The
+       BF1 difference of +32767 and -32768 wraps, and a rotation of
+       32767(1+j) gives a component of 46,340.
+     - high
+     - The input enters as ``x * 2**(W-17)`` with one guard bit, and
+       ``BF_WIDTH`` is 17 to 20. The twiddle combining adders have
+       ``2W+1`` bits and residue checks.
+     - ``corners``, and the model's self-test (no overflow of ``W`` bits)
+   * - 4
+     - Input FIFO depth against the flow-control round trip. The loop from
+       FIFO space to pop is 7 to 9 cycles, so an 8-entry FIFO runs at 0.89
+       samples a cycle and a range bin takes 1,152 cycles.
+     - high
+     - The top counts port transfers and issued advances, so it knows each
+       FIFO's occupancy, and drives ready and ``fc_adv`` from the counts. The
+       lane FIFO has 12 entries.
+     - ``workload`` (``FIGURE range_bin_cycles``), ``stalls``
+   * - 5
+     - Four 128x64 bank macros (33.6 um tall) in one column at the foot's
+       east edge need 134 um of the foot's 78 um.
+     - high
+     - Two columns of two at the east edge, pins facing west, with a gap of
+       at least 2 um and a halo of 4 um or less.
+     - the floorplan check of the placed top (``flow/scripts/top_check_floorplan.py``)
+   * - 6
+     - A twiddle of 1.0 (exponent 0, 31 of every 256 samples) does not fit a
+       ``W``-bit signed coefficient.
+     - medium
+     - Exponents that are multiples of 64 bypass the multiplier as a swap and
+       negation, and exponents 0 and 4 bypass the W16 multipliers.
+     - ``workload``, ``corners``
+   * - 7
+     - Start-up masking read literally. BF2's memory is written once by
+       advance 64, but it holds BF1's stale data until advance 191, so a
+       memory alarm follows almost every reset.
+     - medium
+     - One advance counter unmasks stage ``s`` after the sum of the delays up
+       to it: 128, 192, 224, 240, 248, 252, 254, 255.
+     - ``corners`` (random memory contents at start)
+   * - 8
+     - Lanes 2 and 3 pass registers in both channels and lanes 0 and 1 in
+       one, so the adder tree adds output ``m+1`` of one pair to output
+       ``m`` of the other.
+     - medium
+     - Every lane-to-top signal passes exactly one register in channel 0-1,
+       for all four lanes.
+     - ``workload`` (a different tone per lane)
+   * - 9
+     - Port registers far from their pins. ``cube3_ready`` launched from lane
+       3 with about 340 ps of insertion delay fails the port-register skew
+       check and the 470 ps budget.
+     - medium
+     - Every ``clk`` port has its own register beside its pins, on a short
+       clock branch within 30 ps of the mean arrival. Budgets count from the
+       mean arrival.
+     - sign-off ``clocks`` and ``sdc`` on ``fft_top`` (not run yet)
+   * - 10
+     - Register-file timing. The typical-only view with a 10% derate gives
+       240 ps of clock-to-Q, but the kit's cells slow by 1.45 to 1.5 from TT
+       to SS, so a BF1 loop without a read register has about 20 ps of real
+       margin while the report shows 110.
+     - medium
+     - The SDC derates the register files by 1.5 at SS and by 10% at FF.
+       BF1 to BF3 and the bank read register the read data. Figures on
+       these views are estimates.
+     - the SDC's register-file derate, and placed timing at SS
+   * - 11
+     - Clearing a fault by a ring write that waits for a range-bin boundary
+       erases a second fault of the same class that arrived meanwhile, and
+       never lands if the stream stopped on the first fault.
+     - medium
+     - Each class has a write-one-to-clear over its own handshake, applied at
+       once. A set wins over a clear in the same cycle, and ring status
+       keeps saturating counts per lane and class.
+     - ``residue`` (clear, second fault in the clear window, clear with the streams stopped)
+   * - 12
+     - Configuration and one-sided resets. A core reset alone returns the
+       threshold scale to its default while the ring still reads the
+       committed value. A ring reset during a commit tears a multi-bit value.
+     - medium
+     - A commit moves the values into ``clk`` pending registers by request
+       and acknowledge, and pending values become active at the range-bin
+       boundary. A ring reset leaves the core's values alone, and after a
+       core reset the core reloads the committed values and holds the cube
+       ports not ready until they arrive.
+     - ``core_reset``, ``ring_reset``, ``config``
+   * - 13
+     - Residue convention at the cube port undefined. -1 has residue 2 as a
+       value but 0 as the pattern 0xFFFF, so half the samples flag if the two
+       sides differ.
+     - medium
+     - The residue of the signed value, coded 0 to 2, and the code 3 is a
+       mismatch. The interface document states it.
+     - ``residue`` (both components, every residue, the code 3)
+   * - 14
+     - ECO A's separate increment net can be folded away by synthesis, so the
+       ECO would touch more than the rounding.
+     - medium
+     - Each rounding is its own small module, kept through synthesis.
+     - synthesis keeps every ``round_half`` instance; the cell count of ECO A comes with the ECO
+   * - 15
+     - CFAR started at the last ``pwr_valid`` reads bin 255 before its pass-3
+       write has landed (G = 0, T = 4).
+     - low
+     - CFAR starts after the last write to the bank.
+     - ``config`` (G = 0, T = 4, target at bin 255 in the last pass only)
+   * - 16
+     - The range index has no source once CFAR runs one range bin behind the
+       input.
+     - low
+     - The index is counted within a cube, restarted after
+       ``cube{k}_last``, and stored with the bank at pass 0.
+     - ``config`` (range index across two cubes), ``workload``
+
+No fault was left without a fix. One port-budget calculation counted the
+whole clock insertion delay against the budget. Sign-off counts budgets from
+the mean clock arrival, so that case does not fail, but the port registers of
+row 9 are kept for the skew that the clocks check does judge.
