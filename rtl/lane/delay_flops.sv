@@ -1,0 +1,28 @@
+// Flop delay line of DEPTH words
+module delay_flops #(
+  parameter int WORD_WIDTH = 40,
+  parameter int DEPTH = 1
+) (
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                  gated_clk,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [WORD_WIDTH-1:0] write_word,
+  output logic [WORD_WIDTH-1:0] read_word
+);
+
+  if (DEPTH == 0) begin : g_wire
+    assign read_word = write_word;
+  end else begin : g_line
+    logic [WORD_WIDTH-1:0] line [DEPTH];
+
+    always_ff @(posedge gated_clk) begin
+      line[0] <= write_word;
+      for (int i = 1; i < DEPTH; i++) begin
+        line[i] <= line[i-1];
+      end
+    end
+
+    assign read_word = line[DEPTH-1];
+  end
+
+endmodule
