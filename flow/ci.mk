@@ -1,0 +1,15 @@
+# Checks that run on every landing
+
+.PHONY: ci
+
+# pytest exits 5 when it finds no test, which fails the recipe like any other error.
+ci:
+	python3 designs/update.py --check
+	python3 -m pytest -q model
+	signoff run signoff/fft_lane.toml --only lock,design,bench,mutants
+	signoff run signoff/fft_top.toml --only lock,design,bench,mutants
+	$(MAKE) ci-flow
+	signoff run signoff/fft_lane.toml --early build/fft_lane/place.odb
+	$(MAKE) fft_top.synth
+	signoff run signoff/fft_top.toml --early build/fft_top/synth.v
+	openroad -python -exit flow/scripts/check_floorplan.py

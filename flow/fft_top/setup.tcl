@@ -1,0 +1,48 @@
+# fft_top settings by stage
+
+set top_module fft_top
+set clock_port clk
+set clock_period 943
+
+# Synthesis
+set rtl_list rtl/top/files.f
+set keep_modules {}
+set synth_vts {LVT RVT}
+set block_dont_use {}
+
+# Lane views. LANE_VIEWS may point at an earlier abstract of the lane while
+# its final views are being built.
+set lane_master fft_lane
+set lane_views build/fft_lane/views
+if {[info exists ::env(LANE_VIEWS)]} {
+  set lane_views $::env(LANE_VIEWS)
+}
+
+# Floorplan
+set core_margin 1.08
+set channel_limit 12.0
+set lane_gap 2.0
+set notch_share 0.30
+set bank_gap 3.0
+set fifo_offset 24.0
+set macro_halo 2.16
+set lane_halo 1.08
+
+# Pins
+set cube_pin_layer M4
+set south_pin_layer M5
+set pin_depth 0.2
+
+# Power grid
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+set supply_pin_layer M7
+
+# Placement
+set place_density 0.70
+set lane_register_offset 0.0
+set lane_register_width 12.0
+set port_register_reach 30.0
+set port_register_margin 1.0
+set max_routing_layer M7
+set min_routing_layer M2
