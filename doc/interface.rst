@@ -2,7 +2,7 @@ Norbergite-FFT interface
 ========================
 
 This document gives what is seen at the ports and registers of both levels,
-fully enough to verify from. ``W`` is ``BF_WIDTH`` (18). Numbers and formats
+fully enough to verify from. ``W`` is ``BF_WIDTH`` (17). Numbers and formats
 of the data are in the specification.
 
 Top-level ports (``fft_top``)

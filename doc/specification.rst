@@ -67,8 +67,10 @@ The lanes receive the synchronized core reset through one register in channel
 Number format and residues
 --------------------------
 
-The internal width ``W`` is the parameter ``BF_WIDTH``. It is 18 in this
-design and may be set from 17 to 20. All values are two's complement.
+The internal width ``W`` is the parameter ``BF_WIDTH``, which may be set
+from 17 to 20. It is 17 in this design. The plan was 18, but the first
+synthesis gave 51,923 cells per lane at 18 and 48,493 at 17, both far above
+the estimate of 25,000, so we took the width that comes nearest to it. All values are two's complement.
 
 A residue is the value modulo 3 of the signed number, in the range 0 to 2
 (Python's ``x % 3``). For example, -1 has residue 2 and -2 has residue 1.
@@ -271,7 +273,7 @@ Feedback memories
      - flops
 
 A memory word is one complex value with both residues,
-``{re, r(re), im, r(im)}``, which is ``2W + 4`` bits (40 at ``W = 18``, 48 at
+``{re, r(re), im, r(im)}``, which is ``2W + 4`` bits (38 at ``W = 17``, 44 at
 the largest ``W``, so it fits all three memories). A stage with ``p``
 pipeline registers inside its feedback loop keeps ``D - p`` words in its
 memory. The read address leads the write address by one, so no word is read

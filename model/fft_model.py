@@ -118,7 +118,7 @@ def octant_coefficients(exponent, cos_table, sin_table):
 class Lane:
     """One lane: input scaling, eight butterfly stages with their rotations, power."""
 
-    def __init__(self, width=18, eco_a=False, checks=None, table=None):
+    def __init__(self, width=17, eco_a=False, checks=None, table=None):
         if not 17 <= width <= 20:
             raise ValueError("BF_WIDTH must be 17 to 20")
         self.width = width
@@ -287,7 +287,7 @@ class Lane:
 class Top:
     """Four-lane power sum, integration over four passes, CFAR and detection words."""
 
-    def __init__(self, width=18, eco_a=False, eco_b=False, checks=None, table=None):
+    def __init__(self, width=17, eco_a=False, eco_b=False, checks=None, table=None):
         self.width = width
         self.eco_b = eco_b
         self.checks = checks if checks is not None else Checks()

@@ -5,7 +5,7 @@
 // flags and checkers run on the free-running clock, so faults and status still
 // leave the lane during a stall.
 module fft_lane #(
-  parameter int BF_WIDTH = 18
+  parameter int BF_WIDTH = 17
 ) (
   input  logic                    clk,
   input  logic                    rst_n,

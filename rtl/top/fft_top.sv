@@ -5,7 +5,7 @@
 // passes into a ping-pong bank, CFAR runs on the finished bank, and the
 // detections leave through a 64-word FIFO.
 module fft_top #(
-  parameter int BF_WIDTH = 18
+  parameter int BF_WIDTH = 17
 ) (
   input  logic        clk,
   input  logic        rst_n,
