@@ -62,7 +62,7 @@ lef = "$lane_views/fft_lane.lef"
 gds = "build/fft_lane/final.gds"
 lib = { slow = "$lane_views/fft_lane_SS.lib", typical = "$lane_views/fft_lane_TT.lib", fast = "$lane_views/fft_lane_FF.lib" }
 
-# Register files, the lanes' included
+# Register files, also those inside the lanes
 # The kit's Verilog models of the register files have other ports than their LEF, so we use our own.
 [[macro]]
 name = "fakeregfile_128x64"

@@ -15,6 +15,6 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join [file dirname [info script]] common.sdc]
 
-# The chains shift only in mode shift. Here scan_in is never selected and scan_out feeds nothing, so we cut both.
+# The chains shift only in mode shift. Here scan_in is never selected and scan_out carries no function, so we cut both.
 set_false_path -from [get_ports scan_in*]
 set_false_path -to [get_ports scan_out*]

@@ -1,4 +1,4 @@
-# Gate on a placed block: constraints, macros and supplies
+# Gate on a placed block
 
 source flow/common/load.tcl
 read_db $build_dir/place.odb

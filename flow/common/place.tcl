@@ -1,4 +1,4 @@
-# Placement: timing-driven global placement, electrical repair, legalization
+# Placement of a block with its scan flops and clock gates
 
 source flow/common/load.tcl
 read_db $build_dir/floorplan.odb
@@ -25,7 +25,6 @@ report_worst_slack -max > $build_dir/reports/global_place_slack.txt
 repair_design
 
 # Legalization
-set_placement_padding -global -left 0 -right 0
 detailed_placement
 optimize_mirroring
 check_placement -verbose

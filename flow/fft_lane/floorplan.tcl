@@ -1,4 +1,4 @@
-# fft_lane floorplan: outline, register files, pins, taps, grid and scan flops
+# fft_lane floorplan
 
 source flow/common/load.tcl
 read_verilog $build_dir/synth.v

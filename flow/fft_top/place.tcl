@@ -134,7 +134,7 @@ foreach k {0 1 2 3} {
       lappend packed $inst
     }
   }
-  set east [expr {[$lane_box(0) xMax] + round($lane_register_offset * $dbu)}]
+  set east [$lane_box(0) xMax]
   pack_east $registers $lane_rows($k) $east [expr {$east - round($lane_register_width * $dbu)}]
   puts "place: [llength $registers] registers of lane $k at the mouth of channel 0-1"
 }

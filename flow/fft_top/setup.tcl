@@ -26,7 +26,9 @@ set notch_share 0.30
 set bank_gap 3.0
 set fifo_offset 24.0
 set macro_halo 2.16
-set lane_halo 1.08
+# One row of halo at the lanes leaves rows in the gap between lanes 1 and 2,
+# where the repeaters of the nets that cross the lanes can stand.
+set lane_halo 0.27
 
 # Pins
 set cube_pin_layer M4
@@ -40,7 +42,6 @@ set supply_pin_layer M7
 
 # Placement
 set place_density 0.70
-set lane_register_offset 0.0
 set lane_register_width 12.0
 set port_register_reach 30.0
 set port_register_margin 1.0

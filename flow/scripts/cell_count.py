@@ -1,4 +1,4 @@
-"""Cell counts of a mapped netlist: total, flops, clock gates, macros and Vt shares."""
+"""Cell counts of a mapped netlist."""
 
 import collections
 import re

@@ -1,4 +1,4 @@
-"""Small PNG of a placed block: cell density, macros and pins. Run as openroad -python -exit layout_picture.py DB PNG."""
+"""Small PNG of a placed block, run as openroad -python -exit layout_picture.py DB PNG."""
 
 import struct
 import sys
