@@ -306,7 +306,7 @@ Where requests meet
      - always different banks; the banks swap only after CFAR is done, and
        the input waits at the range-bin boundary until then
    * - two read-modify-writes of one bin
-     - 256 advances apart (one per pass), far more than the 3-cycle loop
+     - 256 advances apart (one per pass), far more than the 4-cycle loop
    * - detection FIFO full and a new detection
      - CFAR stalls; fullness is judged before a pop of the same cycle
    * - detection FIFO empty

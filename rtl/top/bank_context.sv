@@ -34,9 +34,22 @@ module bank_context (
     end
   end
 
-  assign cfar_range_index = bank_range_index[cfar_bank];
-  assign cfar_guard       = bank_guard[cfar_bank];
-  assign cfar_train       = bank_train[cfar_bank];
-  assign cfar_alpha       = bank_alpha[cfar_bank];
+  // The outputs are registered because they fan out across the whole CFAR.
+  // They follow cfar_bank one cycle late. That is safe because the first read
+  // of a pass comes at least one cycle after the pass starts, and CFAR keeps
+  // its bank until every word of the pass has retired.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cfar_range_index <= '0;
+      cfar_guard       <= '0;
+      cfar_train       <= '0;
+      cfar_alpha       <= '0;
+    end else begin
+      cfar_range_index <= bank_range_index[cfar_bank];
+      cfar_guard       <= bank_guard[cfar_bank];
+      cfar_train       <= bank_train[cfar_bank];
+      cfar_alpha       <= bank_alpha[cfar_bank];
+    end
+  end
 
 endmodule

@@ -1,7 +1,8 @@
 // Two ping-pong banks of two 128x64 register files, bins 0-127 and 128-255.
 // The integration reads and writes the filling bank while CFAR reads the other
-// one, so the two never meet on a macro. Every macro's read data is registered
-// before the select towards its reader.
+// one, so the two never meet on a macro. Every macro's read data is registered,
+// then selected for each reader and registered again, so a read word reaches
+// its reader three cycles after the read.
 module bank_memory #(
   parameter int WORD_WIDTH = 42
 ) (
@@ -114,7 +115,10 @@ module bank_memory #(
     end
   end
 
-  assign integration_read_data = read_register[integration_macro_data];
-  assign cfar_read_data        = read_register[cfar_macro_data];
+  // Reader registers
+  always_ff @(posedge clk) begin
+    integration_read_data <= read_register[integration_macro_data];
+    cfar_read_data        <= read_register[cfar_macro_data];
+  end
 
 endmodule

@@ -1,7 +1,9 @@
 // CFAR pass sequencing: one pass per completed bank, in bank order.
 // A pass reads bins -(G+T) to 255+(G+T) with circular wrap. A read is issued
 // only when the detection FIFO has room for every word still in the CFAR
-// pipeline, so the pipeline itself never stalls.
+// pipeline, so the pipeline itself never stalls. The room is judged one cycle
+// ahead, with two words of margin for the read and the FIFO write that can
+// come in between.
 module cfar_control #(
   parameter int FIFO_DEPTH = 64
 ) (
@@ -28,6 +30,7 @@ module cfar_control #(
   logic [4:0] train_cells;
   logic [4:0] span;
   logic [8:0] total_reads;
+  logic       room;
   logic       start;
   logic       issue;
   logic       finish;
@@ -37,8 +40,7 @@ module cfar_control #(
   assign total_reads = 9'd256 + {3'd0, span, 1'b0};
 
   assign start  = ~running & bank_full[cfar_bank];
-  assign issue  = running & (read_count != total_reads)
-                & ({1'b0, fifo_count} + {4'd0, outstanding} < 8'(FIFO_DEPTH));
+  assign issue  = running & (read_count != total_reads) & room;
   assign finish = running & (read_count == total_reads) & (outstanding == 4'd0);
 
   always_ff @(posedge clk) begin
@@ -48,6 +50,7 @@ module cfar_control #(
       cfar_bank   <= 1'b0;
       read_count  <= '0;
       outstanding <= '0;
+      room        <= 1'b0;
       read_enable <= 1'b0;
       pass_start  <= 1'b0;
       done        <= 1'b0;
@@ -69,6 +72,7 @@ module cfar_control #(
         end
       end
       outstanding <= outstanding + {3'd0, issue} - {3'd0, retire};
+      room        <= {1'b0, fifo_count} + {4'd0, outstanding} + 8'd2 < 8'(FIFO_DEPTH);
       read_enable <= issue;
       pass_start  <= start;
       done        <= finish;

@@ -1,8 +1,9 @@
 // CFAR noise sum, threshold product, decision and detection word.
-// The noise estimate is lead + trail in its own register, the product with
-// alpha is split into two 4-bit halves and added one cycle later, and a bin
-// is detected when 16 x[k] exceeds the product. Every word that entered the
-// window retires at the last stage, detected or not.
+// The noise estimate is lead + trail in its own register. The product with
+// alpha takes three stages: four partial products with two bits of alpha
+// each, then two pair sums, then the product. A bin is detected when 16 x[k]
+// exceeds the product, and every word that entered the window retires at the
+// last stage, detected or not.
 module cfar_threshold #(
   parameter int VALUE_WIDTH = 40,
   parameter int SUM_WIDTH = 44
@@ -36,27 +37,32 @@ module cfar_threshold #(
   import residue_pkg::*;
 
   localparam int NOISE_WIDTH = SUM_WIDTH + 1;
-  localparam int PARTIAL_WIDTH = NOISE_WIDTH + 4;
+  localparam int PARTIAL_WIDTH = NOISE_WIDTH + 2;
+  localparam int PAIR_WIDTH = NOISE_WIDTH + 4;
   localparam int PRODUCT_WIDTH = NOISE_WIDTH + 8;
+  localparam int STAGES = 5;
   localparam int WORD_WIDTH = VALUE_WIDTH + 2;
   localparam int POWER_FIELD = 44;
 
-  logic [3:1]                   stage_valid;
-  logic [3:1]                   stage_output;
-  logic [3:1][7:0]              stage_bin;
-  logic [3:1][WORD_WIDTH-1:0]   stage_center;
-  logic [NOISE_WIDTH-1:0]       noise;
-  logic [1:0]                   noise_res;
-  logic [PARTIAL_WIDTH-1:0]     partial_low;
-  logic [PARTIAL_WIDTH-1:0]     partial_high;
-  logic [1:0]                   partial_res;
-  logic [PRODUCT_WIDTH-1:0]     product;
-  logic [1:0]                   product_res;
-  logic [1:0]                   alpha_res;
-  logic [1:0]                   range_res;
-  logic [1:0]                   bin_res;
-  logic [PRODUCT_WIDTH-1:0]     scaled_center;
-  logic [VALUE_WIDTH-1:0]       center_value;
+  logic [STAGES-1:1]                 stage_valid;
+  logic [STAGES-1:1]                 stage_output;
+  logic [STAGES-1:1][7:0]            stage_bin;
+  logic [STAGES-1:1][WORD_WIDTH-1:0] stage_center;
+  logic [NOISE_WIDTH-1:0]            noise;
+  logic [1:0]                        noise_res;
+  logic [3:0][PARTIAL_WIDTH-1:0]     partial;
+  logic [1:0]                        partial_res;
+  logic [PAIR_WIDTH-1:0]             pair_low;
+  logic [PAIR_WIDTH-1:0]             pair_high;
+  logic [1:0]                        pair_res;
+  logic [PRODUCT_WIDTH-1:0]          product;
+  logic [1:0]                        product_res;
+  logic [1:0]                        alpha_res;
+  logic [1:0]                        range_res;
+  logic [1:0]                        bin_res;
+  logic [1:0]                        fields_res;
+  logic [PRODUCT_WIDTH-1:0]          scaled_center;
+  logic [VALUE_WIDTH-1:0]            center_value;
 
   // Valid, bin and center alongside the arithmetic
   always_ff @(posedge clk) begin
@@ -64,14 +70,14 @@ module cfar_threshold #(
       stage_valid  <= '0;
       stage_output <= '0;
     end else begin
-      stage_valid  <= {stage_valid[2:1], sums_valid};
-      stage_output <= {stage_output[2:1], output_valid};
+      stage_valid  <= {stage_valid[STAGES-2:1], sums_valid};
+      stage_output <= {stage_output[STAGES-2:1], output_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_bin    <= {stage_bin[2:1], bin};
-    stage_center <= {stage_center[2:1], center};
+    stage_bin    <= {stage_bin[STAGES-2:1], bin};
+    stage_center <= {stage_center[STAGES-2:1], center};
   end
 
   // Noise estimate
@@ -102,18 +108,28 @@ module cfar_threshold #(
     .residue(alpha_res)
   );
 
-  always_ff @(posedge clk) begin
-    partial_low  <= PARTIAL_WIDTH'(noise) * PARTIAL_WIDTH'(alpha[3:0]);
-    partial_high <= PARTIAL_WIDTH'(noise) * PARTIAL_WIDTH'(alpha[7:4]);
-    partial_res  <= residue_mul(noise_res, alpha_res);
+  for (genvar part = 0; part < 4; part++) begin : g_partial
+    always_ff @(posedge clk) begin
+      partial[part] <= PARTIAL_WIDTH'(noise) * PARTIAL_WIDTH'(alpha[2*part+1:2*part]);
+    end
   end
 
   always_ff @(posedge clk) begin
-    product     <= {4'd0, partial_low} + {partial_high, 4'd0};
-    product_res <= partial_res;
+    partial_res <= residue_mul(noise_res, alpha_res);
   end
 
-  assign product_load = stage_valid[2];
+  always_ff @(posedge clk) begin
+    pair_low  <= {2'd0, partial[0]} + {partial[1], 2'd0};
+    pair_high <= {2'd0, partial[2]} + {partial[3], 2'd0};
+    pair_res  <= partial_res;
+  end
+
+  always_ff @(posedge clk) begin
+    product     <= {4'd0, pair_low} + {pair_high, 4'd0};
+    product_res <= pair_res;
+  end
+
+  assign product_load = stage_valid[3];
 
   residue_checker #(
     .WIDTH(PRODUCT_WIDTH)
@@ -128,7 +144,7 @@ module cfar_threshold #(
   );
 
   // Decision and detection word
-  assign center_value  = stage_center[3][WORD_WIDTH-1:2];
+  assign center_value  = stage_center[STAGES-1][WORD_WIDTH-1:2];
   assign scaled_center = {{(PRODUCT_WIDTH - VALUE_WIDTH - 4){1'b0}}, center_value, 4'd0};
 
   mod3_unsigned #(
@@ -141,27 +157,32 @@ module cfar_threshold #(
   mod3_unsigned #(
     .WIDTH(8)
   ) u_bin_residue (
-    .value  (stage_bin[3]),
+    .value  (stage_bin[STAGES-2]),
     .residue(bin_res)
   );
+
+  // Residue of the range and bin fields, one stage ahead of the word
+  always_ff @(posedge clk) begin
+    fields_res <= residue_add(range_res, bin_res);
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       retire          <= 1'b0;
       detection_valid <= 1'b0;
     end else begin
-      retire          <= stage_valid[3];
-      detection_valid <= stage_output[3] & (scaled_center > product);
+      retire          <= stage_valid[STAGES-1];
+      detection_valid <= stage_output[STAGES-1] & (scaled_center > product);
     end
   end
 
   // Bits 63:2 weigh 4**n, so the word's residue is the sum of its fields' residues
   always_ff @(posedge clk) begin
     detection <= {range_index,
-                  stage_bin[3],
+                  stage_bin[STAGES-1],
                   {(POWER_FIELD - VALUE_WIDTH){1'b0}},
                   center_value,
-                  residue_add(residue_add(range_res, bin_res), stage_center[3][1:0])};
+                  residue_add(fields_res, stage_center[STAGES-1][1:0])};
   end
 
 endmodule

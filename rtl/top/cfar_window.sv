@@ -43,18 +43,17 @@ module cfar_window #(
   localparam int TRAIN_MAX = 16;
   localparam int GUARD_MAX = 3;
 
-  logic                                  read_pending;
+  logic [1:0]                            read_pending;
   logic                                  arrive;
   logic                                  line_clk;
-  logic [TRAIN_MAX-1:0][WORD_WIDTH-1:0]  trail_line;
-  logic [GUARD_MAX:0][WORD_WIDTH-1:0]    front_guard;
-  logic [GUARD_MAX-1:0][WORD_WIDTH-1:0]  back_guard;
-  logic [TRAIN_MAX-1:0][WORD_WIDTH-1:0]  lead_line;
-  logic [TRAIN_MAX-1:0]                  trail_valid;
-  logic [GUARD_MAX:0]                    front_guard_valid;
-  logic [GUARD_MAX-1:0]                  back_guard_valid;
-  logic [TRAIN_MAX-1:0]                  lead_valid;
-  logic                                  center_valid;
+  logic [TRAIN_MAX-2:0][WORD_WIDTH-1:0]  trail_line;
+  logic [GUARD_MAX-1:0][WORD_WIDTH-1:0]  front_guard;
+  logic [GUARD_MAX-2:0][WORD_WIDTH-1:0]  back_guard;
+  logic [TRAIN_MAX-2:0][WORD_WIDTH-1:0]  lead_line;
+  logic [TRAIN_MAX-2:0]                  trail_valid;
+  logic [GUARD_MAX-1:0]                  front_guard_valid;
+  logic [GUARD_MAX-2:0]                  back_guard_valid;
+  logic [TRAIN_MAX-2:0]                  lead_valid;
   logic [1:0]                            train_select;
   logic [8:0]                            arrived;
   logic [5:0]                            warm_up;
@@ -62,27 +61,29 @@ module cfar_window #(
   logic [WORD_WIDTH-1:0]                 lead_add;
   logic [WORD_WIDTH-1:0]                 lead_drop;
   logic                                  trail_drop_valid;
+  logic                                  center_valid;
   logic                                  lead_add_valid;
-  logic                                  lead_drop_valid;
-  logic [VALUE_WIDTH-1:0]                trail_drop_value;
-  logic [VALUE_WIDTH-1:0]                lead_add_value;
-  logic [VALUE_WIDTH-1:0]                lead_drop_value;
-  logic [1:0]                            trail_drop_res;
-  logic [1:0]                            lead_add_res;
-  logic [1:0]                            lead_drop_res;
+  logic [WORD_WIDTH-1:0]                 trail_drop_next;
+  logic [WORD_WIDTH-1:0]                 center_next;
+  logic [WORD_WIDTH-1:0]                 lead_add_next;
+  logic [WORD_WIDTH-1:0]                 lead_drop_next;
+  logic                                  trail_drop_next_valid;
+  logic                                  center_next_valid;
+  logic                                  lead_add_next_valid;
+  logic                                  lead_drop_next_valid;
 
-  // Word arrival, two cycles after the read
+  // Word arrival, three cycles after the read
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_pending <= 1'b0;
+      read_pending <= '0;
       arrive       <= 1'b0;
     end else begin
-      read_pending <= read_enable;
-      arrive       <= read_pending;
+      read_pending <= {read_pending[0], read_enable};
+      arrive       <= read_pending[1];
     end
   end
 
-  assign read_load = read_pending;
+  assign read_load = read_pending[1];
   assign sums_load = arrive;
 
   residue_checker #(
@@ -99,8 +100,10 @@ module cfar_window #(
 
   // Delay line
   // The line is cut into four segments (trailing cells, guard, guard, leading
-  // cells), and each segment feeds the next from its selected tap. That keeps
-  // every tap a small mux and lines the window up for any G and T.
+  // cells), and each segment feeds the next from its selected tap. A tap is a
+  // register of its own, zero while its cell is empty. On every arrival it
+  // loads the cell one place before it, so no tap select sits in front of the
+  // sums. The last cell of each segment is the tap itself.
   clock_gate u_line_gate (
     .clk        (clk),
     .enable     (arrive),
@@ -111,10 +114,10 @@ module cfar_window #(
   assign train_select = (train == 2'd3) ? 2'd2 : train;
 
   always_ff @(posedge line_clk) begin
-    trail_line  <= {trail_line[TRAIN_MAX-2:0], word};
-    front_guard <= {front_guard[GUARD_MAX-1:0], trail_drop};
-    back_guard  <= {back_guard[GUARD_MAX-2:0], center};
-    lead_line   <= {lead_line[TRAIN_MAX-2:0], lead_add};
+    trail_line  <= {trail_line[TRAIN_MAX-3:0], word};
+    front_guard <= {front_guard[GUARD_MAX-2:0], trail_drop};
+    back_guard  <= {back_guard[GUARD_MAX-3:0], center};
+    lead_line   <= {lead_line[TRAIN_MAX-3:0], lead_add};
   end
 
   always_ff @(posedge clk) begin
@@ -124,56 +127,88 @@ module cfar_window #(
       back_guard_valid  <= '0;
       lead_valid        <= '0;
     end else if (arrive) begin
-      trail_valid       <= {trail_valid[TRAIN_MAX-2:0], 1'b1};
-      front_guard_valid <= {front_guard_valid[GUARD_MAX-1:0], trail_drop_valid};
-      back_guard_valid  <= {back_guard_valid[GUARD_MAX-2:0], center_valid};
-      lead_valid        <= {lead_valid[TRAIN_MAX-2:0], lead_add_valid};
+      trail_valid       <= {trail_valid[TRAIN_MAX-3:0], 1'b1};
+      front_guard_valid <= {front_guard_valid[GUARD_MAX-2:0], trail_drop_valid};
+      back_guard_valid  <= {back_guard_valid[GUARD_MAX-3:0], center_valid};
+      lead_valid        <= {lead_valid[TRAIN_MAX-3:0], lead_add_valid};
     end
   end
 
-  // Taps
+  // Cells before the taps
   always_comb begin
     case (train_select)
       2'd0: begin
-        trail_drop       = trail_line[3];
-        trail_drop_valid = trail_valid[3];
-        lead_drop        = lead_line[3];
-        lead_drop_valid  = lead_valid[3];
+        trail_drop_next       = trail_line[2];
+        trail_drop_next_valid = trail_valid[2];
+        lead_drop_next        = lead_line[2];
+        lead_drop_next_valid  = lead_valid[2];
       end
       2'd1: begin
-        trail_drop       = trail_line[7];
-        trail_drop_valid = trail_valid[7];
-        lead_drop        = lead_line[7];
-        lead_drop_valid  = lead_valid[7];
+        trail_drop_next       = trail_line[6];
+        trail_drop_next_valid = trail_valid[6];
+        lead_drop_next        = lead_line[6];
+        lead_drop_next_valid  = lead_valid[6];
       end
       default: begin
-        trail_drop       = trail_line[15];
-        trail_drop_valid = trail_valid[15];
-        lead_drop        = lead_line[15];
-        lead_drop_valid  = lead_valid[15];
+        trail_drop_next       = trail_line[14];
+        trail_drop_next_valid = trail_valid[14];
+        lead_drop_next        = lead_line[14];
+        lead_drop_next_valid  = lead_valid[14];
       end
     endcase
   end
 
-  assign center       = front_guard[guard];
-  assign center_valid = front_guard_valid[guard];
-
   always_comb begin
     if (guard == 2'd0) begin
-      lead_add       = center;
-      lead_add_valid = center_valid;
+      center_next       = trail_drop;
+      center_next_valid = trail_drop_valid;
     end else begin
-      lead_add       = back_guard[guard - 2'd1];
-      lead_add_valid = back_guard_valid[guard - 2'd1];
+      center_next       = front_guard[guard - 2'd1];
+      center_next_valid = front_guard_valid[guard - 2'd1];
     end
   end
 
-  assign trail_drop_value = trail_drop_valid ? trail_drop[WORD_WIDTH-1:2] : '0;
-  assign trail_drop_res   = trail_drop_valid ? trail_drop[1:0] : 2'd0;
-  assign lead_add_value   = lead_add_valid ? lead_add[WORD_WIDTH-1:2] : '0;
-  assign lead_add_res     = lead_add_valid ? lead_add[1:0] : 2'd0;
-  assign lead_drop_value  = lead_drop_valid ? lead_drop[WORD_WIDTH-1:2] : '0;
-  assign lead_drop_res    = lead_drop_valid ? lead_drop[1:0] : 2'd0;
+  always_comb begin
+    case (guard)
+      2'd0: begin
+        lead_add_next       = trail_drop;
+        lead_add_next_valid = trail_drop_valid;
+      end
+      2'd1: begin
+        lead_add_next       = center;
+        lead_add_next_valid = center_valid;
+      end
+      2'd2: begin
+        lead_add_next       = back_guard[0];
+        lead_add_next_valid = back_guard_valid[0];
+      end
+      default: begin
+        lead_add_next       = back_guard[1];
+        lead_add_next_valid = back_guard_valid[1];
+      end
+    endcase
+  end
+
+  // Taps
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      trail_drop       <= '0;
+      center           <= '0;
+      lead_add         <= '0;
+      lead_drop        <= '0;
+      trail_drop_valid <= 1'b0;
+      center_valid     <= 1'b0;
+      lead_add_valid   <= 1'b0;
+    end else if (arrive) begin
+      trail_drop       <= trail_drop_next_valid ? trail_drop_next : '0;
+      center           <= center_next_valid ? center_next : '0;
+      lead_add         <= lead_add_next_valid ? lead_add_next : '0;
+      lead_drop        <= lead_drop_next_valid ? lead_drop_next : '0;
+      trail_drop_valid <= trail_drop_next_valid;
+      center_valid     <= center_next_valid;
+      lead_add_valid   <= lead_add_next_valid;
+    end
+  end
 
   // Running sums
   localparam int PAD = SUM_WIDTH - VALUE_WIDTH;
@@ -185,10 +220,10 @@ module cfar_window #(
       trail     <= '0;
       trail_res <= 2'd0;
     end else if (arrive) begin
-      trail     <= trail + {{PAD{1'b0}}, word[WORD_WIDTH-1:2]} - {{PAD{1'b0}}, trail_drop_value};
-      trail_res <= residue_sub(residue_add(trail_res, word[1:0]), trail_drop_res);
-      lead      <= lead + {{PAD{1'b0}}, lead_add_value} - {{PAD{1'b0}}, lead_drop_value};
-      lead_res  <= residue_sub(residue_add(lead_res, lead_add_res), lead_drop_res);
+      trail     <= trail + {{PAD{1'b0}}, word[WORD_WIDTH-1:2]} - {{PAD{1'b0}}, trail_drop[WORD_WIDTH-1:2]};
+      trail_res <= residue_sub(residue_add(trail_res, word[1:0]), trail_drop[1:0]);
+      lead      <= lead + {{PAD{1'b0}}, lead_add[WORD_WIDTH-1:2]} - {{PAD{1'b0}}, lead_drop[WORD_WIDTH-1:2]};
+      lead_res  <= residue_sub(residue_add(lead_res, lead_add[1:0]), lead_drop[1:0]);
     end
   end
 

@@ -188,7 +188,6 @@ module fft_top #(
     .config_loaded (config_loaded),
     .transfer      (in_valid),
     .transfer_last (in_valid[0] & in_last[0]),
-    .cube_ready    (cube_ready),
     .cfar_done     (cfar_done),
     .cfar_done_bank(cfar_done_bank),
     .ready_next    (ready_next),

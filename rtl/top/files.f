@@ -1,3 +1,10 @@
+rtl/common/residue_pkg.sv
+rtl/common/mod3_unsigned.sv
+rtl/common/mod3_signed.sv
+rtl/common/clock_gate.sv
+rtl/common/sync_2ff.sv
+rtl/common/regfile_128x64.sv
+rtl/common/regfile_64x64.sv
 rtl/top/residue_checker.sv
 rtl/top/reset_synchronizer.sv
 rtl/top/cube_port.sv

@@ -3,7 +3,8 @@
 // we have issued, so the occupancy of every 12-entry lane FIFO is known and
 // fc_adv goes out only when all four hold a word. A range bin starts only into
 // a bank that CFAR has released, and a cube_last is followed by two dummy
-// frames that carry the last range bin out of the lanes.
+// frames that carry the last range bin out of the lanes. The transfers and
+// the ready decisions each pass one register between here and the west pins.
 module flow_control #(
   parameter int FIFO_DEPTH = 12,
   parameter int POP_LATENCY = 5,
@@ -14,7 +15,6 @@ module flow_control #(
   input  logic       config_loaded,
   input  logic [3:0] transfer,
   input  logic       transfer_last,
-  input  logic [3:0] cube_ready,
   input  logic       cfar_done,
   input  logic       cfar_done_bank,
   output logic [3:0] ready_next,
@@ -25,6 +25,8 @@ module flow_control #(
   output logic [9:0] range_index
 );
 
+  logic [3:0]            counted;
+  logic                  counted_last;
   logic [3:0][3:0]       held;
   logic [3:0][4:0]       available;
   logic [3:0][4:0]       held_after;
@@ -42,10 +44,24 @@ module flow_control #(
   logic                  issue_dummy;
   logic                  range_end;
   logic                  cube_end;
+  logic [3:0]            ready_decision;
+  logic [3:0]            ready_at_port;
+  logic [3:0]            ready_before;
+
+  // Transfers reach us one cycle after the port register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      counted      <= '0;
+      counted_last <= 1'b0;
+    end else begin
+      counted      <= transfer;
+      counted_last <= transfer_last;
+    end
+  end
 
   // Advance decision
   for (genvar lane = 0; lane < 4; lane++) begin : g_available
-    assign available[lane]     = {1'b0, held[lane]} + {4'd0, transfer[lane]};
+    assign available[lane]     = {1'b0, held[lane]} + {4'd0, counted[lane]};
     assign lane_has_word[lane] = available[lane] != 5'd0;
     assign held_after[lane]    = available[lane] - {4'd0, issue};
     assign held_next[lane]     = held_after[lane][3:0];
@@ -57,7 +73,7 @@ module flow_control #(
   assign issue_dummy = ~rst & draining;
   assign range_start = issue & at_boundary;
   assign range_end   = issue & (&advance_count);
-  assign cube_end    = range_end & (last_pending | transfer_last);
+  assign cube_end    = range_end & (last_pending | counted_last);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -111,15 +127,22 @@ module flow_control #(
       end else if (draining) begin
         drain_count <= drain_count - 10'd1;
       end
-      last_pending <= (last_pending | transfer_last) & ~cube_end;
+      last_pending <= (last_pending | counted_last) & ~cube_end;
     end
   end
 
   // Ready from the worst-case FIFO occupancy
   // An advance frees its FIFO entry only POP_LATENCY cycles after we issue it,
-  // so recent advances still count as occupied, and a word can be on its way
-  // from the pins in this cycle and the next. An advance issued now moves one
-  // word from held to recent, so the bound does not depend on it.
+  // so recent advances still count as occupied. An advance issued now moves
+  // one word from held to recent, so the bound does not depend on it.
+  //
+  // A decision made now opens the port two cycles later, through ready_next
+  // and the port register. Besides the counted words, a word can still come
+  // from each of the three cycles before that: the one whose transfer is in
+  // the port register now, and the two that the port's ready allows now and
+  // in the next cycle. We keep our own copies of the port's ready, so the
+  // decision never waits for a signal from the west pins. In a steady stream
+  // the bound is 1 counted + 3 + 1 + 5 recent = 10 words of the 12.
   always_ff @(posedge clk) begin
     if (rst) begin
       recent_advances <= '0;
@@ -136,9 +159,24 @@ module flow_control #(
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_ready
-    assign ready_next[lane] = ~rst & config_loaded
-                            & ({1'b0, available[lane]} + {5'd0, cube_ready[lane]} + 6'd1 + {2'd0, recent_count}
-                               <= 6'(FIFO_DEPTH));
+    assign ready_decision[lane] = ~rst & config_loaded
+                                & ({1'b0, available[lane]} + {5'd0, ready_before[lane]} + {5'd0, ready_at_port[lane]}
+                                   + {5'd0, ready_next[lane]} + 6'd1 + {2'd0, recent_count}
+                                   <= 6'(FIFO_DEPTH));
+  end
+
+  // ready_next is the pipeline register towards the west port register, and
+  // ready_at_port is an exact copy of that port register.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_next    <= '0;
+      ready_at_port <= '0;
+      ready_before  <= '0;
+    end else begin
+      ready_next    <= ready_decision;
+      ready_at_port <= ready_next;
+      ready_before  <= ready_at_port;
+    end
   end
 
 endmodule

@@ -1,8 +1,9 @@
 // Power integration over four passes into the filling bank.
 // Word p of a pass belongs to bin bitrev8(p). Pass 0 writes the lane sum, and
-// passes 1 to 3 read the bin two cycles ahead, register the read data and add
-// the new sum to it. After the last write of pass 3 the bank goes to CFAR and
-// the other bank fills.
+// passes 1 to 3 read the bin as the word is captured. The bank returns the
+// word three cycles later, one cycle after the lane sum, so the sum waits a
+// cycle before the adder. After the last write of pass 3 the bank goes to CFAR
+// and the other bank fills.
 module integration #(
   parameter int TOTAL_WIDTH = 38,
   parameter int INTEGRATED_WIDTH = 40
@@ -42,10 +43,13 @@ module integration #(
   logic [7:0]                  position;
   logic                        fill_bank;
   logic [7:0]                  bin;
-  logic                        tag_valid;
-  logic [1:0][1:0]             tag_pass;
-  logic [1:0][7:0]             tag_bin;
-  logic [1:0]                  tag_bank;
+  logic [1:0]                  tag_valid;
+  logic [2:0][1:0]             tag_pass;
+  logic [2:0][7:0]             tag_bin;
+  logic [2:0]                  tag_bank;
+  logic                        aligned_valid;
+  logic [TOTAL_WIDTH-1:0]      aligned_total;
+  logic [1:0]                  aligned_res;
   logic                        last_write;
   logic [INTEGRATED_WIDTH-1:0] stored_value;
   logic [1:0]                  stored_res;
@@ -85,22 +89,22 @@ module integration #(
   // Word tags alongside the power sum
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_valid <= 1'b0;
+      tag_valid <= '0;
     end else begin
-      tag_valid <= captured_valid;
+      tag_valid <= {tag_valid[0], captured_valid};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_pass <= {tag_pass[0], pass};
-    tag_bin  <= {tag_bin[0], bin};
-    tag_bank <= {tag_bank[0], fill_bank};
+    tag_pass <= {tag_pass[1:0], pass};
+    tag_bin  <= {tag_bin[1:0], bin};
+    tag_bank <= {tag_bank[1:0], fill_bank};
   end
 
   // Read data check
   assign stored_value = read_data[INTEGRATED_WIDTH+1:2];
   assign stored_res   = read_data[1:0];
-  assign read_load    = tag_valid & (tag_pass[0] != 2'd0);
+  assign read_load    = tag_valid[1] & (tag_pass[1] != 2'd0);
 
   residue_checker #(
     .WIDTH(INTEGRATED_WIDTH)
@@ -114,16 +118,30 @@ module integration #(
     .mismatch (read_mismatch)
   );
 
-  // Read-modify-write
-  assign addend     = (tag_pass[1] == 2'd0) ? '0 : stored_value;
-  assign addend_res = (tag_pass[1] == 2'd0) ? 2'd0 : stored_res;
-  assign adder_load = total_valid;
+  // Lane sum aligned with the read data
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aligned_valid <= 1'b0;
+    end else begin
+      aligned_valid <= total_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
-    sum        <= addend + {{(INTEGRATED_WIDTH - TOTAL_WIDTH){1'b0}}, total};
-    sum_res    <= residue_add(addend_res, total_res);
-    write_bin  <= tag_bin[1];
-    write_bank <= tag_bank[1];
+    aligned_total <= total;
+    aligned_res   <= total_res;
+  end
+
+  // Read-modify-write
+  assign addend     = (tag_pass[2] == 2'd0) ? '0 : stored_value;
+  assign addend_res = (tag_pass[2] == 2'd0) ? 2'd0 : stored_res;
+  assign adder_load = aligned_valid;
+
+  always_ff @(posedge clk) begin
+    sum        <= addend + {{(INTEGRATED_WIDTH - TOTAL_WIDTH){1'b0}}, aligned_total};
+    sum_res    <= residue_add(addend_res, aligned_res);
+    write_bin  <= tag_bin[2];
+    write_bank <= tag_bank[2];
   end
 
   always_ff @(posedge clk) begin
@@ -131,8 +149,8 @@ module integration #(
       write_enable <= 1'b0;
       last_write   <= 1'b0;
     end else begin
-      write_enable <= total_valid;
-      last_write   <= total_valid & (&tag_pass[1]) & (&tag_bin[1]);
+      write_enable <= aligned_valid;
+      last_write   <= aligned_valid & (&tag_pass[2]) & (&tag_bin[2]);
     end
   end
 
