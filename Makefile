@@ -33,9 +33,10 @@ fft_lane.floorplan: fft_lane.synth
 	  -- $(OPENROAD) flow/fft_lane/floorplan.tcl
 
 fft_lane.place: fft_lane.floorplan
-	$(LANE_ENV) $(STAGE) --name $@ --outputs $(LANE)/place.odb --log $(LANE)/logs/place.log \
+	$(LANE_ENV) $(STAGE) --name $@ --outputs $(LANE)/place.odb $(LANE)/place.v --log $(LANE)/logs/place.log \
 	  --inputs $(LANE)/floorplan.odb $(LANE_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/place.tcl flow/fft_lane/setup.tcl \
 	  -- $(OPENROAD) flow/common/place.tcl
+	python3 flow/scripts/cell_count.py $(LANE)/place.v | tee $(LANE)/reports/place_cells.txt
 	$(STAGE) --name fft_lane.picture --outputs $(LANE)/reports/place.png --log $(LANE)/logs/picture.log \
 	  --inputs $(LANE)/place.odb flow/scripts/layout_picture.py \
 	  -- $(OPENROAD_PYTHON) flow/scripts/layout_picture.py $(LANE)/place.odb $(LANE)/reports/place.png

@@ -21,8 +21,13 @@ global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_worst_slack -max > $build_dir/reports/global_place_slack.txt
 
-# Electrical repair
+# Electrical and setup repair
 repair_design
+estimate_parasitics -placement
+report_worst_slack -max > $build_dir/reports/place_before_repair.txt
+report_tns -max >> $build_dir/reports/place_before_repair.txt
+report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} -digits 1 >> $build_dir/reports/place_before_repair.txt
+repair_timing -setup
 
 # Legalization
 detailed_placement
@@ -42,3 +47,4 @@ check_setup -verbose -unconstrained_endpoints > $build_dir/reports/place_check_s
 tee -file $build_dir/reports/place_area.txt -quiet report_design_area
 
 write_db $build_dir/place.odb
+write_verilog $build_dir/place.v

@@ -77,7 +77,7 @@ puts $handle "set_driving_cell [cell_name BUFx2 $primary_vt]"
 puts $handle "set_load 3.9"
 close $handle
 setundef -zero
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $clock_period -constr $constraint_file {*}$liberty_args {*}$dont_use_args
+abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 
 # Clean-up and ties
 splitnets

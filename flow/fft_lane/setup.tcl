@@ -1,7 +1,6 @@
 # fft_lane settings by stage
 
 set top_module fft_lane
-set clock_period 943
 
 # Synthesis
 set rtl_list rtl/lane/files.f

@@ -17,11 +17,14 @@ def main():
     flavours = collections.Counter()
     macros = collections.Counter()
     buffers = 0
+    taps = 0
     for cell_type, _ in INSTANCE.findall(text):
         if cell_type in KEYWORDS:
             continue
         match = CELL.match(cell_type)
-        if match:
+        if match and match.group(1).startswith("TAPCELL"):
+            taps += 1
+        elif match:
             base = match.group(1)
             flavours[FLAVOUR[match.group(2)]] += 1
             kinds["flop" if re.match(r"(DFF|SDF)", base) else "clock gate" if base.startswith("ICG") else "tie" if base.startswith("TIE") else "logic"] += 1
@@ -31,7 +34,7 @@ def main():
     total = sum(flavours.values())
     print(f"cells {total} (flops {kinds['flop']}, clock gates {kinds['clock gate']}, ties {kinds['tie']}, buffers {buffers})")
     print("Vt " + ", ".join(f"{name} {flavours[name]} ({flavours[name] / total:.1%})" for name in ("LVT", "RVT", "SLVT")))
-    print("macros " + ", ".join(f"{name} {count}" for name, count in sorted(macros.items())))
+    print("macros " + ", ".join(f"{name} {count}" for name, count in sorted(macros.items())) + (f", taps {taps}" if taps else ""))
 
 
 if __name__ == "__main__":
