@@ -49,6 +49,9 @@ close $handle
 read_verilog -overwrite $clock_gate_file
 hierarchy -check -top $top_module
 
+# Assertions are for simulation only
+chformal -remove
+
 # Hierarchy that later ECOs need
 foreach module $keep_modules {
   setattr -mod -set keep_hierarchy 1 $module*
