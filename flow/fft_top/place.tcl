@@ -141,13 +141,16 @@ foreach k {0 1 2 3} {
 
 # Port registers of the fault code and the detections beside their pins. A
 # port register may sit behind the port buffer and an inverter, since the
-# scan flops drive QN only.
+# scan flops drive QN only. They come out east to west by their pin, which
+# is the order in which pack_east fills a row.
 proc port_registers {pattern} {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
       continue
     }
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
     set outward [expr {[$bterm getIoType] eq "OUTPUT"}]
     set nets [list [$bterm getNet]]
     for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
@@ -158,7 +161,7 @@ proc port_registers {pattern} {
           set master [$inst getMaster]
           if {[$master isSequential] && ![$master isBlock]} {
             if {[$iterm isOutputSignal] == $outward} {
-              lappend found $inst
+              lappend found [list $pin_x $inst]
             }
           } elseif {[regexp {^(BUF|INV)} [$master getName]]} {
             foreach pin [$inst getITerms] {
@@ -172,7 +175,14 @@ proc port_registers {pattern} {
       set nets $next
     }
   }
-  return [lsort -unique $found]
+  set ordered {}
+  foreach entry [lsort -integer -decreasing -index 0 $found] {
+    set inst [lindex $entry 1]
+    if {$inst ni $ordered} {
+      lappend ordered $inst
+    }
+  }
+  return $ordered
 }
 
 # Rows that reach x, nearest to y first

@@ -1,0 +1,104 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at SS with ideal
+clocks and estimated parasitics, since no level has a clock tree yet. Area is
+the placed standard-cell area with taps and macros, and DRC is not counted
+before routing. Each record has the reports' lines, the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - lane, first synthesis
+     - ``70b48b4``
+     - synthesis, stopped at 16.7 min
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_synthesis.rst
+   * - lane, ``BF_WIDTH`` 18
+     - ``d26847e``
+     - placement
+     - -22.5
+     - -233
+     - +10.4
+     -
+     - not run
+     - 7,450 (43%)
+     - lane_placement.rst
+   * - lane, ``BF_WIDTH`` 17, no repair
+     - ``86ad1f2``
+     - placement
+     - -74.2
+     - -1,163
+     -
+     -
+     - not run
+     -
+     - lane_placement.rst
+   * - lane, ``BF_WIDTH`` 17, setup repair
+     - ``f33b697``
+     - placement
+     - -4.3
+     - -11.9
+     - +10.5
+     -
+     - not run
+     - 7,450 (43.1%)
+     - lane_placement.rst
+   * - top, first
+     - ``f218c5b``
+     - placement
+     - -288
+     - -21,762
+     - +16.7
+     - 4,679
+     - not run
+     - 76,730 (59%)
+     - top_placement.rst
+   * - top, pipelined RTL, real M6 abstract
+     - ``88b47d9``
+     - placement
+     - +79.5
+     - 0
+     - +16.4
+     - 0
+     - not run
+     - 72,189 (59%)
+     - top_placement.rst
+   * - top, detection registers by pin
+     - this commit
+     - placement
+     - +87.9
+     - 0
+     - +16.5
+     - 0
+     - not run
+     - 72,186 (59%)
+     - top_placement.rst
+   * - sign-off, function and early
+     - ``dcbb974`` to ``86ad1f2``
+     - lock, design, bench, mutants, early
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff_trial.rst
+
+The top's area and utilization are over its whole core, lanes and macros
+included. The foot alone is at 28.4%.
