@@ -80,7 +80,7 @@ before routing. Each record has the reports' lines, the cause and the fix.
      - 72,189 (59%)
      - top_placement.rst
    * - top, detection registers by pin
-     - this commit
+     - ``061fd11``
      - placement
      - +87.9
      - 0

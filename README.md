@@ -10,23 +10,24 @@ Doppler and queues detections behind a 64-bit valid/ready port. Every adder,
 multiplier, rounding, memory word and CFAR sum carries a modulo-3 residue,
 and any mismatch reaches the 8-bit fault code within 6 core cycles.
 
-![placed fft_lane](runs/fft_lane_place.png)
+![placed fft_top](runs/fft_top_place.png)
 
-The picture is the placed lane (180 x 90 um core, register files on the
-south edge, pins on the north edge). The first placed top is in
+The picture is the placed top: four lanes (orange) in mirrored pairs on the
+west, the foot with its logic and five register files in the south-east, and
+the notch left empty for the safety island. The placed lane is in
 [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures come from commit `FIGURES_COMMIT` and the runs named beside them.
+Figures come from commit `061fd11` and the runs named beside them.
 Nothing here is signed off yet: routing, extraction and the full sign-off run
 have not been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane placed, ideal clock: WNS -4.3 ps, TNS -11.9 ps | runs/lane_placement.rst |
-| placed timing before RTL freeze | within 47 ps | lane -4.3 ps, top TOP_WNS | runs/lane_placement.rst, runs/top_placement.rst |
-| hold at SS and FF | >= 0 | lane placed at SS +10.5 ps; FF not run | runs/lane_placement.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | placed, ideal clock: lane WNS -4.3 ps (TNS -11.9 ps), top +87.9 ps | runs/lane_placement.rst, runs/top_placement.rst |
+| placed timing before RTL freeze | within 47 ps | lane -4.3 ps, top +87.9 ps | runs/lane_placement.rst, runs/top_placement.rst |
+| hold at SS and FF | >= 0 | placed at SS: lane +10.5 ps, top +16.5 ps; FF not run | runs/lane_placement.rst, runs/top_placement.rst |
 | throughput | one range bin every 1,024 cycles | 1,024 (`FIGURE range_bin_cycles`) | bench `+test=workload` |
 | fault reaction | within 6 cycles | lane checkers 4, top checkers 3, by design; netlist count not run | doc/specification.rst |
 | SLVT share | at most 25% of cells | lane 0.2%, top 0% | runs/lane_placement.rst |
@@ -35,7 +36,7 @@ have not been made.
 | notch of the L | about 30% of the box | 30.0% | runs/top_placement.rst |
 | routing layers | lane M1-M6, top M1-M7 | set in the flow; nothing routed yet | |
 | static IR drop | 0.8% lane, 1.2% top | not analysed | |
-| size | lane about 25,000, top about 12,000 cells | lane 48,493, top TOP_CELLS (synthesis) | runs/lane_synthesis.rst |
+| size | lane about 25,000, top about 12,000 cells | lane 48,493, top 22,842 (synthesis) | runs/lane_synthesis.rst |
 | bench | all runs pass | 9 of 9 on the RTL | runs/signoff_trial.rst |
 | mutants | 26 of 30, 14 of 20 in control | pass at both levels, two survivors at the top | runs/signoff_trial.rst |
 
