@@ -70,8 +70,9 @@ The test command, which `.ci/run` calls, is
 
 It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
 at both levels, the lane's flow through placement with its gates, the early
-sign-off runs of both levels and the floorplan checks. It takes about an
-hour on 15 cores. Single stages are `make fft_lane.synth`,
+sign-off runs of both levels and the floorplan checks. `.ci/run` from a
+clean clone of commit `88b47d9` passed in 33 minutes on 15 cores, with an
+empty home folder. Single stages are `make fft_lane.synth`,
 `fft_lane.floorplan`, `fft_lane.place`, `fft_lane.views`, `fft_top.synth`,
 `fft_top.floorplan`, `fft_top.place` and `fft_top.check`; results go to
 `build/`, and a stage is redone only when the content of its inputs changes.
