@@ -465,57 +465,64 @@ over 400 cycles for ``det_ready`` stalls.
 Floorplan
 ---------
 
-The die is L-shaped: the safety island fills a north-east notch of about 30%
-of the bounding box. The four lanes are stacked on the west, mirrored in
-pairs that face their shared channel, and the top's own logic fills the
-short leg (the foot) in the south-east.
+The die is L-shaped: the safety island fills a north-east notch of 30% of
+the bounding box. The four lanes are stacked on the west, mirrored in pairs
+that face their shared channel, and the top's own logic fills the short leg
+(the foot) in the south-east.
+
+The lane is sized first. Its synthesized logic at ``W = 17`` is 5,963 um2,
+and we allow 15% for scan flops, the clock tree and repair. With the three
+register files (617 um2) at 46% utilization the core needs
+``(5963 * 1.15 + 617) / 0.46 = 16,250`` um2, which is 180.20 x 90.18 um at
+an aspect of 2:1. A 1.08 um margin on each side gives a lane of 182.36 x
+92.34 um. This is about twice the plan's first estimate of 130 x 66 um,
+because the lane has about twice the planned cells.
+
+The top follows from the lane. Channels 0-1 and 2-3 are 11.88 um (44 rows,
+under the 12 um limit), and the gap between lanes 1 and 2 is 2.16 um, which
+holds rows for repeaters of the nets that cross the lanes. The foot reaches
+up to the top of channel 0-1, and its width is chosen so that the notch is
+30% of the bounding box.
 
 .. list-table::
    :header-rows: 1
 
    * - region
-     - extent (um), first estimate
+     - extent (um)
      - holds
    * - bounding box
-     - 220 x 290
+     - 311.96 x 397.44
      -
    * - notch
-     - x 130 to 220, y 78 to 290
-     - nothing
-   * - lane 0, R0
-     - x 0 to 130, y 0 to 66
-     -
+     - x 184.63 to 311.96, y 105.30 to 397.44
+     - nothing (30.0% of the box)
+   * - lanes 0 to 3
+     - x 0 to 184.63, stacked from y 0
+     - lane 0 R0, lane 1 MX, lane 2 R0, lane 3 MX
    * - channel 0-1
-     - y 66 to 78
-     - cube port registers of lanes 0 and 1, lane registers
-   * - lane 1, MX
-     - y 78 to 144
-     -
-   * - lane 2, R0
-     - y 146 to 212
-     -
+     - 11.88 high, below y 105.30
+     - cube port registers of lanes 0 and 1, the lane registers of all four
    * - channel 2-3
-     - y 212 to 224
+     - 11.88 high
      - cube port registers of lanes 2 and 3
-   * - lane 3, MX
-     - y 224 to 290
-     -
    * - foot
-     - x 130 to 220, y 0 to 78
-     - top logic and its five macros
+     - x 184.63 to 311.96, y 0 to 105.30
+     - top logic and its five register files
 
-The lane outline is sized for 46% utilization. Inside it the stages run west
-to east, the three register files stand on the south edge in stage order
-with their pins facing their stage's logic, the twiddle multiplier takes the
-middle third, and the power stage and port registers sit at the north-east.
-All lane pins are on the lane's north edge: the input stream at the west end,
-clock and reset in the middle, and the rest at the east end.
+Inside the lane the stages run west to east. The three register files stand
+on the south edge in stage order with their pins facing their stage's logic:
+the 128x64 at the west edge with its pins east, a 16.2 um channel for the
+BF1 and BF2 logic, the 64x64 with its pins west into that channel, and the
+32x46 back to back with it, pins east towards BF3. All lane pins are on M5
+along the lane's north edge: the input stream at the west end, clock and
+reset in the middle, and the rest at the east end.
 
 In the foot the four bank macros stand at the east edge in two columns of
-two, pins facing west, with a gap of at least 2 um. The detection FIFO sits by
-the ``det_*`` pins on the south edge and the fault collector in the
-north-west corner of the foot, under the ``fault_code`` pins on the notch's
-inner edge.
+two, pins facing west, 3.03 um apart. The detection FIFO sits by the
+``det_*`` pins on the south edge and the fault collector in the north-west
+corner of the foot, under the ``fault_code`` pins on the notch's south edge.
+Port registers are placed beside their pins before global placement, and the
+lane registers of all four lanes at the mouth of channel 0-1.
 
 Power
 -----

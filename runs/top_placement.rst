@@ -1,12 +1,14 @@
 Top placement
 =============
 
-The top's outline is derived from the lane's real abstract (182.4 x 92.3 um
-with its halo ring, about twice the plan's 130 x 66 um). Four lanes are
+The top's outline is derived from the lane's real abstract, about twice the
+plan's 130 x 66 um (189.6 x 95.3 um at ``BF_WIDTH`` 18 in the first run,
+182.4 x 92.3 um at 17 in the later ones). Four lanes are
 stacked on the west in mirrored pairs, with 11.88 um channels (0-1 and 2-3)
 and a 2.16 um gap between lanes 1 and 2. The foot sits east of lanes 0 and 1
 up to the top of channel 0-1, and the north-east notch is 30.0% of the
-322.2 x 409.3 um bounding box. The die is a six-vertex polygon. Pins are
+bounding box (322.2 x 409.3 um in the first run, 311.96 x 397.44 um in the
+later ones). The die is a six-vertex polygon. Pins are
 placed on tracks by the script, because ``place_pins`` crashes on the
 polygon once a pin region is set. Port, lane and ``fault_code`` registers are
 fixed beside their pins or in channel 0-1 before global placement, because
