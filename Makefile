@@ -56,3 +56,5 @@ ci-flow: fft_lane.place
 
 -include flow/fft_top/top.mk
 -include flow/ci.mk
+-include flow/stages.mk
+-include tests/checks.mk

@@ -2,7 +2,7 @@ Top placement
 =============
 
 The top's outline is derived from the lane's real abstract, about twice the
-plan's 130 x 66 um (189.6 x 95.3 um at ``BF_WIDTH`` 18 in the first run,
+plan's 130 x 66 um (188.46 x 95.31 um at ``BF_WIDTH`` 18 in the first run,
 182.4 x 92.3 um at 17 in the later ones). Four lanes are
 stacked on the west in mirrored pairs, with 11.88 um channels (0-1 and 2-3)
 and a 2.16 um gap between lanes 1 and 2. The foot sits east of lanes 0 and 1
