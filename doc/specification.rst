@@ -440,13 +440,16 @@ registers on the free-running clock:
      - class OR
    * - 3
      - register in channel 0-1
-     -
+     - sticky flag, which is the ``fault_code`` port register
    * - 4
      - sticky flag, which is the ``fault_code`` port register
-     - sticky flag
+     - margin
    * - 5, 6
      - margin
      - margin
+
+The check ``make check-fault-path`` counts these stages in the synthesized
+netlists of both levels and fails above 6.
 
 Injection inverts bit 0 of the predicted residue of the next checked result
 of one class in one lane or in the top, so it always mismatches.
