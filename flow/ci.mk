@@ -12,4 +12,5 @@ ci:
 	signoff run signoff/fft_lane.toml --early build/fft_lane/place.odb
 	$(MAKE) fft_top.synth
 	signoff run signoff/fft_top.toml --early build/fft_top/synth.v
+	$(MAKE) check-x check-fault-path
 	openroad -python -exit flow/scripts/check_floorplan.py
