@@ -38,7 +38,7 @@ have not been made.
 | static IR drop | 0.8% lane, 1.2% top | not analysed | |
 | size | lane about 25,000, top about 12,000 cells | lane 48,493, top 22,842 (synthesis) | runs/lane_synthesis.rst |
 | bench | all runs pass | 9 of 9 on the RTL | runs/signoff_trial.rst |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels, two survivors at the top | runs/signoff_trial.rst |
+| mutants | 26 of 30, 14 of 20 in control | pass at both levels, three survivors at the top | runs/signoff_trial.rst |
 
 ## What is closed and what is open
 
@@ -56,7 +56,9 @@ Open:
   item (`signoff/pending`), and the scan shift simulation has not been run.
 - The lane's combining stages still depend on setup repair at placement;
   the RTL fix (residue tree from the registered sum) is not made.
-- Two surviving mutants at the top want better tests.
+- Three surviving mutants at the top want better tests. One of them shows
+  that a dead checker goes unnoticed while another checker of its class
+  fires in the same cycle of an injection.
 - Coverage, the four-state Icarus run, flat timing, the IR-drop figures and
   the netlist count of the fault path are not run.
 - RTL freeze has not been declared.
