@@ -89,6 +89,26 @@ before routing. Each record has the reports' lines, the cause and the fix.
      - not run
      - 72,186 (59%)
      - top_placement.rst
+   * - lane, scan chains and clock tree
+     - this commit
+     - clock tree
+     - -1.9 (FF +193.6)
+     - -2.6
+     - +11.8 (FF +6.9)
+     -
+     - not run
+     - 7,229 (44%)
+     - lane_cts_route.rst
+   * - lane, first routing
+     - this commit
+     - detailed route, stopped at iteration 1
+     - -57.6 (global route)
+     - -5,490
+     - -2.0
+     - 0
+     - 11,625 router markers
+     -
+     - lane_cts_route.rst
    * - sign-off, function and early
      - ``dcbb974`` to ``86ad1f2``
      - lock, design, bench, mutants, early
