@@ -90,7 +90,7 @@ before routing. Each record has the reports' lines, the cause and the fix.
      - 72,186 (59%)
      - top_placement.rst
    * - lane, scan chains and clock tree
-     - this commit
+     - ``f04f170``
      - clock tree
      - -1.9 (FF +193.6)
      - -2.6
@@ -100,7 +100,7 @@ before routing. Each record has the reports' lines, the cause and the fix.
      - 7,229 (44%)
      - lane_cts_route.rst
    * - lane, first routing
-     - this commit
+     - ``f04f170``
      - detailed route, stopped at iteration 1
      - -57.6 (global route)
      - -5,490

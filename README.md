@@ -19,22 +19,23 @@ the notch left empty for the safety island. The placed lane is in
 
 ## Targets and results
 
-Figures come from commit `061fd11` and the runs named beside them.
+Figures come from commits `061fd11` (placement) and `f04f170` (the lane's
+clock tree), and the runs named beside them.
 Nothing here is signed off yet: routing, extraction and the full sign-off run
 have not been made.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup at SS | 943 ps, WNS >= 0 | placed, ideal clock: lane WNS -4.3 ps (TNS -11.9 ps), top +87.9 ps | runs/lane_placement.rst, runs/top_placement.rst |
-| placed timing before RTL freeze | within 47 ps | lane -4.3 ps, top +87.9 ps | runs/lane_placement.rst, runs/top_placement.rst |
-| hold at SS and FF | >= 0 | placed at SS: lane +10.5 ps, top +16.5 ps; FF not run | runs/lane_placement.rst, runs/top_placement.rst |
+| placed timing before RTL freeze | within 47 ps | lane -4.3 ps (-1.9 ps after its clock tree), top +87.9 ps | runs/lane_placement.rst, runs/lane_cts_route.rst, runs/top_placement.rst |
+| hold at SS and FF | >= 0 | lane after its clock tree: SS +11.8 ps, FF +6.9 ps; top placed at SS +16.5 ps | runs/lane_cts_route.rst, runs/top_placement.rst |
 | throughput | one range bin every 1,024 cycles | 1,024 (`FIGURE range_bin_cycles`) | bench `+test=workload` |
-| fault reaction | within 6 cycles | lane checkers 4, top checkers 3, by design; netlist count not run | doc/specification.rst |
-| SLVT share | at most 25% of cells | lane 0.2%, top 0% | runs/lane_placement.rst |
+| fault reaction | within 6 cycles | worst 4 register stages from a lane checker, 3 from a top checker | `make check-fault-path` |
+| SLVT share | at most 25% of cells | placed: lane 0.2%, top 0%; lane after its clock tree 0.6% | `make check-vt`, runs/lane_cts_route.rst |
 | lane utilization | 46% at RTL freeze | 43.1% placed (taps and macros counted) | runs/lane_placement.rst |
 | channels between lanes | at most 12 um | 11.88 um (0-1 and 2-3), gap 1-2 2.16 um | runs/top_placement.rst |
 | notch of the L | about 30% of the box | 30.0% | runs/top_placement.rst |
-| routing layers | lane M1-M6, top M1-M7 | set in the flow; nothing routed yet | |
+| routing layers | lane M1-M6, top M1-M7 | set in the flow; the lane is globally routed with no overflow, detailed routing not finished | runs/lane_cts_route.rst |
 | static IR drop | 0.8% lane, 1.2% top | not analysed | |
 | size | lane about 25,000, top about 12,000 cells | lane 48,493, top 22,842 (synthesis) | runs/lane_synthesis.rst |
 | bench | all runs pass | 9 of 9 on the RTL | runs/signoff_trial.rst |
@@ -48,19 +49,27 @@ Closed: the specification, interface, integration notes and design review
 for both levels and modes (`constraints/`), and the flow through placement
 for both levels (`flow/`, `Makefile`).
 
+Also closed: the lane's scan chains (four chains, shifted in simulation)
+and its clock tree, and the project's own checks of the four-state outputs
+after reset (`make check-x`), the fault-path stages (`make check-fault-path`),
+the SLVT share (`make check-vt`) and the lane's scan shift
+(`make check-scan-shift`). Each was seen to fail on a bad input.
+
 Open:
 
-- Clock trees, routing, GDS, extraction and a whole sign-off run at both
-  levels. Nothing is signed off.
-- Scan chains are not stitched yet, so the lane's early run keeps one open
-  item (`signoff/pending`), and the scan shift simulation has not been run.
+- Detailed routing, GDS, extraction and a whole sign-off run at both levels.
+  The lane's first detailed route was stopped at 11,625 router markers.
+  Nothing is signed off.
+- The top's clock tree and scan chains. Until the lane's placed database
+  used by CI carries stitched chains, the lane's early run keeps one open
+  item (`signoff/pending`).
 - The lane's combining stages still depend on setup repair at placement;
   the RTL fix (residue tree from the registered sum) is not made.
 - Three surviving mutants at the top want better tests. One of them shows
   that a dead checker goes unnoticed while another checker of its class
   fires in the same cycle of an injection.
-- Coverage, the four-state Icarus run, flat timing, the IR-drop figures and
-  the netlist count of the fault path are not run.
+- Coverage, flat timing across the levels and the IR-drop figures are not
+  run.
 - RTL freeze has not been declared.
 - The lane is about twice the planned size (see `runs/lane_synthesis.rst`).
 
@@ -73,9 +82,10 @@ The test command, which `.ci/run` calls, is
 It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
 at both levels, the lane's flow through placement with its gates, the early
 sign-off runs of both levels and the floorplan checks. `.ci/run` from a
-clean clone of commit `88b47d9` passed in 33 minutes on 15 cores, with an
+clean clone of commit `c8aff11` passed in 36 minutes on 15 cores, with an
 empty home folder. Single stages are `make fft_lane.synth`,
-`fft_lane.floorplan`, `fft_lane.place`, `fft_lane.views`, `fft_top.synth`,
+`fft_lane.floorplan`, `fft_lane.place`, `fft_lane.views`, `fft_lane.scan`,
+`fft_lane.cts`, `fft_lane.route`, `fft_lane.final`, `fft_top.synth`,
 `fft_top.floorplan`, `fft_top.place` and `fft_top.check`; results go to
 `build/`, and a stage is redone only when the content of its inputs changes.
 
