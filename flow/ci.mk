@@ -8,8 +8,8 @@ ci:
 	python3 -m pytest -q model
 	signoff run signoff/fft_lane.toml --only lock,design,bench,mutants
 	signoff run signoff/fft_top.toml --only lock,design,bench,mutants
-	$(MAKE) ci-flow
-	signoff run signoff/fft_lane.toml --early build/fft_lane/place.odb
+	$(MAKE) ci-flow fft_lane.scan
+	signoff run signoff/fft_lane.toml --early build/fft_lane/scan.odb
 	$(MAKE) fft_top.synth
 	signoff run signoff/fft_top.toml --early build/fft_top/synth.v
 	$(MAKE) check-x check-fault-path
