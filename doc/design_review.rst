@@ -4,7 +4,9 @@ Design review
 The plan was reviewed against the requirements before any design work, by
 reviewers who had no part in it and who worked concrete cases through it.
 Each row below is a fault that they could show, with the fix that the
-specification now carries and the test or run that covers it. Bench runs are
+specification now carries and the test or run that covers it. Rows 17 to 22
+come from a second review of the plan, made once the RTL existed. Where the
+design already handled a case, the fix column says where. Bench runs are
 named by their ``+test`` plusarg (see the testbench notes).
 
 .. list-table::
@@ -153,6 +155,75 @@ named by their ``+test`` plusarg (see the testbench notes).
      - The index is counted within a cube, restarted after
        ``cube{k}_last``, and stored with the bank at pass 0.
      - ``config`` (range index across two cubes), ``workload``
+   * - 17
+     - A drain's dummy advances pop the next cube's samples. With two cubes
+       back to back, cube 2's first words already sit in the lane FIFOs when
+       the drain starts, and an advance that cannot be told from a real one
+       takes them into the dummy frame, so every later frame of cube 2 is
+       shifted.
+     - high
+     - Already handled in the lane. An advance with ``fc_zero`` enters a zero
+       word of a dummy frame, and neither pops the FIFO nor flags underflow.
+     - ``cubes`` (next cube waiting during the drain, and truly back to back)
+   * - 18
+     - New CFAR settings take effect in the middle of a scan. CFAR of range
+       bin n-1 is stalled by ``det_ready`` when a commit of T = 4 becomes
+       active at the next boundary, and the rest of the scan uses the new
+       taps with sums built for T = 16.
+     - high
+     - Already handled in ``bank_context``. Each bank keeps the settings that
+       were active when its range bin started, and its CFAR pass uses only
+       those. The specification now states that a commit first affects the
+       first range bin that starts after the core has copied it.
+     - ``config`` (commit while CFAR is stalled mid-bank)
+   * - 19
+     - A stall repeats one mismatch in every cycle. A wrong result held
+       through a 1,000-cycle input gap or a full detection FIFO raises the
+       event count by about 1,000, and a clear in the gap never sticks
+       because a set wins over a clear.
+     - medium
+     - Already handled. Every lane checker compares only when the registered
+       ``loaded`` strobe is high, and every top checker (``residue_checker``,
+       used for the capture, power sum, integration adder and bank read,
+       CFAR bank read, sums, noise and product, and detection FIFO read)
+       compares only in the cycle after a registered copy of its load
+       enable. Each loaded result is one event.
+     - ``inject`` (result loaded before a 1,000-cycle input gap and before a
+       full-FIFO stall, with a clear in the gap)
+   * - 20
+     - Ring writes cannot wait for an acknowledge. A commit followed by two
+       writes in the next two ``ring_clk`` cycles loses the second one
+       without notice, and with the core held in reset every later commit
+       is affected.
+     - high
+     - A write to ``COMMIT``, ``INJECT`` or ``FAULT_CLEAR`` while that
+       register is busy leaves node 0 with the refused bit (17) set and the
+       acknowledge bit low, and the master repeats it. ``COMMIT`` stays busy
+       through a core reset until the core has reloaded, so commits are
+       refused, not lost. Settings writes are never refused, because the
+       commit buffer already holds the committed values.
+     - ``config`` (``COMMIT``, ``ALPHA``, ``COMMIT`` in consecutive cycles)
+   * - 21
+     - A core reset alone loads values that were never committed. After a
+       commit of alpha = 20 and an uncommitted write of alpha = 40, the core
+       reloads from the ring registers and restarts with 40.
+     - medium
+     - Already handled in ``request_crossing``. The commit buffer in
+       ``ring_clk`` is written only by a commit and is the source of the
+       reload. A ring reset clears it to the reset values.
+     - ``config`` (core reset alone after an uncommitted write, and a ring
+       reset followed by a core reset)
+   * - 22
+     - The drain breaks the rate across cubes. Two dummy frames after every
+       cube make 1,024R + 512 cycles for a cube of R range bins, which is
+       1,032 cycles per range bin at R = 64.
+     - high
+     - A dummy frame is issued at a frame boundary only while some lane FIFO
+       is empty, and the next cube otherwise starts at once. At most two
+       dummy frames follow a cube. The lanes needed no change, since each
+       output frame carries its input frame's real flag.
+     - ``cubes`` (three short cubes back to back at 1,024 cycles per range
+       bin, and a gap that inserts exactly one dummy frame)
 
 No fault was left without a fix. One port-budget calculation counted the
 whole clock insertion delay against the budget. Sign-off counts budgets from

@@ -149,7 +149,9 @@ Register ring
 The ring is clocked by ``ring_clk``. A command is one 32-bit word presented
 with ``ring_in_valid``; there is no backpressure, and one command can enter
 every cycle. The word passes six nodes, one ``ring_clk`` cycle each, and
-leaves on ``ring_out_data`` with ``ring_out_valid`` six cycles later.
+leaves on ``ring_out_data`` with ``ring_out_valid`` six cycles later. The
+master reads bits 17 and 16 of every returned word, because a write that
+node 0 cannot take yet comes back refused and must be sent again.
 
 .. list-table::
    :header-rows: 1
@@ -162,8 +164,10 @@ leaves on ``ring_out_data`` with ``ring_out_valid`` six cycles later.
      - node
    * - 27:24
      - register
-   * - 23:17
+   * - 23:18
      - zero
+   * - 17
+     - refused, set by node 0 for a write that it could not take
    * - 16
      - acknowledge, set by the node that served the command
    * - 15:0
@@ -172,8 +176,14 @@ leaves on ``ring_out_data`` with ``ring_out_valid`` six cycles later.
 A node serves a command whose node field is its own and whose register
 exists. A write updates the register; a read replaces the data field with the
 register's value. Both set the acknowledge bit. Any other command passes
-unchanged, so a command that leaves with the acknowledge bit low addressed
-nothing. Unused data bits of a read are 0.
+unchanged, so a command that leaves with bits 17 and 16 low addressed
+nothing. Unused data bits of a read are 0. The master sends bits 23:16 as
+zero.
+
+Node 0 refuses some writes while a handshake is busy (see below). A refused
+command leaves with bit 17 high, bit 16 low and its data unchanged. Node 0
+writes both bits of every command that it serves or refuses, so the master
+may repeat a refused word as it came back.
 
 Node 0: control
 ~~~~~~~~~~~~~~~
@@ -231,11 +241,28 @@ injection inverts bit 0 of the predicted residue of the next checked result
 of that class in the target, then disarms, so it waits while no data flows.
 A lane takes classes 0 to 4 and the top classes 0, 5, 6 and 7 (its class 0
 is the capture of the lane words); other combinations are accepted and do
-nothing. A write to ``COMMIT``, ``INJECT`` or ``FAULT_CLEAR`` while that
-register reads busy is dropped, and so is an ``INJECT`` write without bit 7
-or a ``FAULT_CLEAR`` write with a zero mask. Reads of these three registers
+nothing. An ``INJECT`` write without bit 7 or a ``FAULT_CLEAR`` write with a
+zero mask is acknowledged and does nothing. Reads of these three registers
 return only the busy bit. A write to a read-only register is acknowledged
 and changes nothing.
+
+Any write to ``COMMIT``, ``INJECT`` or ``FAULT_CLEAR`` while that register
+reads busy is refused, whatever its data, and nothing changes. The master
+must send it again once the register reads not busy, or simply until it is
+acknowledged. Writes to ``GUARD``, ``TRAIN`` and ``ALPHA`` are never refused,
+because a commit has copied them into its buffer when its write is served,
+and later writes change only the ring-side values. For example, a
+``COMMIT``, an ``ALPHA`` write and a second ``COMMIT`` in three consecutive
+``ring_clk`` cycles give an acknowledged commit of the old ``ALPHA``, an
+acknowledged ``ALPHA`` write and a refused commit. The repeated commit is
+taken once the first has finished, and then carries the new ``ALPHA``.
+
+``COMMIT`` reads busy from the cycle after an accepted commit until the core
+has copied the buffer and the acknowledge has returned, five to seven
+``ring_clk`` cycles in normal operation. By the time it reads not busy, the
+core has the values. It also reads busy from a few ``ring_clk`` cycles after
+a core reset begins until the core has reloaded the buffer after it, so
+commits written in that time are refused and not lost.
 
 Nodes 1 to 4: lane status
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,11 +279,13 @@ Node 5: fault status
 Register 0 is ``fault_code`` (bits 7:0). Registers 1 to 4 are the top's event
 counts of classes 0, 5, 6 and 7 (bits 3:0, saturating). All are read-only.
 
-An event is one ``clk`` cycle in which a checker of that class and place
-mismatches. Counts cross to ``ring_clk`` Gray-coded, so a read returns a
-value that the count held. The one exception is a read in the ``ring_clk``
-cycle in which a core reset clears the counts, which can return a mix of
-the old and the cleared value.
+An event is one ``clk`` cycle in which at least one checker of that class and
+place reports a mismatch. A checker compares each loaded result once, in the
+cycle after its register loads, so a wrong result that is held through a
+stall or a full detection FIFO counts as one event. Counts cross to
+``ring_clk`` Gray-coded, so a read returns a value that the count held. The
+one exception is a read in the ``ring_clk`` cycle in which a core reset
+clears the counts, which can return a mix of the old and the cleared value.
 
 Resets
 ------
@@ -279,12 +308,14 @@ During a core reset ``cube{k}_ready`` and ``det_valid`` are low. After it the
 core requests the committed values from the ring (the commit buffer, which
 holds defaults if nothing was committed since the last ring reset) and keeps
 ``cube{k}_ready`` low until they have arrived. If the ring is in reset the
-request waits for it. During a ring reset ``ring_out_valid`` is low and
-``ring_in_valid`` is ignored. Each reset passes a two-stage synchronizer, so
-a reset ends two cycles of its clock after its pin rises: commands in those
-two ``ring_clk`` cycles are ignored, and the first command after them is
-served normally. Likewise the core leaves reset two ``clk`` cycles after
-``rst_n`` rises.
+request waits for it. An ``INJECT`` or ``FAULT_CLEAR`` that is accepted
+during a core reset reads busy until the core has left reset, and acts then.
+
+During a ring reset ``ring_out_valid`` is low and ``ring_in_valid`` is
+ignored. Each reset passes a two-stage synchronizer, so a reset ends two
+cycles of its clock after its pin rises: commands in those two ``ring_clk``
+cycles are ignored, and the first command after them is served normally.
+Likewise the core leaves reset two ``clk`` cycles after ``rst_n`` rises.
 
 A ring reset during a commit drops the request, and the core then either has
 copied the whole buffer or none of it. The buffer is cleared only after the
@@ -317,7 +348,7 @@ Where requests meet
    * - set and clear of one fault flag in one cycle
      - the flag stays set and the event is counted
    * - commit, injection or clear while the same is busy
-     - the write is dropped
+     - the write is refused (bit 17 set, bit 16 low) and must be repeated
 
 Lane ports (``fft_lane``)
 -------------------------

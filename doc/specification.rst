@@ -322,10 +322,18 @@ bin takes 1,024 cycles.
 At a range-bin boundary on the input side, ``fc_adv`` also waits until CFAR
 has finished with the bank that the next range bin will fill.
 
-``cube{k}_last`` marks the last sample of a cube. After that range bin the
-top issues dummy advances (``fc_zero``) in whole frames until the last valid
-output has left the lanes, which is two frames of 256 advances. The last
-range bin of the cube then completes without further input.
+``cube{k}_last`` marks the last sample of a cube. The last word of a frame
+leaves the lanes 288 advances after the frame's last input word, so the last
+range bin of a cube needs up to two more frames of advances. At each frame
+boundary after that range bin, the top issues a dummy frame (256 advances
+with ``fc_zero``) only if some lane FIFO is empty. When all four hold a word,
+the next cube starts at once and its first frames carry the old range bin
+out. At most two dummy frames follow a cube, so a cube followed by idle input
+still completes, and cubes sent back to back see no dummy frame at all. For
+example, if the next cube's samples arrive during the first dummy frame, the
+next cube enters at the end of that frame and the second dummy frame is not
+issued. If the samples wait but the bank for the new range bin is still in
+use by CFAR, the top holds ``fc_adv`` low as at any range-bin boundary.
 
 Lane capture, power sum and integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -363,6 +371,12 @@ queued in increasing ``k``. The lead and trail sums are running sums in
 registers of their own, with residues, and the sum and the threshold product
 are checked too. With ECO B the noise estimate becomes
 ``max(lead[k], trail[k])``, with the residue of the chosen sum.
+
+A pass uses the ``G``, ``T`` and ``alpha`` that were active when its range bin
+took its first advance, and they never change during the pass. A commit
+therefore first affects the first range bin that starts after the core has
+copied it. This holds even when CFAR of an earlier range bin is stalled by
+``det_ready`` at the boundary where the new values become active.
 
 A detection is one 64-bit word:
 
@@ -451,6 +465,12 @@ registers on the free-running clock:
 The check ``make check-fault-path`` counts these stages in the synthesized
 netlists of both levels and fails above 6.
 
+Every checker, in the lanes and in the top, compares only in the cycle after
+its result register loads. The compare is qualified by a registered copy of
+the register's load strobe, which runs on the free-running clock. A wrong
+result that is held through a stall is therefore reported exactly once, and
+a clear written during the stall stays effective.
+
 Injection inverts bit 0 of the predicted residue of the next checked result
 of one class in one lane or in the top, so it always mismatches.
 
@@ -458,8 +478,13 @@ Throughput and CFAR timing
 --------------------------
 
 Each lane takes one sample a cycle, and a range bin is four frames of 256,
-so a range bin takes 1,024 cycles. The last write of a bank comes about
-``255 + p`` cycles after the next range bin's input has started, where ``p``
+so a range bin takes 1,024 cycles. This rate holds across cube boundaries
+when the next cube's samples are already waiting, because no dummy frame is
+issued then. A next cube that arrives during a dummy frame waits for the end
+of that frame, so a short gap between cubes can cost up to 256 cycles more
+than its own length.
+
+The last write of a bank comes about ``255 + p`` cycles after the next range bin's input has started, where ``p``
 is the lane's pipeline depth beyond its delays (about 30). CFAR then has
 about 730 cycles before the input must wait for the bank. It needs
 ``256 + 2(G + T)`` reads plus its pipeline, at most 310 cycles, which leaves

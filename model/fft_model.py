@@ -348,7 +348,11 @@ class Top:
                 for k in self.cfar(power, power_res, config)]
 
     def cube(self, i, q, configs, first_index=0):
-        """i, q: arrays [range bin, lane, pass, chirp]; configs: one per range bin."""
+        """i, q: arrays [range bin, lane, pass, chirp]; configs: one per range bin.
+
+        A range bin's config is the one active when its first sample entered the
+        lanes, and it holds for the whole CFAR pass of that range bin.
+        """
         words = []
         for number in range(i.shape[0]):
             index = (first_index + number) % (1 << RANGE_BITS)

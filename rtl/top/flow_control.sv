@@ -2,13 +2,13 @@
 // We count the words taken at each cube port register and the real advances
 // we have issued, so the occupancy of every 12-entry lane FIFO is known and
 // fc_adv goes out only when all four hold a word. A range bin starts only into
-// a bank that CFAR has released, and a cube_last is followed by two dummy
-// frames that carry the last range bin out of the lanes. The transfers and
-// the ready decisions each pass one register between here and the west pins.
+// a bank that CFAR has released. After the last range bin of a cube we fill
+// in dummy frames, at most two, only while the next cube's samples are not
+// there at a frame boundary, so back-to-back cubes keep the full rate.
 module flow_control #(
   parameter int FIFO_DEPTH = 12,
   parameter int POP_LATENCY = 5,
-  parameter int DRAIN_ADVANCES = 512
+  parameter int DRAIN_FRAMES = 2
 ) (
   input  logic       clk,
   input  logic       rst,
@@ -34,11 +34,14 @@ module flow_control #(
   logic [3:0]            lane_has_word;
   logic [9:0]            advance_count;
   logic [1:0]            bank_busy;
-  logic [9:0]            drain_count;
+  logic [1:0]            drain_frames;
+  logic                  dummy_active;
+  logic [7:0]            dummy_left;
   logic                  last_pending;
   logic [POP_LATENCY-1:0] recent_advances;
   logic [3:0]            recent_count;
   logic                  draining;
+  logic                  dummy_start;
   logic                  at_boundary;
   logic                  issue;
   logic                  issue_dummy;
@@ -67,10 +70,13 @@ module flow_control #(
     assign held_next[lane]     = held_after[lane][3:0];
   end
 
-  assign draining    = drain_count != '0;
+  // While draining we are always at a frame boundary outside a dummy frame,
+  // because a cube ends with a range bin and dummy frames are whole.
+  assign draining    = drain_frames != '0;
   assign at_boundary = advance_count == '0;
-  assign issue       = ~rst & ~draining & (&lane_has_word) & (~at_boundary | ~bank_busy[range_bank]);
-  assign issue_dummy = ~rst & draining;
+  assign issue       = ~rst & ~dummy_active & (&lane_has_word) & (~at_boundary | ~bank_busy[range_bank]);
+  assign dummy_start = ~rst & draining & ~dummy_active & ~(&lane_has_word);
+  assign issue_dummy = ~rst & (dummy_active | dummy_start);
   assign range_start = issue & at_boundary;
   assign range_end   = issue & (&advance_count);
   assign cube_end    = range_end & (last_pending | counted_last);
@@ -101,7 +107,9 @@ module flow_control #(
       range_bank    <= 1'b0;
       range_index   <= '0;
       bank_busy     <= '0;
-      drain_count   <= '0;
+      drain_frames  <= '0;
+      dummy_active  <= 1'b0;
+      dummy_left    <= '0;
       last_pending  <= 1'b0;
     end else begin
       if (issue) begin
@@ -123,9 +131,18 @@ module flow_control #(
         end
       end
       if (cube_end) begin
-        drain_count <= 10'(DRAIN_ADVANCES);
-      end else if (draining) begin
-        drain_count <= drain_count - 10'd1;
+        drain_frames <= 2'(DRAIN_FRAMES);
+      end else if (issue) begin
+        drain_frames <= '0;
+      end else if (dummy_start) begin
+        drain_frames <= drain_frames - 2'd1;
+      end
+      if (dummy_start) begin
+        dummy_active <= 1'b1;
+        dummy_left   <= 8'd255;
+      end else if (dummy_active) begin
+        dummy_active <= dummy_left != 8'd1;
+        dummy_left   <= dummy_left - 8'd1;
       end
       last_pending <= (last_pending | counted_last) & ~cube_end;
     end

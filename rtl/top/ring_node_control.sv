@@ -21,6 +21,7 @@ module ring_node_control (
 );
 
   logic        served;
+  logic        refused;
   logic        write;
   logic [3:0]  register_index;
   logic [15:0] write_value;
@@ -30,6 +31,16 @@ module ring_node_control (
   assign register_index = in_data[27:24];
   assign write_value    = in_data[15:0];
   assign served         = in_valid & ~rst & (in_data[30:28] == 3'd0) & (register_index <= 4'd5);
+
+  // A write to a busy handshake register goes back refused, so the master repeats it
+  always_comb begin
+    case (register_index)
+      4'd3:    refused = served & write & commit_busy;
+      4'd4:    refused = served & write & inject_busy;
+      4'd5:    refused = served & write & clear_busy;
+      default: refused = 1'b0;
+    endcase
+  end
 
   always_comb begin
     case (register_index)
@@ -58,7 +69,7 @@ module ring_node_control (
     end
   end
 
-  // Requests to the core, dropped by the crossing while busy
+  // Requests to the core
   assign commit_start        = served & write & (register_index == 4'd3) & write_value[0];
   assign inject_start        = served & write & (register_index == 4'd4) & write_value[7];
   assign inject_target_class = {write_value[6:4], write_value[2:0]};
@@ -75,8 +86,10 @@ module ring_node_control (
   end
 
   always_ff @(posedge clk) begin
-    if (served) begin
-      out_data <= {in_data[31:17], 1'b1, write ? write_value : read_value};
+    if (refused) begin
+      out_data <= {in_data[31:18], 2'b10, write_value};
+    end else if (served) begin
+      out_data <= {in_data[31:18], 2'b01, write ? write_value : read_value};
     end else begin
       out_data <= in_data;
     end
