@@ -87,6 +87,7 @@
     "seconds": 15,
     "plusargs": [
       "+test=workload",
+      "+test=cubes",
       "+test=stalls +seed=2",
       "+test=detection_stall",
       "+test=config",

@@ -24,6 +24,12 @@ COMMITTED = (1, 2, 0x20)
 TORN = (3, 0, 0x0C)
 ALPHA_ZERO = (2, 1, 0x00)
 SCHEDULE = [DEFAULT, (0, 0, 0x16), (3, 1, 0x10), (0, 3, 0x30)]
+REALPHA = (1, 2, 0x10)
+STALL_OLD = (2, 2, 0x01)
+STALL_NEW = (1, 0, 0x08)
+
+# cube sizes in range bins of the back-to-back cubes
+CUBE_SIZES = [2, 1, 2]
 
 
 def clip16(values):
@@ -98,6 +104,49 @@ def sparse_cube():
     return np.array(range_bins)
 
 
+def cubes_cube():
+    rng = np.random.default_rng(1004)
+    lane_bins = [29, 101, 166, 240]
+    range_bins = []
+    for number in range(sum(CUBE_SIZES)):
+        signal = noise(rng, 300)
+        offsets = phases(rng)
+        for lane in range(model.LANES):
+            for pass_index in range(model.PASSES):
+                doppler = (lane_bins[lane] + 23 * number) % model.FRAME
+                signal[lane, pass_index] += tone(doppler, 3000 + 1000 * lane, offsets[lane, pass_index])
+        range_bins.append(signal)
+    return np.array(range_bins)
+
+
+def settings_cube():
+    """A comb on every third Doppler bin, so the detection FIFO fills within one range bin."""
+    rng = np.random.default_rng(1005)
+    range_bins = []
+    for number in range(4):
+        signal = noise(rng, 50)
+        for doppler in range(number % 3, model.FRAME, 3):
+            amplitude = float(rng.uniform(680, 800))
+            offsets = phases(rng)
+            for lane in range(model.LANES):
+                for pass_index in range(model.PASSES):
+                    signal[lane, pass_index] += tone(doppler, amplitude, offsets[lane, pass_index])
+        range_bins.append(signal)
+    return np.array(range_bins)
+
+
+def single_cube():
+    rng = np.random.default_rng(1006)
+    signal = noise(rng, 150)
+    targets = [(17.3, 5000), (60.6, 2500), (61.8, 1800), (130.2, 4000), (190.5, 1200), (222.9, 3000)]
+    for doppler, amplitude in targets:
+        offsets = phases(rng)
+        for lane in range(model.LANES):
+            for pass_index in range(model.PASSES):
+                signal[lane, pass_index] += tone(doppler, amplitude, offsets[lane, pass_index])
+    return np.array([signal])
+
+
 def corner_frames():
     """Full-scale vectors: the BF1 pair, the four-chirp rotation pattern, clipped tones."""
     frames = []
@@ -144,15 +193,17 @@ def corners_cube():
 
 
 # files
-def sample_lines(cube, lane):
+def sample_lines(cube, lane, sizes=None):
     lines = []
     samples = cube[:, lane].reshape(-1)
+    sizes = sizes or [cube.shape[0]]
+    ends = set(np.cumsum(sizes) * model.PASSES * model.FRAME - 1)
     for number, value in enumerate(samples):
         i = int(value.real)
         q = int(value.imag)
         if complex(i, q) != value:
             raise ValueError("samples must be whole numbers")
-        last = 1 if number == samples.size - 1 else 0
+        last = 1 if number in ends else 0
         word = (last << 36) | ((i & 0xFFFF) << 20) | ((q & 0xFFFF) << 4) | ((i % 3) << 2) | (q % 3)
         lines.append(f"{word:010x}\n")
     return lines
@@ -172,21 +223,26 @@ ECO_A = False
 ECO_B = False
 
 
-def detections(cube, configs):
+def detections(cube, configs, sizes=None):
+    """Detection words of cubes sent one after another, with the range index restarted for each."""
     top = model.Top(WIDTH, ECO_A, ECO_B)
     i = np.rint(cube.real).astype(np.int64)
     q = np.rint(cube.imag).astype(np.int64)
-    words = top.cube(i, q, configs)
+    words = []
+    first = 0
+    for size in sizes or [cube.shape[0]]:
+        words += top.cube(i[first:first + size], q[first:first + size], configs[first:first + size])
+        first += size
     if top.checks.failures:
         raise SystemExit("model check failed: " + "; ".join(top.checks.failures))
     return words
 
 
-def write_case(folder, name, cube, configs):
-    words = detections(cube, configs)
+def write_case(folder, name, cube, configs, sizes=None):
+    words = detections(cube, configs, sizes)
     write(folder / f"{name}.cfg.hex", [f"{config_word(config):04x}\n" for config in configs])
     write(folder / f"{name}.det.hex", [f"{word:016x}\n" for word in words])
-    per_bin = [sum(1 for word in words if word >> 54 == number) for number in range(len(configs))]
+    per_bin = [sum(1 for word in words if word >> 54 == number) for number in range(max(sizes or [len(configs)]))]
     print(f"{folder.name}/{name}: {len(words)} detections {per_bin}")
     return words
 
@@ -206,12 +262,16 @@ def main():
         "tones": tones_cube(),
         "sparse": sparse_cube(),
         "corners": corners_cube(),
+        "cubes": cubes_cube(),
+        "settings": settings_cube(),
+        "single": single_cube(),
     }
+    sizes = {"cubes": CUBE_SIZES}
     for name, cube in inputs.items():
         cube = clip16(cube.real) + 1j * clip16(cube.imag)
         inputs[name] = cube
         for lane in range(model.LANES):
-            write(ROOT / name / f"cube{lane}.hex", sample_lines(cube, lane))
+            write(ROOT / name / f"cube{lane}.hex", sample_lines(cube, lane, sizes.get(name)))
 
     cases = [
         ("workload", "default", [DEFAULT] * 8),
@@ -223,21 +283,46 @@ def main():
         ("sparse", "default", [DEFAULT] * 4),
         ("sparse", "schedule", SCHEDULE),
         ("corners", "default", [DEFAULT] * 4),
+        ("cubes", "default", [DEFAULT] * sum(CUBE_SIZES)),
+        ("settings", "stalled", [STALL_OLD] * 3 + [STALL_NEW]),
+        ("single", "default", [DEFAULT]),
+        ("single", "committed", [COMMITTED]),
+        ("single", "realpha", [REALPHA]),
+        ("single", "torn", [TORN]),
     ]
     results = {}
     for input_name, case, configs in cases:
-        results[(input_name, case)] = write_case(ROOT / input_name, case, inputs[input_name], configs)
+        results[(input_name, case)] = write_case(ROOT / input_name, case, inputs[input_name], configs,
+                                                 sizes.get(input_name))
+
+    # every cube of the back-to-back run must show its range index
+    for number in range(sum(CUBE_SIZES)):
+        if detections(inputs["cubes"][number:number + 1], [DEFAULT]) == []:
+            raise SystemExit(f"cubes range bin {number}: no detection")
+
+    # range bin 1 of the stalled case must overfill the 64-word detection FIFO on its own
+    stalled = results[("settings", "stalled")]
+    if sum(1 for word in stalled if word >> 54 == 1) < 72:
+        raise SystemExit("settings/stalled: range bin 1 does not fill the detection FIFO")
 
     # every configuration change that a run makes must show in the range bin it reaches
     contrasts = [
         ("tones", range(3), COMMITTED, TORN),
         ("tones", range(3), COMMITTED, DEFAULT),
         ("tones", range(3), COMMITTED, (3,) + COMMITTED[1:]),
+        ("tones", range(3), COMMITTED, (3, COMMITTED[1], REALPHA[2])),
         ("workload", range(3, 6), COMMITTED, DEFAULT),
         ("sparse", [3], SCHEDULE[3], COMMITTED),
     ]
     contrasts += [("sparse", [number], SCHEDULE[number - 1], SCHEDULE[number])
                   for number in range(1, len(SCHEDULE))]
+    mixed = [STALL_NEW, (STALL_OLD[0], STALL_NEW[1], STALL_OLD[2]), (STALL_NEW[0], STALL_NEW[1], STALL_OLD[2]),
+             (STALL_OLD[0], STALL_OLD[1], STALL_NEW[2])]
+    contrasts += [("settings", range(1, 4), STALL_OLD, other) for other in (mixed[0], mixed[3])]
+    contrasts += [("settings", [3], STALL_NEW, other) for other in mixed[1:] + [STALL_OLD]]
+    single = [DEFAULT, COMMITTED, REALPHA, TORN]
+    contrasts += [("single", [0], first, second)
+                  for index, first in enumerate(single) for second in single[index + 1:]]
     for input_name, numbers, first, second in contrasts:
         for number in numbers:
             cube = inputs[input_name][number:number + 1]

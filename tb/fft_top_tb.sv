@@ -28,6 +28,9 @@ module fft_top_tb;
   localparam logic [15:0] COMMITTED_CONFIG = 16'h1220;
   localparam logic [15:0] TORN_CONFIG = 16'h300C;
   localparam logic [15:0] ALPHA_ZERO_CONFIG = 16'h2100;
+  localparam logic [15:0] REALPHA_CONFIG = 16'h1210;
+  localparam logic [15:0] STALL_OLD_CONFIG = 16'h2201;
+  localparam logic [15:0] STALL_NEW_CONFIG = 16'h1008;
 
   localparam logic [2:0] NODE_CONTROL = 3'd0;
   localparam logic [2:0] NODE_FAULT = 3'd5;
@@ -39,6 +42,10 @@ module fft_top_tb;
   localparam logic [3:0] REG_FAULT_CLEAR = 4'd5;
   localparam logic [3:0] REG_LANE_STATUS = 4'd5;
   localparam int TOP_TARGET = 4;
+  localparam logic [31:0] ACKNOWLEDGED = 32'h0001_0000;
+  localparam logic [31:0] REFUSED = 32'h0002_0000;
+  localparam logic [15:0] FRAMING = 16'h0004;
+  localparam int LONG_GAP = 1000;
 
   // clocks
   real period_ns = 0.943;
@@ -182,6 +189,8 @@ module fft_top_tb;
   int deadline_bit [MAX_DEADLINES];
   bit deadline_used [MAX_DEADLINES];
   int expected_events [6][5];
+  logic [15:0] expected_lane_status [LANES];
+  int last_index [LANES];
 
   logic [31:0] ring_command [RING_SLOTS];
   logic [31:0] ring_response [RING_SLOTS];
@@ -208,6 +217,7 @@ module fft_top_tb;
       stream_restart[k] = 1'b0;
       ready_seen[k] = 1'b0;
       lane_transfer_cycle[k] = 0;
+      last_index[k] = -1;
     end
     for (int n = 0; n < MAX_RANGE_BINS; n++) begin
       range_start_cycle[n] = 0;
@@ -409,7 +419,7 @@ module fft_top_tb;
 
     word = samples[k][word_index[k]];
     cube_valid[k] = 1'b1;
-    cube_last[k] = word[36];
+    cube_last[k] = word[36] || (last_index[k] == word_index[k]);
     cube_i[k] = word[35:20];
     cube_q[k] = word[19:4];
     cube_i_res[k] = word[3:2];
@@ -546,6 +556,13 @@ module fft_top_tb;
     ring_access(command, response);
     if (response !== (command | 32'h0001_0000)) begin
       fail($sformatf("ring write %08x answered %08x", command, response));
+    end
+  endtask
+
+  // a write that the node must refuse comes back with bit 17 set and bit 16 clear
+  task automatic ring_refused(input logic [31:0] command, input logic [31:0] response);
+    if (response !== (command | REFUSED)) begin
+      fail($sformatf("busy write %08x answered %08x, expected %08x", command, response, command | REFUSED));
     end
   endtask
 
@@ -777,6 +794,18 @@ module fft_top_tb;
         expected_events[node][register] = 0;
       end
     end
+    for (int k = 0; k < LANES; k++) begin
+      expected_lane_status[k] = 16'h0000;
+    end
+  endtask
+
+  // one event count read at once, against what the bench caused
+  task automatic expect_count(input int target, input int fault_class);
+    if (target == TOP_TARGET) begin
+      ring_expect(NODE_FAULT, 4'(top_register(fault_class)), 16'(expected_events[5][top_register(fault_class)]));
+    end else begin
+      ring_expect(3'(1 + target), 4'(fault_class), 16'(expected_events[1 + target][fault_class]));
+    end
   endtask
 
   task automatic count_event(input int node, input int register);
@@ -893,6 +922,47 @@ module fft_top_tb;
     end
   endtask
 
+  // the input has stopped when no lane has taken a word for a while
+  task automatic wait_input_held(input int bound);
+    int waited;
+
+    waited = 0;
+    while (cycle - last_transfer_cycle < 300) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > bound) begin
+        fail("input does not stop");
+      end
+    end
+  endtask
+
+  // det_ready high for exactly one clock, so one detection leaves
+  task automatic take_one_detection();
+    int taken;
+
+    taken = detections_taken;
+    @(posedge clk);
+    det_ready_percent = 100;
+    @(posedge clk);
+    det_ready_percent = 0;
+    wait_cycles(2);
+    if (detections_taken != taken + 1) begin
+      fail("one-cycle det_ready did not take exactly one detection");
+    end
+  endtask
+
+  function automatic int expected_in_range(input int range_index);
+    int count;
+
+    count = 0;
+    for (int n = 0; n < expected_count[0]; n++) begin
+      if (expected[0][n][63:54] == 10'(range_index)) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
   task automatic pause_streams(input int index);
     for (int k = 0; k < LANES; k++) begin
       word_limit[k] = index;
@@ -954,7 +1024,7 @@ module fft_top_tb;
     for (int node = 1; node <= 4; node++) begin
       for (int register = 0; register <= 5; register++) begin
         commands[count] = ring_word(1'b0, 3'(node), 4'(register), 16'h0000);
-        values[count] = (register == 5) ? 16'h0000 : 16'(expected_events[node][register]);
+        values[count] = (register == 5) ? expected_lane_status[node - 1] : 16'(expected_events[node][register]);
         count = count + 1;
       end
     end
@@ -1029,6 +1099,52 @@ module fft_top_tb;
     per_bin = real'(range_start_cycle[7] - range_start_cycle[2]) / 5.0;
     $display("FIGURE range_bin_cycles %0d", $rtoi(per_bin + 0.5));
     $display("FIGURE drain_cycles %0d", last_detection_cycle - last_transfer_cycle);
+    finish_run();
+  endtask
+
+  // cubes of 2, 1 and 2 range bins
+  task automatic run_cubes();
+    int span;
+    int cube_end;
+    int gap;
+    int dummy_frames;
+
+    // back to back, with samples always there
+    play("cubes", "default");
+    wait_drain();
+    span = range_start_cycle[4] - range_start_cycle[1];
+    $display("FIGURE cube_range_bin_cycles %0d", (span + 1) / 3);
+    if (span > 3 * RANGE_WORDS + 3) begin
+      fail($sformatf("three range bins across two cube boundaries took %0d cycles", span));
+    end
+    wait_quiet(RANGE_WORDS);
+
+    // the second cube arrives while the first drains, and waits in the lane FIFOs
+    play("cubes", "default");
+    pause_streams(2 * RANGE_WORDS);
+    cube_end = 0;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_transfer_cycle[k] > cube_end) begin
+        cube_end = lane_transfer_cycle[k];
+      end
+    end
+    for (int k = 0; k < LANES; k++) begin
+      while (cycle < cube_end + 100 + 30 * k) begin
+        @(posedge clk);
+      end
+      word_limit[k] = MAX_WORDS;
+    end
+
+    // one dummy frame, then cube 2 runs into cube 3 without one
+    wait_words(3 * RANGE_WORDS + 1, 4 * RANGE_WORDS);
+    gap = range_start_cycle[3] - cube_end;
+    dummy_frames = (gap - RANGE_WORDS + 128) / 256;
+    $display("FIGURE cube_gap_cycles %0d", gap);
+    $display("FIGURE dummy_frames %0d", dummy_frames);
+    if (dummy_frames != 1) begin
+      fail($sformatf("%0d dummy frames for a cube that arrived 100 to 190 cycles late", dummy_frames));
+    end
+    wait_drain();
     finish_run();
   endtask
 
@@ -1121,7 +1237,187 @@ module fft_top_tb;
     commit(TORN_CONFIG);
     play("tones", "torn");
     wait_drain();
+
+    stalled_commit();
+    reload_after_resets();
+    refused_requests();
+    commit_in_core_reset();
     finish_run();
+  endtask
+
+  // the core reloads the commit buffer, never values written after the last commit
+  task automatic reload_after_resets();
+    commit(COMMITTED_CONFIG);
+    ring_write(NODE_CONTROL, REG_ALPHA, {8'd0, REALPHA_CONFIG[7:0]});
+    play("tones", "committed");
+    wait_words(RANGE_WORDS + 300, 4 * RANGE_WORDS);
+    core_reset_start();
+    load_cube("single", 1'b0);
+    restart_expectations();
+    expect_case(0, "single", "committed");
+    restart_streams();
+    wait_cycles(10);
+    core_reset_end();
+    wait_ready(READY_BOUND);
+    wait_drain();
+
+    // a ring reset alone, then a core reset alone, loads the reset values
+    ring_reset_start();
+    repeat (4) @(posedge ring_clk);
+    ring_reset_end();
+    expect_ring_defaults();
+    core_reset_start();
+    wait_cycles(10);
+    core_reset_end();
+    play("single", "default");
+    wait_ready(READY_BOUND);
+    wait_drain();
+  endtask
+
+  // CFAR of range bin 1 is held mid-bank by det_ready while a commit becomes
+  // active at the start of range bin 3, so bins 1 and 2 keep the old settings
+  task automatic stalled_commit();
+    int first_bin;
+
+    commit(STALL_OLD_CONFIG);
+    play("settings", "stalled");
+    first_bin = expected_in_range(0);
+    while (expected_taken[0] <= first_bin) begin
+      @(posedge clk);
+    end
+    det_ready_percent = 0;
+    wait_words(3 * RANGE_WORDS, 8 * RANGE_WORDS);
+    wait_input_held(4 * RANGE_WORDS);
+    commit(STALL_NEW_CONFIG);
+    for (int k = 0; k < LANES; k++) begin
+      if (word_index[k] >= 3 * RANGE_WORDS + 16) begin
+        fail("range bin 3 started before CFAR of range bin 1 was done");
+      end
+    end
+    if (expected_taken[0] >= first_bin + expected_in_range(1)) begin
+      fail("CFAR of range bin 1 was not held");
+    end
+    $display("stalled commit: CFAR of range bin 1 held after %0d of its %0d detections, input held for %0d cycles",
+             expected_taken[0] - first_bin, expected_in_range(1), cycle - last_transfer_cycle);
+    det_ready_percent = 100;
+    wait_drain();
+  endtask
+
+  // commit, injection and clear writes while their own request is busy
+  task automatic refused_requests();
+    logic [31:0] commands [3];
+    logic [31:0] response;
+    int tickets [3];
+    bit lost;
+
+    // COMMIT, ALPHA and COMMIT in three ring cycles
+    commit(COMMITTED_CONFIG);
+    commands[0] = ring_word(1'b1, NODE_CONTROL, REG_COMMIT, 16'h0001);
+    commands[1] = ring_word(1'b1, NODE_CONTROL, REG_ALPHA, {8'd0, REALPHA_CONFIG[7:0]});
+    commands[2] = commands[0];
+    @(posedge ring_clk);
+    for (int n = 0; n < 3; n++) begin
+      ring_issue(commands[n], tickets[n]);
+    end
+    for (int n = 0; n < 3; n++) begin
+      ring_wait(tickets[n], response, lost);
+      if (lost) begin
+        fail("ring command lost");
+      end
+      if (n < 2 && response !== (commands[n] | ACKNOWLEDGED)) begin
+        fail($sformatf("ring write %08x answered %08x", commands[n], response));
+      end
+      if (n == 2) begin
+        ring_refused(commands[n], response);
+      end
+      $display("ring burst: %08x answered %08x", commands[n], response);
+    end
+
+    // the core keeps the first commit until the master repeats the second
+    ring_wait_idle(REG_COMMIT, 0);
+    ring_expect(NODE_CONTROL, REG_ALPHA, {8'd0, REALPHA_CONFIG[7:0]});
+    play("single", "committed");
+    wait_drain();
+
+    // two injections and two clears in a row, of which the second is refused
+    commands[0] = ring_word(1'b1, NODE_CONTROL, REG_INJECT, 16'h0081);
+    ring_wait_idle(REG_INJECT, 7);
+    @(posedge ring_clk);
+    ring_issue(commands[0], tickets[0]);
+    ring_issue(commands[0], tickets[1]);
+    ring_wait(tickets[0], response, lost);
+    if (lost || response !== (commands[0] | ACKNOWLEDGED)) begin
+      fail($sformatf("injection %08x answered %08x", commands[0], response));
+    end
+    ring_wait(tickets[1], response, lost);
+    ring_refused(commands[0], response);
+    fault_allow[1] = 1'b1;
+    count_event(1, 1);
+
+    ring_write(NODE_CONTROL, REG_COMMIT, 16'h0001);
+    ring_wait_idle(REG_COMMIT, 0);
+    play("single", "realpha");
+    wait_drain();
+    wait_fault(1, 1);
+
+    commands[0] = ring_word(1'b1, NODE_CONTROL, REG_FAULT_CLEAR, 16'h0002);
+    ring_wait_idle(REG_FAULT_CLEAR, 0);
+    @(posedge ring_clk);
+    ring_issue(commands[0], tickets[0]);
+    ring_issue(commands[0], tickets[1]);
+    ring_wait(tickets[0], response, lost);
+    if (lost || response !== (commands[0] | ACKNOWLEDGED)) begin
+      fail($sformatf("fault clear %08x answered %08x", commands[0], response));
+    end
+    ring_wait(tickets[1], response, lost);
+    ring_refused(commands[0], response);
+    while (fault_seen[1]) begin
+      @(posedge clk);
+    end
+    fault_allow[1] = 1'b0;
+    expect_count(0, 1);
+  endtask
+
+  // the reload keeps COMMIT busy while the core is in reset, so a commit
+  // then is refused and the master sends it again once the core is back
+  task automatic commit_in_core_reset();
+    logic [31:0] command;
+    logic [31:0] response;
+    logic [15:0] data;
+
+    core_reset_start();
+    ring_write(NODE_CONTROL, REG_GUARD, {14'd0, TORN_CONFIG[13:12]});
+    ring_write(NODE_CONTROL, REG_TRAIN, {14'd0, TORN_CONFIG[9:8]});
+    ring_write(NODE_CONTROL, REG_ALPHA, {8'd0, TORN_CONFIG[7:0]});
+    wait_cycles(2000);
+    ring_read(NODE_CONTROL, REG_COMMIT, data);
+    if (data !== 16'h0001) begin
+      fail("COMMIT is not busy during a core reset");
+    end
+    command = ring_word(1'b1, NODE_CONTROL, REG_COMMIT, 16'h0001);
+    ring_access(command, response);
+    ring_refused(command, response);
+
+    // an injection accepted in the reset waits for it to end
+    ring_write(NODE_CONTROL, REG_INJECT, 16'h00A0);
+    wait_cycles(200);
+    ring_read(NODE_CONTROL, REG_INJECT, data);
+    if (data !== 16'h0080) begin
+      fail("INJECT is not busy during a core reset");
+    end
+    core_reset_end();
+    fault_allow[0] = 1'b1;
+    count_event(3, 0);
+    wait_ready(READY_BOUND);
+    ring_wait_idle(REG_COMMIT, 0);
+    ring_write(NODE_CONTROL, REG_COMMIT, 16'h0001);
+    ring_wait_idle(REG_COMMIT, 0);
+    play("single", "torn");
+    wait_drain();
+    if (!fault_seen[0]) begin
+      fail("injection written during the core reset did not act");
+    end
+    clear_fault(0);
   endtask
 
   task automatic pause_and_inject(input int target, input int fault_class, input int bound);
@@ -1155,12 +1451,50 @@ module fft_top_tb;
       due = lane_transfer_cycle[target];
     end
     add_deadline(fault_class, due + bound);
-    wait_cycles(500);
+    wait_cycles(bound + 8);
     if (!fault_seen[fault_class]) begin
       fail("injected fault lost in the input pause");
     end
+
+    // one event however long the gap, and a clear in the gap holds
     clear_fault(fault_class);
+    expect_count(target, fault_class);
+    while (cycle < due + LONG_GAP) begin
+      @(posedge clk);
+    end
+    expect_count(target, fault_class);
     resume_streams();
+  endtask
+
+  // CFAR and the detection FIFO stand still with the FIFO full. One detection
+  // is let out, so the armed checker loads once and the stall goes on.
+  task automatic stall_and_inject(input int fault_class);
+    int due;
+
+    arm_injection(TOP_TARGET, fault_class);
+    wait_cycles(200);
+    if (fault_seen[fault_class]) begin
+      fault_allow[fault_class] = 1'b0;
+      fail("injection acted while nothing moved");
+    end
+    // CFAR reads on only when the FIFO has room for its whole pipeline
+    for (int taken = 0; !fault_seen[fault_class]; taken++) begin
+      if (taken == 24) begin
+        fail("CFAR does not move on after 24 detections");
+      end
+      take_one_detection();
+      wait_cycles(PAUSE_FAULT_BOUND);
+      if (fault_seen[fault_class]) begin
+        $display("stall injection class %0d: loaded after %0d detections were let out", fault_class, taken + 1);
+      end
+    end
+    due = cycle;
+    clear_fault(fault_class);
+    expect_count(TOP_TARGET, fault_class);
+    while (cycle < due + LONG_GAP) begin
+      @(posedge clk);
+    end
+    expect_count(TOP_TARGET, fault_class);
   endtask
 
   task automatic run_inject();
@@ -1185,10 +1519,36 @@ module fft_top_tb;
     inject(TOP_TARGET, 6);
     inject(TOP_TARGET, 7);
 
+    // one event count through bit 2 of its Gray code and into saturation
+    while (expected_events[2][1] < COUNT_LIMIT) begin
+      arm_injection(1, 1);
+      wait_cycles(40);
+      if (expected_events[2][1] == 4) begin
+        expect_count(1, 1);
+      end
+    end
+    arm_injection(1, 1);
+    wait_cycles(40);
+    expect_count(1, 1);
+    clear_fault(1);
+
     // injections just before an input pause
     pause_and_inject(2, 0, RESIDUE_BOUND);
     pause_and_inject(3, 1, PAUSE_FAULT_BOUND);
+    pause_and_inject(1, 4, PAUSE_FAULT_BOUND);
+    pause_and_inject(TOP_TARGET, 0, PAUSE_FAULT_BOUND);
     pause_and_inject(TOP_TARGET, 5, PAUSE_FAULT_BOUND);
+    finish_run();
+
+    // injections just before a long det_ready stall with the detection FIFO full
+    commit(ALPHA_ZERO_CONFIG);
+    play("tones", "alpha_zero");
+    det_ready_percent = 0;
+    wait_words(RANGE_WORDS, 4 * RANGE_WORDS);
+    wait_input_held(4 * RANGE_WORDS);
+    stall_and_inject(7);
+    stall_and_inject(6);
+    det_ready_percent = 100;
     finish_run();
   endtask
 
@@ -1200,6 +1560,12 @@ module fft_top_tb;
     bit lost;
 
     play("workload", "default");
+
+    // a stray _last in the middle of a frame of the cube's last range bin
+    for (int k = 0; k < LANES; k++) begin
+      last_index[k] = 7 * RANGE_WORDS + 2 * 256 + 127;
+      expected_lane_status[k] = FRAMING;
+    end
     wait_words(300, 2 * RANGE_WORDS);
 
     // every lane, both components, a wrong residue and the code 3
@@ -1260,6 +1626,7 @@ module fft_top_tb;
 
     commit(COMMITTED_CONFIG);
     ring_write(NODE_CONTROL, REG_GUARD, 16'h0003);
+    ring_write(NODE_CONTROL, REG_ALPHA, {8'd0, REALPHA_CONFIG[7:0]});
     play("workload", "committed");
 
     // a fault to be forgotten, then lane 2 pauses while the others run on
@@ -1285,7 +1652,7 @@ module fft_top_tb;
     join_none
     wait_ready(READY_BOUND);
     ring_expect(NODE_CONTROL, REG_TRAIN, 16'h0002);
-    ring_expect(NODE_CONTROL, REG_ALPHA, 16'h0020);
+    ring_expect(NODE_CONTROL, REG_ALPHA, {8'd0, REALPHA_CONFIG[7:0]});
     wait_drain();
     ring_read(NODE_FAULT, 4'd0, data);
     if (data !== 16'h0000) begin
@@ -1376,6 +1743,7 @@ module fft_top_tb;
     case (test_name)
       "workload": run_workload();
       "stalls": run_stalls();
+      "cubes": run_cubes();
       "detection_stall": run_detection_stall();
       "config": run_config();
       "inject": run_inject();

@@ -31,7 +31,10 @@ module ring_to_core (
 
   logic        commit_take;
   logic [11:0] commit_data;
+  logic        inject_take;
   logic [5:0]  inject_data;
+  logic [1:0]  lane_reset_delay;
+  logic        lanes_in_reset;
 
   // Commit, and the reload after a core reset
   request_crossing #(
@@ -66,6 +69,15 @@ module ring_to_core (
   end
 
   // Injection
+  // The lanes leave reset two cycles after the core (channel register and the
+  // lane's own reset register), so an injection that waited through a core
+  // reset is taken only then. Taken earlier, a lane would drop it in reset.
+  always_ff @(posedge clk) begin
+    lane_reset_delay <= {lane_reset_delay[0], rst};
+  end
+
+  assign lanes_in_reset = rst | (|lane_reset_delay);
+
   request_crossing #(
     .WIDTH(6)
   ) u_inject (
@@ -75,11 +87,13 @@ module ring_to_core (
     .start_data    (inject_target_class),
     .busy          (inject_busy),
     .clk           (clk),
-    .rst           (rst),
+    .rst           (lanes_in_reset),
     .reload_request(1'b0),
-    .take          (inject_valid),
+    .take          (inject_take),
     .data          (inject_data)
   );
+
+  assign inject_valid = inject_take & ~lanes_in_reset;
 
   assign inject_target = inject_data[5:3];
   assign inject_class  = inject_data[2:0];
