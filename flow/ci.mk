@@ -6,8 +6,8 @@
 ci:
 	python3 designs/update.py --check
 	python3 -m pytest -q model
-	signoff run signoff/fft_lane.toml --only lock,design,bench,mutants
-	signoff run signoff/fft_top.toml --only lock,design,bench,mutants
+	signoff run signoff/fft_lane.toml --only lock,design,bench,coverage,mutants
+	signoff run signoff/fft_top.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) ci-flow fft_lane.scan
 	signoff run signoff/fft_lane.toml --early build/fft_lane/scan.odb
 	$(MAKE) fft_top.synth
