@@ -6,7 +6,7 @@ LANE_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(foreach master,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
-.PHONY: fft_lane.scan fft_lane.cts fft_lane.route fft_lane.final fft_lane.gds fft_lane.routed_views \
+.PHONY: fft_lane.scan fft_lane.cts fft_lane.groute fft_lane.route fft_lane.final fft_lane.gds fft_lane.routed_views \
   $(addprefix fft_lane.routed_view.,$(CORNERS))
 
 fft_lane.scan: fft_lane.place
@@ -22,11 +22,18 @@ fft_lane.cts: fft_lane.scan
 	  -- $(OPENROAD) flow/common/cts.tcl
 	cat $(LANE)/reports/cts_slack.txt
 
-# Detailed routing is the one step allowed more than four threads.
-fft_lane.route: fft_lane.cts
+fft_lane.groute: fft_lane.cts
+	$(LANE_ENV) $(STAGE) --name $@ --outputs $(LANE)/groute.odb --log $(LANE)/logs/groute.log \
+	  --inputs $(LANE)/cts.odb $(LANE_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl flow/common/corners.tcl \
+	    flow/common/global_route.tcl flow/fft_lane/setup.tcl flow/fft_lane/clock.tcl flow/fft_lane/routing.tcl \
+	  -- $(OPENROAD) flow/common/global_route.tcl
+	cat $(LANE)/reports/groute_slack.txt | head -4
+
+# Detailed routing is the one step allowed more than four threads. Its result depends on the thread
+# count, so the count is fixed here.
+fft_lane.route: fft_lane.groute
 	$(LANE_ENV) ROUTE_THREADS=$(LANE_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(LANE)/route.odb --log $(LANE)/logs/route.log \
-	  --inputs $(LANE)/cts.odb $(LANE_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/route.tcl \
-	    flow/fft_lane/setup.tcl flow/fft_lane/clock.tcl \
+	  --inputs $(LANE)/groute.odb $(COMMON_TCL) flow/common/route.tcl flow/fft_lane/setup.tcl flow/fft_lane/routing.tcl \
 	  -- openroad -threads $(LANE_ROUTE_THREADS) -no_init -exit flow/common/route.tcl
 	cat $(LANE)/reports/route_summary.txt
 
@@ -34,7 +41,8 @@ fft_lane.final: fft_lane.route
 	$(LANE_ENV) $(STAGE) --name $@ \
 	  --outputs $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(addprefix $(LANE)/final.,$(addsuffix .spef,$(CORNERS))) \
 	  --log $(LANE)/logs/final.log \
-	  --inputs $(LANE)/route.odb $(LANE_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/final.tcl flow/fft_lane/setup.tcl \
+	  --inputs $(LANE)/route.odb $(LANE_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl flow/common/corners.tcl \
+	    flow/common/final.tcl flow/fft_lane/setup.tcl \
 	  -- $(OPENROAD) flow/common/final.tcl
 	$(MAKE) fft_lane.gds fft_lane.routed_views
 

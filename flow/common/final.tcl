@@ -1,35 +1,15 @@
 # Routed block written out with its extracted parasitics
 
-source flow/common/load.tcl
-read_db $build_dir/route.odb
+source flow/common/corners.tcl
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
+read_db $build_dir/$source_stage.odb
 set ::clock_tree_built 1
 read_constraints $::env(FLOW_SDC) $build_dir/reports/final_sdc.txt
 source $rc_settings
 global_connect
 
-# Extraction
-# The kit gives one set of extraction rules, so the same SPEF stands for every corner.
-set rules $platform_dir/rcx_patterns.rules
-define_process_corner -ext_model_index 0 $rules
-extract_parasitics -ext_model_file $rules
-write_spef $build_dir/final.SS.spef
-foreach corner {TT FF} {
-  file copy -force $build_dir/final.SS.spef $build_dir/final.$corner.spef
-}
-read_spef $build_dir/final.SS.spef
-
-# Timing at the slow corner
-set report $build_dir/reports/final_slack.txt
-report_worst_slack -max > $report
-report_tns -max >> $report
-report_worst_slack -min >> $report
-report_tns -min >> $report
-report_clock_skew -setup >> $report
-report_checks -path_delay max -group_path_count 10 -format end >> $report
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.txt
-tee -file $build_dir/reports/final_area.txt -quiet report_design_area
-
-# Outputs
+# Database, DEF and netlist
+# These are written before extraction, which drops the detailed router's patches.
 set physical_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
@@ -40,3 +20,22 @@ foreach inst [[ord::get_db_block] getInsts] {
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells [lsort -unique $physical_cells] $build_dir/final.v
+
+# Extraction
+# The kit gives one set of extraction rules, so the same SPEF stands for every corner.
+set rules $platform_dir/rcx_patterns.rules
+define_process_corner -ext_model_index 0 $rules
+extract_parasitics -ext_model_file $rules
+write_spef $build_dir/final.SS.spef
+foreach corner {TT FF} {
+  file copy -force $build_dir/final.SS.spef $build_dir/final.$corner.spef
+}
+
+# Timing at the slow and fast corners
+# Read once, the SPEF annotates only the first corner and left fast-corner hold about 6 ps off.
+read_spef -corner slow $build_dir/final.SS.spef
+read_spef -corner fast $build_dir/final.FF.spef
+report_corners $build_dir/reports/final_slack.txt
+report_clock_skew -setup >> $build_dir/reports/final_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/final_electrical.txt
+tee -file $build_dir/reports/final_area.txt -quiet report_design_area
