@@ -7,8 +7,10 @@ LANE_VIEWS ?= $(LANE)/views
 TOP_ENV = BLOCK=fft_top FLOW_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS)
 TOP_LANE_VIEWS = $(LANE_VIEWS)/fft_lane.lef $(addprefix $(LANE_VIEWS)/fft_lane_,$(addsuffix .lib,$(CORNERS)))
 
-# The lane's views come from its own flow unless LANE_VIEWS points elsewhere.
-TOP_LANE_TARGET = $(if $(filter $(LANE)/views,$(LANE_VIEWS)),fft_lane.views)
+# The lane's views come from its own flow unless LANE_VIEWS points elsewhere,
+# from the routed lane once it has a final database and else from the placed one.
+TOP_LANE_SOURCE = $(if $(wildcard $(LANE)/final.odb),fft_lane.routed_views,fft_lane.views)
+TOP_LANE_TARGET = $(if $(filter $(LANE)/views,$(LANE_VIEWS)),$(TOP_LANE_SOURCE))
 
 .PHONY: fft_top.synth fft_top.floorplan fft_top.place fft_top.check
 
@@ -39,3 +41,86 @@ fft_top.place: fft_top.floorplan
 # Floorplan targets on the placed top
 fft_top.check: fft_top.place
 	$(OPENROAD_PYTHON) flow/scripts/top_check_floorplan.py $(TOP)/place.odb | tee $(TOP)/reports/check_floorplan.txt
+
+# Placed top to GDS
+TOP_ROUTE_THREADS := 6
+.PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.final fft_top.gds fft_top.final_picture \
+  fft_top.lane_cts_views $(addprefix fft_top.lane_cts_view.,$(CORNERS))
+
+fft_top.scan: fft_top.place
+	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/scan.odb $(TOP)/reports/scan_chains.txt $(TOP)/reports/scan_summary.txt \
+	  --log $(TOP)/logs/scan.log \
+	  --inputs $(TOP)/place.odb $(TOP_LANE_VIEWS) $(LANE)/reports/scan_summary.txt $(COMMON_TCL) \
+	    flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/stitch.tcl \
+	  -- $(OPENROAD) flow/fft_top/stitch.tcl
+	cat $(TOP)/reports/scan_summary.txt
+
+fft_top.cts: fft_top.scan
+	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/cts.odb --log $(TOP)/logs/cts.log \
+	  --inputs $(TOP)/scan.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/corners.tcl flow/fft_top/cts.tcl \
+	  -- $(OPENROAD) flow/fft_top/cts.tcl
+	cat $(TOP)/reports/cts_lanes.txt $(TOP)/reports/cts_slack.txt
+
+TOP_SESSION = flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/corners.tcl
+
+fft_top.groute: fft_top.cts
+	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/groute.odb --log $(TOP)/logs/groute.log \
+	  --inputs $(TOP)/cts.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/global_route.tcl \
+	  -- $(OPENROAD) flow/fft_top/global_route.tcl
+	head -4 $(TOP)/reports/global_route_slack.txt
+
+# Detailed routing is the one step allowed more than four threads, and
+# runs on cores of its own so that it does not slow the other flows.
+TOP_ROUTE_CORES ?= 9-14
+
+fft_top.route: fft_top.groute
+	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP)/route.odb --log $(TOP)/logs/route.log \
+	  --inputs $(TOP)/groute.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/route.tcl \
+	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/route.tcl
+	cat $(TOP)/reports/route_summary.txt
+
+fft_top.final: fft_top.route
+	$(TOP_ENV) $(STAGE) --name $@ \
+	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(addprefix $(TOP)/final.,$(addsuffix .spef,$(CORNERS))) \
+	  --log $(TOP)/logs/final.log \
+	  --inputs $(TOP)/route.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/final.tcl \
+	  -- $(OPENROAD) flow/fft_top/final.tcl
+	head -4 $(TOP)/reports/final_slack.txt
+	$(MAKE) fft_top.gds fft_top.final_picture
+
+# The register files have no layout in the kit. The lane's cell stays empty
+# too until the lane has its own GDS.
+TOP_LANE_GDS = $(wildcard $(LANE)/final.gds)
+TOP_GDS_FILES = $(LANE_GDS_FILES) $(TOP_LANE_GDS)
+TOP_GDS_EMPTY = fake.*$(if $(TOP_LANE_GDS),,|fft_lane)
+TOP_LEF_FILES = $(LANE_LEF_FILES) $(LANE_VIEWS)/fft_lane.lef
+
+fft_top.gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP)/klayout.lyt --reference-dir $(TOP) --lef-files $(TOP_LEF_FILES)
+	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' $(STAGE) --name $@ --outputs $(TOP)/final.gds --log $(TOP)/logs/gds.log \
+	  --inputs $(TOP)/final.def $(TOP)/klayout.lyt $(TOP_GDS_FILES) \
+	  -- klayout -zz -rd design_name=fft_top -rd in_def=$(TOP)/final.def -rd in_files="$(TOP_GDS_FILES)" \
+	    -rd seal_file= -rd layer_map= -rd out_file=$(TOP)/final.gds -rd tech_file=$(TOP)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py
+	grep -h "ignored\|ERROR" $(TOP)/logs/gds.log || true
+
+fft_top.final_picture:
+	$(STAGE) --name $@ --outputs $(TOP)/reports/final.png --log $(TOP)/logs/final_picture.log \
+	  --inputs $(TOP)/final.odb flow/scripts/top_picture.py flow/scripts/layout_picture.py \
+	  -- $(OPENROAD_PYTHON) flow/scripts/top_picture.py $(TOP)/final.odb $(TOP)/reports/final.png
+
+# Lane views from the lane's clock tree, for a top run before the lane is
+# routed: make fft_top.lane_cts_views, then LANE_VIEWS=$(TOP_LANE_CTS_VIEWS).
+TOP_LANE_CTS_VIEWS := $(TOP)/lane_cts_views
+
+$(addprefix fft_top.lane_cts_view.,$(CORNERS)): fft_top.lane_cts_view.%:
+	@mkdir -p $(TOP_LANE_CTS_VIEWS)
+	$(LANE_ENV) CORNER=$* LANE_CTS_VIEWS=$(TOP_LANE_CTS_VIEWS) $(STAGE) --name $@ --log $(TOP)/logs/lane_cts_view_$*.log \
+	  --outputs $(TOP_LANE_CTS_VIEWS)/fft_lane_$*.lib \
+	  --inputs $(LANE)/cts.odb $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/fft_lane/setup.tcl flow/fft_top/lane_cts_views.tcl \
+	  -- $(OPENROAD) flow/fft_top/lane_cts_views.tcl
+	cp $(LANE)/views/fft_lane.lef $(TOP_LANE_CTS_VIEWS)/fft_lane.lef
+
+fft_top.lane_cts_views: $(addprefix fft_top.lane_cts_view.,$(CORNERS))
