@@ -58,3 +58,4 @@ ci-flow: fft_lane.place
 -include flow/ci.mk
 -include flow/stages.mk
 -include tests/checks.mk
+-include flow/signoff.mk

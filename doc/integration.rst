@@ -8,33 +8,70 @@ and the numerics in the specification.
 Hand-off views
 --------------
 
-``make`` builds every view from the committed sources. Nothing under
-``build/`` is committed.
+``make handoff`` copies the views of both levels into ``build/handoff/fft_lane/``
+and ``build/handoff/fft_top/``, and ``make handoff.gds`` (or ``.lef``, ``.lib``,
+``.netlist``, ``.spef``, ``.sdc``) copies one kind. Each target first brings
+the final stages of its levels up to date, so from a clean checkout it builds
+them. Every folder gets ``manifest.tsv``, which lists each file with its view,
+the make target that produced it and its SHA-256. A copy fails if its source
+is missing, or if a view is older than the database it is written from.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - file
      - made by
-     - where
-   * - synthesized netlists
-     - ``make fft_lane.synth``, ``make fft_top.synth``
-     - ``build/<level>/synth.v``
-   * - lane abstract and timing views
-     - ``make fft_lane.views``
-     - ``build/fft_lane/views/fft_lane.lef``, ``fft_lane_SS.lib``,
-       ``fft_lane_TT.lib``, ``fft_lane_FF.lib``
-   * - placed databases
-     - ``make fft_lane.place``, ``make fft_top.place``
-     - ``build/<level>/place.odb``
+     - contents
+   * - ``fft_lane.gds``, ``fft_top.gds``
+     - ``fft_lane.gds``, ``fft_top.gds``
+     - layout streamed from the final DEF, the lane's stream merged into the
+       top's
+   * - ``fft_lane.lef``
+     - ``fft_lane.routed_views``
+     - abstract of the routed lane with its real M6 shapes and ``SYMMETRY X Y``
+   * - ``fft_lane_SS.lib``, ``fft_lane_TT.lib``, ``fft_lane_FF.lib``
+     - ``fft_lane.routed_views``
+     - timing model of the lane's ports at each corner
+   * - ``final.v`` of each level
+     - ``fft_lane.final``, ``fft_top.final``
+     - netlist without fill, decap and tap cells; the top's instantiates the
+       lane as ``fft_lane``
+   * - ``final.SS.spef``, ``final.TT.spef``, ``final.FF.spef`` of each level
+     - ``fft_lane.final``, ``fft_top.final``
+     - extracted parasitics; the lane's are read with ``-path u_lane0`` to
+       ``u_lane3``
+   * - ``func.sdc``, ``shift.sdc``, ``common.sdc``
+     - committed
+     - the top's constraints by mode; both modes source ``common.sdc``
+   * - ``views.sdc``
+     - committed
+     - the constraints that the lane's Liberty views were written with
 
 Each Liberty view of the lane is written in an OpenROAD session of its own
-with one corner loaded, from ``constraints/fft_lane/views.sdc``, which has no
-driving cell. With several corners loaded the fast view would get the slow
-clock-to-output and hide hold misses at the top.
+with one corner loaded, from ``views.sdc``, which has no driving cell. With
+several corners loaded the fast view would get the slow clock-to-output and
+hide hold misses at the top.
 
-Routed databases, GDS, SPEF and the final netlists come with the first full
-pass through routing, which has not been made yet.
+``common.sdc`` sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+places each port budget at the mean clock arrival of the top's own registers.
+An integrator without that file must give the same reference another way.
+Read flat, it would also average the lanes' registers, so ``make
+check-flat-timing`` resolves the SDC in a session of the top with the lanes as
+abstracts and times the flat netlist with the result.
+
+Several views rest on estimates:
+
+* The kit has one set of extraction rules, so the TT and FF parasitics are
+  copies of the one extraction.
+* The register files have a typical view only, which the SDC derates by 1.5
+  at SS and by 10% at FF. Every slack through a register file is an estimate.
+  The lane's Liberty views do not rest on them, because every lane port
+  meets a flop.
+* The register files have no layout in the kit, so their cells are empty in
+  both GDS files, and DRC and LVS see only their LEF.
+* The lane's Liberty views are abstracts. Flat timing of both netlists with
+  their parasitics (``make check-flat-timing``) is the reference for paths
+  across the lane boundary.
 
 Clocks and resets
 -----------------

@@ -1,5 +1,6 @@
-"""Floorplan and scan targets of the placed databases, run as openroad -python -exit check_floorplan.py."""
+"""Floorplan and scan targets of the placed databases, run as openroad -python -exit check_floorplan.py [--final]."""
 
+import argparse
 import fnmatch
 import re
 import sys
@@ -16,7 +17,7 @@ results = []
 
 
 def report(name, passed, detail):
-    status = {True: "PASS", False: "FAIL", None: "N/A"}[passed]
+    status = {True: "PASS", False: "FAIL", None: "N/A", "figure": "INFO"}[passed]
     results.append(status)
     print(f"{status:4}  {name}: {detail}")
 
@@ -119,6 +120,17 @@ def placed_utilization(database, settings):
     return value <= target + UTILIZATION_TOLERANCE, f"{value:.1%} of the core with taps and macros, before the clock tree"
 
 
+def final_utilization(database, settings):
+    block = database.getChip().getBlock()
+    used = sum(area(database, inst.getMaster()) for inst in block.getInsts() if inst.getMaster().getType() != "CORE_SPACER")
+    core = block.getCoreArea()
+    value = used / (um(database, core.dx()) * um(database, core.dy()))
+    target = float(settings["target_utilization"][0])
+    growth = float(settings["cell_growth"][0])
+    return "figure", (f"{value:.1%} of the core with taps, macros, clock tree and repair, fill and decap left out "
+                      f"(planned {target:.0%} with {growth - 1:.0%} growth over synthesis)")
+
+
 def macro_placement(database, settings):
     block = database.getChip().getBlock()
     core = block.getCoreArea()
@@ -167,7 +179,7 @@ def keep_outs(database, settings):
         box = macro.getBBox()
         zone = Box(max(box.xMin() - halo, core.xMin()), box.yMin(), box.xMax() + halo, box.yMax() + halo)
         for inst in block.getInsts():
-            if inst.getMaster().isBlock() or not inst.isPlaced():
+            if inst.getMaster().isBlock() or inst.getMaster().getType() == "CORE_SPACER" or not inst.isPlaced():
                 continue
             cell = rect(inst)
             if overlaps(zone, cell):
@@ -291,6 +303,30 @@ def reaches_port(iterm, port):
     return isinstance(driver, odb.dbBTerm) and driver.getName() == port
 
 
+def chain_loads(net, depth=8):
+    """Scan flops and scan_out ports that a net reaches through buffers.
+
+    After the clock tree and repair, a flop's QN often feeds its logic and the next SI through one
+    buffer tree, so every branch is followed."""
+    loads = []
+    ends = []
+    nets = [net]
+    for _ in range(depth):
+        following = []
+        for current in nets:
+            ends += [term.getName() for term in current.getBTerms() if term.getName().startswith("scan_out")]
+            for iterm in current.getITerms():
+                if not iterm.isInputSignal():
+                    continue
+                master = iterm.getInst().getMaster().getName()
+                if iterm.getMTerm().getName() == "SI" and master.startswith("SDFH"):
+                    loads.append(iterm.getInst())
+                elif re.match(r"(BUF|HB)", master) and iterm.getInst().findITerm("Y").getNet():
+                    following.append(iterm.getInst().findITerm("Y").getNet())
+        nets = following
+    return loads, ends
+
+
 def chains(database):
     block = database.getChip().getBlock()
     scan = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")]
@@ -307,21 +343,12 @@ def chains(database):
         if not bterm.getName().startswith("scan_in"):
             continue
         length = 0
-        net = bterm.getNet()
-        while True:
-            loads = [iterm.getInst() for iterm in net.getITerms()
-                     if iterm.getMTerm().getName() == "SI" and iterm.getInst().getMaster().getName().startswith("SDFH")]
-            buffers = [iterm.getInst() for iterm in net.getITerms() if iterm.isInputSignal() and re.match(r"(BUF|HB)", iterm.getInst().getMaster().getName())]
-            if len(loads) == 1 and loads[0].getName() not in seen:
-                seen.add(loads[0].getName())
-                length += 1
-                net = loads[0].findITerm("QN").getNet()
-            elif not loads and buffers:
-                net = buffers[0].findITerm("Y").getNet()
-            else:
-                break
-        ends = [term.getName() for term in net.getBTerms() if term.getName().startswith("scan_out")]
-        lengths.append(length if ends else -1)
+        loads, ends = chain_loads(bterm.getNet())
+        while len(loads) == 1 and loads[0].getName() not in seen:
+            seen.add(loads[0].getName())
+            length += 1
+            loads, ends = chain_loads(loads[0].findITerm("QN").getNet())
+        lengths.append(length if ends and not loads else -1)
     unlinked = len(scan) - len(seen)
     passed = unlinked == 0 and lengths and min(lengths) > 0
     return passed, f"chain lengths {lengths}, {unlinked} scan flops outside every chain"
@@ -340,6 +367,11 @@ def channels(database):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--final", action="store_true", help="check the routed final databases in place of the placed ones")
+    args = parser.parse_args()
+    stage = "final" if args.final else "place"
+
     lane = read_settings("fft_lane")
     build = Path("build/fft_lane")
     floorplan = place = None
@@ -348,14 +380,17 @@ def main():
     except Exception as error:
         report("fft_lane floorplan database", False, f"could not read ({error})")
     try:
-        place = load(build / "place.odb")
+        place = load(build / f"{stage}.odb")
     except Exception as error:
-        report("fft_lane placed database", False, f"could not read ({error})")
+        report(f"fft_lane {stage} database", False, f"could not read ({error})")
 
     if floorplan:
         run("fft_lane utilization at floorplan", utilization, floorplan, lane)
-    if place:
+    if place and args.final:
+        run("fft_lane utilization, final", final_utilization, place, lane)
+    elif place:
         run("fft_lane utilization after placement", placed_utilization, place, lane)
+    if place:
         run("fft_lane register files", macro_placement, place, lane)
         run("fft_lane keep-outs", keep_outs, place, lane)
         run("fft_lane pin sides", pin_sides, place, lane)
@@ -363,12 +398,13 @@ def main():
         run("fft_lane scan flops", scan_flops, place)
         run("fft_lane scan chains", chains, place)
 
-    top = Path("build/fft_top/place.odb")
+    # CI runs before the top is placed, but a final check needs both levels.
+    top = Path(f"build/fft_top/{stage}.odb")
     if top.is_file():
         run("fft_top channels between lanes", channels, load(top))
         run("fft_top routing layers", routing_layers, load(top), read_settings("fft_top"), "fft_top")
     else:
-        report("fft_top channels between lanes", None, f"{top} not built yet")
+        report("fft_top channels between lanes", False if args.final else None, f"{top} not built yet")
 
     failed = results.count("FAIL")
     print(f"check_floorplan: {results.count('PASS')} passed, {failed} failed, {results.count('N/A')} not applicable yet")

@@ -74,6 +74,8 @@ def pin_boxes(bterms):
 if len(sys.argv) != 2:
     sys.exit("usage: top_check_floorplan.py DATABASE")
 database = Path(sys.argv[1])
+if not database.is_file():
+    sys.exit(f"FAIL read: {database} is missing")
 setup = settings("flow/fft_top/setup.tcl")
 db = odb.dbDatabase.create()
 db = odb.read_db(db, str(database))
