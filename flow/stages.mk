@@ -6,7 +6,7 @@ LANE_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(foreach master,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
-.PHONY: fft_lane.scan fft_lane.cts fft_lane.groute fft_lane.route fft_lane.final fft_lane.gds fft_lane.routed_views \
+.PHONY: fft_lane.scan fft_lane.cts fft_lane.groute fft_lane.route fft_lane.timing_eco fft_lane.timing_eco2 fft_lane.final fft_lane.gds fft_lane.routed_views \
   $(addprefix fft_lane.routed_view.,$(CORNERS))
 
 fft_lane.scan: fft_lane.place
@@ -37,11 +37,31 @@ fft_lane.route: fft_lane.groute
 	  -- openroad -threads $(LANE_ROUTE_THREADS) -no_init -exit flow/common/route.tcl
 	cat $(LANE)/reports/route_summary.txt
 
-fft_lane.final: fft_lane.route
-	$(LANE_ENV) $(STAGE) --name $@ \
+# The last hold and setup misses are repaired on the routed database, judged on its extracted parasitics.
+fft_lane.timing_eco: fft_lane.route
+	$(LANE_ENV) EXTRACT_SOURCE=route $(STAGE) --name fft_lane.route_spef --outputs $(LANE)/route.spef --log $(LANE)/logs/route_spef.log \
+	  --inputs $(LANE)/route.odb flow/common/platform.tcl flow/common/corners.tcl flow/common/extract.tcl flow/fft_lane/setup.tcl \
+	  -- $(OPENROAD) flow/common/extract.tcl
+	$(LANE_ENV) ROUTE_THREADS=$(LANE_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(LANE)/route_eco.odb --log $(LANE)/logs/timing_eco.log \
+	  --inputs $(LANE)/route.odb $(LANE)/route.spef $(LANE_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl flow/common/corners.tcl \
+	    flow/common/timing_eco.tcl flow/fft_lane/setup.tcl flow/fft_lane/clock.tcl flow/fft_lane/routing.tcl \
+	  -- openroad -threads $(LANE_ROUTE_THREADS) -no_init -exit flow/common/timing_eco.tcl
+	head -4 $(LANE)/reports/route_eco_after.txt
+
+# A second round repairs what the first one's new clock buffers moved, on the parasitics extracted after it.
+fft_lane.timing_eco2: fft_lane.timing_eco
+	$(LANE_ENV) ROUTE_THREADS=$(LANE_ROUTE_THREADS) ECO_SOURCE=route_eco ECO_OUTPUT=route_eco2 $(STAGE) --name $@ \
+	  --outputs $(LANE)/route_eco2.odb --log $(LANE)/logs/timing_eco2.log \
+	  --inputs $(LANE)/route_eco.odb $(LANE)/route_eco.spef $(LANE_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl flow/common/corners.tcl \
+	    flow/common/timing_eco.tcl flow/fft_lane/setup.tcl flow/fft_lane/clock.tcl flow/fft_lane/routing.tcl \
+	  -- openroad -threads $(LANE_ROUTE_THREADS) -no_init -exit flow/common/timing_eco.tcl
+	head -4 $(LANE)/reports/route_eco2_after.txt
+
+fft_lane.final: fft_lane.timing_eco2
+	$(LANE_ENV) FINAL_SOURCE=route_eco2 $(STAGE) --name $@ \
 	  --outputs $(LANE)/final.odb $(LANE)/final.def $(LANE)/final.v $(addprefix $(LANE)/final.,$(addsuffix .spef,$(CORNERS))) \
 	  --log $(LANE)/logs/final.log \
-	  --inputs $(LANE)/route.odb $(LANE_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl flow/common/corners.tcl \
+	  --inputs $(LANE)/route_eco2.odb $(LANE_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl flow/common/corners.tcl \
 	    flow/common/final.tcl flow/fft_lane/setup.tcl \
 	  -- $(OPENROAD) flow/common/final.tcl
 	$(MAKE) fft_lane.gds fft_lane.routed_views

@@ -1,7 +1,8 @@
 # fft_top final database, netlist and parasitics
 
 source flow/fft_top/corners.tcl
-read_db $build_dir/route.odb
+set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
+read_db $build_dir/$source_stage.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $rc_settings

@@ -9,15 +9,17 @@ set_dont_use [concat $dont_use_cells $block_dont_use]
 
 # Layers
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-# The first detailed route had 4,300 of its 8,461 markers on M2, mostly end-of-line keep-outs, with M2 at
-# 18% of its tracks and M4 to M7 under 3%. The lane met the same and converged with these adjustments.
-foreach {layer adjustment} {M2 0.60 M3 0.45 M4 0.30 M5 0.20 M6 0.20 M7 0.20} {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
+# The lane's per-layer adjustments (M2 0.60 to M7 0.20) left the top in global-route overflow at its pin-dense
+# spots after 48 extra iterations, so the top keeps one adjustment for all layers.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 # Global route
 set congestion_report $build_dir/reports/congestion.rpt
-tee -file $build_dir/reports/global_route.txt [list global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose]
+# With the port-register clock branches the router still had overflow after 100 extra iterations and
+# 30 minutes. It now stops after 30 and leaves the last overflow to detailed routing, and the congestion
+# report shows where it was.
+tee -file $build_dir/reports/global_route.txt [list global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
 estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_before_repair.txt
 

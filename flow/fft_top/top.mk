@@ -43,8 +43,8 @@ fft_top.check: fft_top.place
 	$(OPENROAD_PYTHON) flow/scripts/top_check_floorplan.py $(TOP)/place.odb | tee $(TOP)/reports/check_floorplan.txt
 
 # Placed top to GDS
-TOP_ROUTE_THREADS := 6
-.PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.final fft_top.gds fft_top.final_picture \
+TOP_ROUTE_THREADS := 10
+.PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.timing_eco fft_top.final fft_top.gds fft_top.final_picture \
   fft_top.lane_cts_views $(addprefix fft_top.lane_cts_view.,$(CORNERS))
 
 fft_top.scan: fft_top.place
@@ -72,7 +72,7 @@ fft_top.groute: fft_top.cts
 
 # Detailed routing is the one step allowed more than four threads, and
 # runs on cores of its own so that it does not slow the other flows.
-TOP_ROUTE_CORES ?= 9-14
+TOP_ROUTE_CORES ?= 5-14
 
 fft_top.route: fft_top.groute
 	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP)/route.odb --log $(TOP)/logs/route.log \
@@ -80,11 +80,22 @@ fft_top.route: fft_top.groute
 	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/route.tcl
 	cat $(TOP)/reports/route_summary.txt
 
-fft_top.final: fft_top.route
-	$(TOP_ENV) $(STAGE) --name $@ \
+# The last hold and setup misses are repaired on the routed database, judged on its extracted parasitics.
+fft_top.timing_eco: fft_top.route
+	$(TOP_ENV) EXTRACT_SOURCE=route $(STAGE) --name fft_top.route_spef --outputs $(TOP)/route.spef --log $(TOP)/logs/route_spef.log \
+	  --inputs $(TOP)/route.odb $(TOP_LANE_VIEWS) $(TOP_SESSION) flow/common/extract.tcl \
+	  -- $(OPENROAD) flow/common/extract.tcl
+	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP)/route_eco.odb --log $(TOP)/logs/timing_eco.log \
+	  --inputs $(TOP)/route.odb $(TOP)/route.spef $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) \
+	    flow/common/timing_eco.tcl flow/fft_top/routing.tcl \
+	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/common/timing_eco.tcl
+	cat $(TOP)/reports/eco_after.txt
+
+fft_top.final: fft_top.timing_eco
+	$(TOP_ENV) FINAL_SOURCE=route_eco $(STAGE) --name $@ \
 	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(addprefix $(TOP)/final.,$(addsuffix .spef,$(CORNERS))) \
 	  --log $(TOP)/logs/final.log \
-	  --inputs $(TOP)/route.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/final.tcl \
+	  --inputs $(TOP)/route_eco.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/final.tcl \
 	  -- $(OPENROAD) flow/fft_top/final.tcl
 	head -4 $(TOP)/reports/final_slack.txt
 	$(MAKE) fft_top.gds fft_top.final_picture
