@@ -398,8 +398,17 @@ module fft_top #(
   end
 
   // The four lanes run in lockstep
+  // The checks wait for the first reset, as in the integration.
+  logic before_first_reset;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      before_first_reset <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !before_first_reset) begin
       assert (captured_valid == {4{captured_valid[0]}});
       assert (!captured_valid[0] || captured_first == {4{captured_first[0]}});
     end

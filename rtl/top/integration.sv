@@ -182,8 +182,18 @@ module integration #(
   end
 
   // Position 0 of every lane frame must meet our own position 0
+  // The check waits for the first reset, because before it every register
+  // holds its power-up value and the frame flags mean nothing.
+  logic before_first_reset;
+
   always_ff @(posedge clk) begin
-    if (!rst && captured_valid) begin
+    if (rst) begin
+      before_first_reset <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst && !before_first_reset && captured_valid) begin
       assert (captured_first == (position == 8'd0));
     end
   end
