@@ -1,10 +1,11 @@
 Runs
 ====
 
-One row for each run that decided something. Timing is at SS with ideal
-clocks and estimated parasitics, since no level has a clock tree yet. Area is
-the placed standard-cell area with taps and macros, and DRC is not counted
-before routing. Each record has the reports' lines, the cause and the fix.
+One row for each run that decided something. Timing is at SS, with FF in
+parentheses where it was read. Rows before the clock trees use ideal clocks
+and estimated parasitics, and routed rows use extracted parasitics. Area is
+the standard-cell area with taps and macros, and DRC counts the router's
+markers. Each record has the reports' lines, the cause and the fix.
 
 .. list-table::
    :header-rows: 1
@@ -109,6 +110,46 @@ before routing. Each record has the reports' lines, the cause and the fix.
      - 11,625 router markers
      -
      - lane_cts_route.rst
+   * - lane, routed
+     - ``783426c``
+     - detailed route, GDS
+     - +18.6 (FF +204.7)
+     - 0
+     - -3.1 (FF +2.4)
+     - 0
+     - 0 router markers
+     - 7,252 (45%)
+     - lane_route.rst
+   * - lane, two timing ECO rounds
+     - ``342e8ad``
+     - final, GDS, routed views, whole sign-off run
+     - +19.6 (FF +205.5)
+     - 0
+     - +26.0 (FF +5.6)
+     - 0
+     - 0 router markers
+     - 7,271 (45%)
+     - lane_route.rst
+   * - top, first routing, netlist before freeze
+     - ``31b119d``
+     - final, GDS, partial sign-off
+     - -41.7
+     - -1,540
+     - -27.2 (FF -17.7)
+     - 0
+     - 0 router markers
+     - 72,755 (59%)
+     - top_route.rst
+   * - top, frozen RTL
+     - ``342e8ad``
+     - global route, stopped in repair
+     - +2.7 (clock tree)
+     - 0
+     - +7.9 (clock tree)
+     - 136
+     - not run
+     - 72,640 (59%)
+     - top_route.rst
    * - sign-off, function and early
      - ``dcbb974`` to ``86ad1f2``
      - lock, design, bench, mutants, early

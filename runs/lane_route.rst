@@ -110,13 +110,109 @@ those macros have a typical view only.
 The routed lane has 50,975 cells, of which 581 are SLVT (1.1%), and no slew,
 capacitance or fanout violator.
 
-What is open
-------------
+Timing ECO on the routed lane
+-----------------------------
 
-One hold endpoint misses at SS by 3.14 ps: the SI pin of
-``u_bf3.g_memory.u_delay.u_check_im...g_node[1].high``. It is a scan shift
-path, so mode shift at sign-off will also see it. The timing ECO stage on
-the routed database that is to fix it has not been written yet.
+The first sign-off run on this database (``783426c``) failed three groups::
 
-Not run yet: the sign-off command on the routed lane (DRC, LVS, timing with
-its own extraction, power and drop).
+    fail hold/shift/SS: -0.009348 ns (at least 0), scan_in[0] to u_bf3.g_memory.u_delay.u_check_im...g_node[1].high$_DFF_P_/SI
+    fail slew/func/TT: 189.06 ps (at most 60), u_bf2.g_round_check[1].u_check_difference...g_node[5].low$_DFF_P_/CLK; 35 of 4782 pins over
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[0], scan_in[2]
+
+The clock slew came from the register files. The clock-tree step hangs both
+clock pins of each register file (25 fF each) on the nearest leaf of their
+gate's subtree, and that leaf then drove 64 fF, so its flops saw 189 ps of
+clock slew at TT against the kit's 60 ps. The bare scan inputs come from
+stitching, which joins each chain's first flop to its port after the flow
+has buffered the ports.
+
+``flow/common/timing_eco.tcl`` works on the routed database as a stage of its
+own. It reads parasitics extracted in a separate session (extraction drops
+the router's patches), gives each register file's clock pins a buffer, puts a
+buffer behind every input port that meets logic, repairs hold and setup with
+a 10 ps hold margin, legalizes, destroys the wires of every net whose pins
+moved or changed, and routes again with fill in place.
+
+The first round left FF hold at -28.9 ps on the 64x64's write data: the
+register files' clocks now arrive one buffer later, and the round had judged
+the new clock nets on estimates. A second round on the parasitics extracted
+after the first one repaired it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed
+     - ECO round 1
+     - ECO round 2
+   * - SS setup WNS (ps)
+     - +18.58
+     - +19.50
+     - +19.57
+   * - SS hold WNS (ps)
+     - -3.14
+     - +25.64
+     - +26.02
+   * - FF hold WNS (ps)
+     - +2.41
+     - -28.89
+     - +5.60
+   * - hold buffers added
+     -
+     - 68
+     - 28
+   * - nets routed again
+     -
+     - 545
+     - 444
+   * - router markers by iteration
+     -
+     - 532, 125, 125, 1, 0
+     - 273, 73, 70, 13, 13, 0
+
+The lane then has 51,234 cells (581 SLVT, 1.1%) on 7,271 um2 (45%).
+
+Two notes on how these databases were made. Round 1 ran before the stage took
+``ECO_SOURCE`` and ``ECO_OUTPUT`` and before its guard for register files
+that already have their buffer, so its stamp no longer matches the committed
+script and a rebuild runs it again. The top, whose tree buffers the register
+files in the clock-tree step, was built against the lane's views from before
+these rounds.
+
+Sign-off
+--------
+
+The whole run on the database of ECO round 2 (``signoff run
+signoff/fft_lane.toml``) passed 24 groups, among them slack in both modes at
+SS, TT and FF, clocks, drc, lvs, equiv, routing and power (50.8 mW at TT).
+It failed four:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - what followed
+   * - gatesim
+     - every run failed from the all-ones start, on the top's frame-alignment
+       assertion at 1 ns, before the core reset had acted
+     - the assertions wait for the first reset (``f407c71``)
+   * - electrical
+     - one SI pin at 373 ps of slew against 320 ps, behind the new scan-input
+       buffer
+     - ``repair_design`` joined the ECO, and round 2 ran again
+   * - ir
+     - 3.69% on VDD and 3.64% on VSS against the lane's 0.8%, 25.8 mV at the
+       32x46 register file
+     - open: the grid over the register files needs more straps and vias,
+       which means a new floorplan and a new route
+   * - record
+     - no row in ``runs/signoff.csv``
+     - the last run is made with ``--record``
+
+Round 2 with ``repair_design`` was running when this was written: its first
+iteration of detailed routing left 342 markers. The figures above, and the
+lane's views and GDS in use, are from round 2 before ``repair_design``. The
+whole run has not been repeated after the assertion fix, so gatesim,
+electrical, ir and record stand in ``signoff/pending`` with these figures.
+

@@ -231,13 +231,69 @@ next full run. The port register step placed 11 groups. Five landed within
 15 ps of the mean, five stayed 32 to 47 ps late and one went 63 ps late, so
 the step still needs work. Hold repair again faced 1,751 endpoints.
 
+Rerun on the frozen RTL
+-----------------------
+
+The rerun took the frozen RTL (``0a2192c``) with the routed lane's views,
+copied to ``build/fft_top/lane_views_pre_eco`` before the lane's timing ECO,
+so that the lane's later views would not restart the top. Synthesis gave
+22,487 cells (4,579 flops). The clock tree now gives each register file's
+two clock pins a buffer of their own, which is the cause of the 144.9 ps
+clock-pin slew found above: the pins load a leaf with about 50 fF. The port
+register step ran in full::
+
+    cts: 5 leaves with port registers off the mean of 450.7 ps
+    cts: 16 port registers on port_clock_0 behind 7 delay buffers, 451.7 ps against a mean of 450.0 ps
+    cts: 20 port registers on port_clock_1 behind 6 delay buffers, 435.5 ps against a mean of 449.1 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routing, clock tree
+     - rerun, clock tree
+   * - SS setup WNS / TNS (ps)
+     - -21.9 / -74.7
+     - +2.7 / 0
+   * - hold WNS over SS and FF (ps)
+     - +9.2
+     - +7.9
+   * - port registers, largest offset from the mean (ps)
+     - 83.6 at sign-off
+     - 24.1 at SS, 40.2 at FF (flow estimate)
+   * - lane flops against top registers, SS / FF (ps)
+     -
+     - 459.1 against 447.3 / 309.7 against 278.9
+
+Global routing did not settle. With the lane's per-layer adjustments it was
+still in overflow after 48 extra iterations and was stopped. With the flat
+0.25 adjustment it ran 100 extra iterations, dropped the non-default rule of
+two clock nets and ended with overflow after 19 minutes::
+
+    M4              620741         59610            9.60%             2 /  0 / 19
+    M5              854099         30013            3.51%             0 /  2 / 56
+    M7              906665          7699            0.85%             0 /  2 / 60
+    Total          4511010        330936            7.43%             2 /  5 / 136
+
+A short probe on the same database put 710 of 717 congested cells in the
+vertical direction over the lanes (x 70 to 180 um, y 100 to 270 um), where
+only M7 crosses a lane, on the lane reset net of channel 0-1 and on repair
+nets. The first routing crossed the same lanes with no overflow, so the new
+clock branches and the new placement are the suspects, and the cause is not
+found. The repair at global route had not finished its first iteration
+after 20 minutes, at low priority beside the lane's runs, and the run was
+stopped to land. The top on the frozen RTL therefore has no routed
+database yet.
+
 Open
 ----
 
-- The port register step, the routed lane's views and the new RTL come
-  together in the next run, which is ``make fft_top.final``.
+- Global-route overflow over the lanes on the frozen RTL, and everything
+  after it: detailed route, the timing ECO stage, final database, GDS and
+  the whole sign-off run.
 - Timing repair after detailed routing, and the slew misses.
-- The clock-pin slew at TT, whose cause we have not found.
+- The clock-pin slew at TT, fixed in the clock-tree step of the rerun but
+  not yet seen at sign-off.
 - The whole sign-off run, which needs the lane's own run for its levels
   check.
 - The register files' clock pins and the lanes are timed by views with a

@@ -108,6 +108,8 @@ read_spef -corner slow $build_dir/$eco_source.spef
 read_spef -corner fast $build_dir/$eco_source.spef
 
 # Repair
+# The first lane ECO left 373 ps of slew on the long scan-input net behind its new port buffer.
+repair_design
 repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_buffer_percent
 repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $route_buffer_percent
 detailed_placement

@@ -10,68 +10,82 @@ Doppler and queues detections behind a 64-bit valid/ready port. Every adder,
 multiplier, rounding, memory word and CFAR sum carries a modulo-3 residue,
 and any mismatch reaches the 8-bit fault code within 6 core cycles.
 
-![placed fft_top](runs/fft_top_place.png)
+![routed fft_top](runs/fft_top_final.png)
 
-The picture is the placed top: four lanes (orange) in mirrored pairs on the
-west, the foot with its logic and five register files in the south-east, and
-the notch left empty for the safety island. The placed lane is in
-[runs/](runs/README.rst).
+The picture is the first routed top, on the netlist before RTL freeze: four
+lanes in mirrored pairs on the west, the foot with its logic and five
+register files in the south-east, and the notch left empty for the safety
+island. The routed lane is in [runs/](runs/README.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit `0a2192c`. After it, an RTL change needs a reason
+from a report, a review or a failing test. The last changes before the
+freeze came from a second review of the plan (rows 17 to 22 of
+`doc/design_review.rst`) and from one bench run: flow control drains a cube
+only while the next one is absent, node 0 refuses writes to a busy
+handshake, and an injection that waits through a core reset is taken only
+once the lanes are out of reset.
 
 ## Targets and results
 
-Figures come from commits `061fd11` (placement) and `f04f170` (the lane's
-clock tree), and the runs named beside them.
-Nothing here is signed off yet: routing, extraction and the full sign-off run
-have not been made.
+Nothing is signed off. The lane has a whole sign-off run on its routed
+database; the top's run on the frozen RTL has not been made. Figures come
+from the commits and runs named beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, WNS >= 0 | placed, ideal clock: lane WNS -4.3 ps (TNS -11.9 ps), top +87.9 ps | runs/lane_placement.rst, runs/top_placement.rst |
-| placed timing before RTL freeze | within 47 ps | lane -4.3 ps (-1.9 ps after its clock tree), top +87.9 ps | runs/lane_placement.rst, runs/lane_cts_route.rst, runs/top_placement.rst |
-| hold at SS and FF | >= 0 | lane after its clock tree: SS +11.8 ps, FF +6.9 ps; top placed at SS +16.5 ps | runs/lane_cts_route.rst, runs/top_placement.rst |
-| throughput | one range bin every 1,024 cycles | 1,024 (`FIGURE range_bin_cycles`) | bench `+test=workload` |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane routed and extracted, after two timing ECO rounds: +19.6 ps (sign-off slack passes in both modes); top, first routing before freeze: -41.7 ps | runs/lane_route.rst, runs/top_route.rst |
+| hold at SS and FF | >= 0 | lane: +26.0 ps SS, +5.6 ps FF; top, first routing: -27.2 ps SS, -17.7 ps FF | runs/lane_route.rst, runs/top_route.rst |
+| sign-off | SIGNOFF PASS at every level | lane: 24 groups pass, gatesim, electrical (one pin), ir and record fail (`342e8ad`); top: no whole run on the frozen RTL | runs/lane_route.rst |
+| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | bench `workload`, `cubes` |
 | fault reaction | within 6 cycles | worst 4 register stages from a lane checker, 3 from a top checker | `make check-fault-path` |
-| SLVT share | at most 25% of cells | placed: lane 0.2%, top 0%; lane after its clock tree 0.6% | `make check-vt`, runs/lane_cts_route.rst |
-| lane utilization | 46% at RTL freeze | 43.1% placed (taps and macros counted) | runs/lane_placement.rst |
+| SLVT share | at most 25% of cells | lane routed 1.1%; top placed 0% | runs/lane_route.rst, `make check-vt` |
+| lane utilization | 46% at RTL freeze | 45% routed (taps and macros counted) | runs/lane_route.rst |
 | channels between lanes | at most 12 um | 11.88 um (0-1 and 2-3), gap 1-2 2.16 um | runs/top_placement.rst |
 | notch of the L | about 30% of the box | 30.0% | runs/top_placement.rst |
-| routing layers | lane M1-M6, top M1-M7 | set in the flow; the lane is globally routed with no overflow, detailed routing not finished | runs/lane_cts_route.rst |
-| static IR drop | 0.8% lane, 1.2% top | not analysed | |
-| size | lane about 25,000, top about 12,000 cells | lane 48,493, top 22,842 (synthesis) | runs/lane_synthesis.rst |
-| bench | all runs pass | 9 of 9 on the RTL | runs/signoff_trial.rst |
-| mutants | 26 of 30, 14 of 20 in control | pass at both levels, three survivors at the top | runs/signoff_trial.rst |
+| routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6 with no router marker | runs/lane_route.rst |
+| static IR drop | 0.8% lane, 1.2% top | lane 3.69% VDD, 3.64% VSS at the 32x46 register file (sign-off ir, fails); top not run | runs/lane_route.rst |
+| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,487 at synthesis, lane 51,234 routed | runs/lane_synthesis.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` at `2b599d0` |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20, top 29 and 20 | `signoff --only mutants` at `2b599d0` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and design review
 (`doc/`), the bit-exact model (`model/`), the full RTL at `BF_WIDTH` 17
-(`rtl/`), the testbench and its cases (`tb/`, `tests/cases/`), constraints
-for both levels and modes (`constraints/`), and the flow through placement
-for both levels (`flow/`, `Makefile`).
+(`rtl/`), the testbench with its ten runs and cases (`tb/`, `tests/cases/`),
+constraints for both levels and modes (`constraints/`), and the flow of both
+levels through routing (`flow/`, `Makefile`). The lane is routed with no
+router marker, repaired by two scripted timing ECO rounds, streamed to GDS,
+and has its routed LEF and a Liberty view for each corner, each written in a
+session of its own.
 
-Also closed: the lane's scan chains (four chains, shifted in simulation)
-and its clock tree, and the project's own checks of the four-state outputs
-after reset (`make check-x`), the fault-path stages (`make check-fault-path`),
-the SLVT share (`make check-vt`) and the lane's scan shift
-(`make check-scan-shift`). Each was seen to fail on a bad input.
+The project's own checks, each seen to fail on a bad input, are the
+four-state outputs after reset (`make check-x`), the fault-path stages
+(`make check-fault-path`), the SLVT share (`make check-vt`), the scan shift
+through every lane chain (`make check-scan-shift`), the floorplan targets
+(`flow/scripts/check_floorplan.py`) and flat timing across the levels
+(`make check-flat-timing`). Static IR drop is judged by the sign-off command
+itself, at each level against its share in that level's limits file.
 
 Open:
 
-- Detailed routing, GDS, extraction and a whole sign-off run at both levels.
-  The lane's first detailed route was stopped at 11,625 router markers.
-  Nothing is signed off.
-- The top's clock tree and scan chains. Until the lane's placed database
-  used by CI carries stitched chains, the lane's early run keeps one open
-  item (`signoff/pending`).
-- The lane's combining stages still depend on setup repair at placement;
-  the RTL fix (residue tree from the registered sum) is not made.
-- Three surviving mutants at the top want better tests. One of them shows
-  that a dead checker goes unnoticed while another checker of its class
-  fires in the same cycle of an injection.
-- Coverage, flat timing across the levels and the IR-drop figures are not
-  run.
-- RTL freeze has not been declared.
-- The lane is about twice the planned size (see `runs/lane_synthesis.rst`).
+- The top on the frozen RTL is placed and has its clock trees, but its
+  routing had not finished when this was written (global routing left 136
+  overflows on M4, M5 and M7 over the lanes). Its first routing, on the
+  netlist before the freeze, is the one in `runs/top_route.rst`, and the
+  `fft_top` rows of `signoff/pending` carry its misses.
+- The lane's sign-off misses are in `signoff/pending` with their figures.
+- Flat timing has not run on final databases of both levels, and the top has
+  no sign-off run with every group.
+- One mutant at the top survives: a lane checker that no test at the ports
+  can isolate, because an injection inverts every checker of its class that
+  compares in the same cycle (`tb/README.rst`).
+- The lane is about twice the planned size (`runs/lane_synthesis.rst`), and
+  its combining stages still rely on repair at placement.
+- The ECO revisions (B0) are not built, so `make signoff` fails on their
+  missing configurations.
 
 ## Building and testing
 
@@ -79,16 +93,23 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the model's self-test, `signoff run --only lock,design,bench,mutants`
-at both levels, the lane's flow through placement with its gates, the early
-sign-off runs of both levels and the floorplan checks. `.ci/run` from a
-clean clone of commit `c8aff11` passed in 36 minutes on 15 cores, with an
-empty home folder. Single stages are `make fft_lane.synth`,
-`fft_lane.floorplan`, `fft_lane.place`, `fft_lane.views`, `fft_lane.scan`,
-`fft_lane.cts`, `fft_lane.route`, `fft_lane.final`, `fft_top.synth`,
-`fft_top.floorplan`, `fft_top.place` and `fft_top.check`; results go to
-`build/`, and a stage is redone only when the content of its inputs changes.
+It runs the model's self-test, `signoff run --only
+lock,design,bench,coverage,mutants` at both levels, the lane's flow through
+placement and scan stitching with its gates, the early sign-off runs of both
+levels, the four-state check, the fault-path count and the floorplan checks.
+`.ci/run` from a clean clone of commit CI_COMMIT passed in CI_MINUTES minutes
+with an empty home folder.
+
+`make signoff` rebuilds every level to GDS, runs `signoff` on each and every
+own check, and passes only when each level reads SIGNOFF PASS. `make handoff`
+copies the GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest into
+`build/handoff/`. Single stages are `make fft_lane.synth` to
+`fft_lane.final` (through `fft_lane.groute`, `fft_lane.route`,
+`fft_lane.timing_eco` and `fft_lane.timing_eco2`) and `fft_top.synth` to
+`fft_top.final`; results go to `build/`, and a stage is redone only when the
+content of its inputs changes.
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with
-read_slang, OpenROAD, Verilator, Python 3 with numpy and pytest, and the
-ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+read_slang, OpenROAD with OpenSTA, KLayout, Verilator, Icarus Verilog,
+Python 3 with numpy and pytest, and the ASAP7 platform of
+OpenROAD-flow-scripts under `$FLOW_HOME`.
