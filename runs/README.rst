@@ -121,9 +121,9 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 7,252 (45%)
      - lane_route.rst
    * - lane, two timing ECO rounds
-     - ``342e8ad``
-     - final, GDS, routed views, whole sign-off run
-     - +19.6 (FF +205.5)
+     - ``0150d7b``
+     - final, GDS, routed views, whole sign-off run (ir open)
+     - +19.1 (FF +205.5)
      - 0
      - +26.0 (FF +5.6)
      - 0

@@ -29,15 +29,16 @@ once the lanes are out of reset.
 
 ## Targets and results
 
-Nothing is signed off. The lane has a whole sign-off run on its routed
-database; the top's run on the frozen RTL has not been made. Figures come
+Nothing is signed off. The lane's whole sign-off run on its routed database
+passes every group but static IR drop; the top's run on the frozen RTL has
+not been made. Figures come
 from the commits and runs named beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane routed and extracted, after two timing ECO rounds: +19.6 ps (sign-off slack passes in both modes); top, first routing before freeze: -41.7 ps | runs/lane_route.rst, runs/top_route.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane routed and extracted, after two timing ECO rounds: +19.1 ps (sign-off slack passes in both modes); top, first routing before freeze: -41.7 ps | runs/lane_route.rst, runs/top_route.rst |
 | hold at SS and FF | >= 0 | lane: +26.0 ps SS, +5.6 ps FF; top, first routing: -27.2 ps SS, -17.7 ps FF | runs/lane_route.rst, runs/top_route.rst |
-| sign-off | SIGNOFF PASS at every level | lane: 24 groups pass, gatesim, electrical (one pin), ir and record fail (`342e8ad`); top: no whole run on the frozen RTL | runs/lane_route.rst |
+| sign-off | SIGNOFF PASS at every level | lane: every group passes but ir, which is open (`0150d7b`); top: no whole run on the frozen RTL | runs/lane_route.rst |
 | throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | bench `workload`, `cubes` |
 | fault reaction | within 6 cycles | worst 4 register stages from a lane checker, 3 from a top checker | `make check-fault-path` |
 | SLVT share | at most 25% of cells | lane routed 1.1%; top placed 0% | runs/lane_route.rst, `make check-vt` |
@@ -76,7 +77,9 @@ Open:
   overflows on M4, M5 and M7 over the lanes). Its first routing, on the
   netlist before the freeze, is the one in `runs/top_route.rst`, and the
   `fft_top` rows of `signoff/pending` carry its misses.
-- The lane's sign-off misses are in `signoff/pending` with their figures.
+- The lane's static IR drop, 3.69% against its 0.8% share at the 32x46
+  register file. The grid over the register files needs more straps and
+  vias, which means a new floorplan and route. It stands in `signoff/pending`.
 - Flat timing has not run on final databases of both levels, and the top has
   no sign-off run with every group.
 - One mutant at the top survives: a lane checker that no test at the ports
@@ -97,7 +100,7 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 placement and scan stitching with its gates, the early sign-off runs of both
 levels, the four-state check, the fault-path count and the floorplan checks.
-`.ci/run` from a clean clone of commit CI_COMMIT passed in CI_MINUTES minutes
+`.ci/run` from a clean clone of commit `f407c71` passed in 35 minutes
 with an empty home folder.
 
 `make signoff` rebuilds every level to GDS, runs `signoff` on each and every
