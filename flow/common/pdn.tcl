@@ -15,9 +15,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Register files: their M4 rails meet the M5 straps that cross them.
+# Register files: each draws its whole current at one point of its M4 rails
+# in the static drop analysis, so the core's straps alone (one pair every
+# 5.4 um) left 3.7% of drop at the 32x46 file. Wide M5 straps at a short
+# pitch over each file take the rails up to the M6 straps.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells $regfile_masters -halo "$macro_halo $macro_halo $macro_halo $macro_halo"
+add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.072 -pitch $regfile_strap_pitch -offset 0.300
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 

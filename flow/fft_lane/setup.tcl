@@ -32,6 +32,8 @@ set east_pins {fc_* cfg_* pwr_* flt_* st_* scan_*}
 
 # Power grid
 set strap_pitch 5.4
+set regfile_strap_width 0.216
+set regfile_strap_pitch 0.768
 set supply_pin_layer M6
 
 # Placement

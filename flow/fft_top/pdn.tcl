@@ -23,9 +23,12 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells $lane_master -halo 0
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Register files: their M4 rails meet the M5 straps that cross them.
+# Register files: as in the lane, wide M5 straps at a short pitch take their
+# M4 rails up to the M6 straps.
 define_pdn_grid -name regfiles -voltage_domains CORE -macro -cells {fakeregfile_128x64 fakeregfile_64x64} -halo $macro_halo
+add_pdn_stripe -grid regfiles -layer M5 -width $regfile_strap_width -spacing 0.072 -pitch $regfile_strap_pitch -offset 0.300
 add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 

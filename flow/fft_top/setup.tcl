@@ -38,6 +38,8 @@ set pin_depth 0.2
 # Power grid
 set strap_pitch 5.4
 set top_strap_pitch 10.8
+set regfile_strap_width 0.216
+set regfile_strap_pitch 0.768
 set supply_pin_layer M7
 
 # Placement

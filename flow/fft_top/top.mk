@@ -7,30 +7,38 @@ LANE_VIEWS ?= $(LANE)/views
 TOP_ENV = BLOCK=fft_top FLOW_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS)
 TOP_LANE_VIEWS = $(LANE_VIEWS)/fft_lane.lef $(addprefix $(LANE_VIEWS)/fft_lane_,$(addsuffix .lib,$(CORNERS)))
 
+# The stages from synthesis to detailed routing may take interim lane views
+# (TOP_BUILD_VIEWS, the lane's clock-tree views say), so that the top starts
+# before the lane is routed. The timing ECO, the final database and the GDS
+# always take LANE_VIEWS, and their repair answers for the difference.
+TOP_BUILD_VIEWS ?= $(LANE_VIEWS)
+TOP_BUILD_ENV = BLOCK=fft_top FLOW_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_BUILD_VIEWS)
+TOP_BUILD_LANE_VIEWS = $(TOP_BUILD_VIEWS)/fft_lane.lef $(addprefix $(TOP_BUILD_VIEWS)/fft_lane_,$(addsuffix .lib,$(CORNERS)))
+
 # The lane's views come from its own flow unless LANE_VIEWS points elsewhere,
 # from the routed lane once it has a final database and else from the placed one.
 TOP_LANE_SOURCE = $(if $(wildcard $(LANE)/final.odb),fft_lane.routed_views,fft_lane.views)
-TOP_LANE_TARGET = $(if $(filter $(LANE)/views,$(LANE_VIEWS)),$(TOP_LANE_SOURCE))
+TOP_LANE_TARGET = $(if $(filter $(LANE)/views,$(TOP_BUILD_VIEWS)),$(TOP_LANE_SOURCE))
 
 .PHONY: fft_top.synth fft_top.floorplan fft_top.place fft_top.check
 
 fft_top.synth: $(TOP_LANE_TARGET)
 	@mkdir -p $(TOP)/logs $(TOP)/reports
-	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/synth.v --log $(TOP)/logs/synth.log \
-	  --inputs @rtl/top/files.f $(LANE_VIEWS)/fft_lane_SS.lib flow/common/platform.tcl flow/common/synth.tcl \
+	$(TOP_BUILD_ENV) $(STAGE) --name $@ --outputs $(TOP)/synth.v --log $(TOP)/logs/synth.log \
+	  --inputs @rtl/top/files.f $(TOP_BUILD_VIEWS)/fft_lane_SS.lib flow/common/platform.tcl flow/common/synth.tcl \
 	    flow/fft_top/setup.tcl flow/fft_top/synth.tcl \
 	  -- yosys -c flow/fft_top/synth.tcl
 	python3 flow/scripts/cell_count.py $(TOP)/synth.v | tee $(TOP)/reports/synth_cells.txt
 
 fft_top.floorplan: fft_top.synth
-	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/floorplan.odb --log $(TOP)/logs/floorplan.log \
-	  --inputs $(TOP)/synth.v $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(COMMON_TCL) flow/common/scan.tcl \
+	$(TOP_BUILD_ENV) $(STAGE) --name $@ --outputs $(TOP)/floorplan.odb --log $(TOP)/logs/floorplan.log \
+	  --inputs $(TOP)/synth.v $(TOP_BUILD_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(COMMON_TCL) flow/common/scan.tcl \
 	    flow/fft_top/setup.tcl flow/fft_top/floorplan.tcl flow/fft_top/pdn.tcl \
 	  -- $(OPENROAD) flow/fft_top/floorplan.tcl
 
 fft_top.place: fft_top.floorplan
-	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/place.odb $(TOP)/place.guide --log $(TOP)/logs/place.log \
-	  --inputs $(TOP)/floorplan.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(COMMON_TCL) \
+	$(TOP_BUILD_ENV) $(STAGE) --name $@ --outputs $(TOP)/place.odb $(TOP)/place.guide --log $(TOP)/logs/place.log \
+	  --inputs $(TOP)/floorplan.odb $(TOP_BUILD_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(COMMON_TCL) \
 	    flow/fft_top/setup.tcl flow/fft_top/place.tcl \
 	  -- $(OPENROAD) flow/fft_top/place.tcl
 	$(OPENROAD_PYTHON) flow/scripts/top_congestion.py $(TOP)/place.odb $(TOP)/place.guide | tee $(TOP)/reports/place_mouth.txt
@@ -48,16 +56,16 @@ TOP_ROUTE_THREADS := 10
   fft_top.lane_cts_views $(addprefix fft_top.lane_cts_view.,$(CORNERS))
 
 fft_top.scan: fft_top.place
-	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/scan.odb $(TOP)/reports/scan_chains.txt $(TOP)/reports/scan_summary.txt \
+	$(TOP_BUILD_ENV) $(STAGE) --name $@ --outputs $(TOP)/scan.odb $(TOP)/reports/scan_chains.txt $(TOP)/reports/scan_summary.txt \
 	  --log $(TOP)/logs/scan.log \
-	  --inputs $(TOP)/place.odb $(TOP_LANE_VIEWS) $(LANE)/reports/scan_summary.txt $(COMMON_TCL) \
+	  --inputs $(TOP)/place.odb $(TOP_BUILD_LANE_VIEWS) $(LANE)/reports/scan_summary.txt $(COMMON_TCL) \
 	    flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/stitch.tcl \
 	  -- $(OPENROAD) flow/fft_top/stitch.tcl
 	cat $(TOP)/reports/scan_summary.txt
 
 fft_top.cts: fft_top.scan
-	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/cts.odb --log $(TOP)/logs/cts.log \
-	  --inputs $(TOP)/scan.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) flow/common/platform.tcl \
+	$(TOP_BUILD_ENV) $(STAGE) --name $@ --outputs $(TOP)/cts.odb --log $(TOP)/logs/cts.log \
+	  --inputs $(TOP)/scan.odb $(TOP_BUILD_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) flow/common/platform.tcl \
 	    flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/corners.tcl flow/fft_top/cts.tcl \
 	  -- $(OPENROAD) flow/fft_top/cts.tcl
 	cat $(TOP)/reports/cts_lanes.txt $(TOP)/reports/cts_slack.txt
@@ -65,8 +73,8 @@ fft_top.cts: fft_top.scan
 TOP_SESSION = flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/corners.tcl
 
 fft_top.groute: fft_top.cts
-	$(TOP_ENV) $(STAGE) --name $@ --outputs $(TOP)/groute.odb --log $(TOP)/logs/groute.log \
-	  --inputs $(TOP)/cts.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/global_route.tcl \
+	$(TOP_BUILD_ENV) $(STAGE) --name $@ --outputs $(TOP)/groute.odb --log $(TOP)/logs/groute.log \
+	  --inputs $(TOP)/cts.odb $(TOP_BUILD_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/global_route.tcl \
 	  -- $(OPENROAD) flow/fft_top/global_route.tcl
 	head -4 $(TOP)/reports/global_route_slack.txt
 
@@ -75,8 +83,8 @@ fft_top.groute: fft_top.cts
 TOP_ROUTE_CORES ?= 5-14
 
 fft_top.route: fft_top.groute
-	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP)/route.odb --log $(TOP)/logs/route.log \
-	  --inputs $(TOP)/groute.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/route.tcl \
+	$(TOP_BUILD_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP)/route.odb --log $(TOP)/logs/route.log \
+	  --inputs $(TOP)/groute.odb $(TOP_BUILD_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/route.tcl \
 	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/route.tcl
 	cat $(TOP)/reports/route_summary.txt
 
