@@ -51,7 +51,7 @@ fft_top.check: fft_top.place
 	$(OPENROAD_PYTHON) flow/scripts/top_check_floorplan.py $(TOP)/place.odb | tee $(TOP)/reports/check_floorplan.txt
 
 # Placed top to GDS
-TOP_ROUTE_THREADS := 10
+TOP_ROUTE_THREADS := 6
 .PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.timing_eco fft_top.final fft_top.gds fft_top.final_picture \
   fft_top.lane_cts_views $(addprefix fft_top.lane_cts_view.,$(CORNERS))
 
@@ -80,7 +80,7 @@ fft_top.groute: fft_top.cts
 
 # Detailed routing is the one step allowed more than four threads, and
 # runs on cores of its own so that it does not slow the other flows.
-TOP_ROUTE_CORES ?= 5-14
+TOP_ROUTE_CORES ?= 9-14
 
 fft_top.route: fft_top.groute
 	$(TOP_BUILD_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP)/route.odb --log $(TOP)/logs/route.log \
