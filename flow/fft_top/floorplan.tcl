@@ -98,6 +98,54 @@ set fifo_width [microns [[$fifo getMaster] getWidth]]
 place_macro -macro_name [$fifo getName] -location [list $fifo_x $macro_grid_y] -orientation R0
 $fifo setPlacementStatus FIRM
 
+# No cells or rows within a halo of a register file. The macro grid's M5 straps
+# cover the register files only, so rails there reach the M5 straps only
+# far away; the rows between the stacked bank halves held a row of buffers
+# that read 44 mV of static drop in a drop probe of the placed top.
+# The rows under each such box are cut, so that no tap stands there either.
+proc cut_rows_under {x0 y0 x1 y1} {
+  global db_block
+  set crossing {}
+  foreach row [$db_block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] > $y0 && [$box yMin] < $y1 && [$box xMax] > $x0 && [$box xMin] < $x1} {
+      lappend crossing $row
+    }
+  }
+  foreach row $crossing {
+    set box [$row getBBox]
+    set site [$row getSite]
+    set step [$row getSpacing]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_x [$box xMin]
+    set row_y [$box yMin]
+    set row_end [$box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $db_block ${name}_w $site $row_x $row_y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x [expr {$row_x + (($x1 - $row_x + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_end - $east_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $db_block ${name}_e $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+
+set core_box [$db_block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach inst [concat $banks [list $fifo]] {
+  set box [$inst getBBox]
+  set x0 [expr {max([$box xMin] - $halo, [$core_box xMin])}]
+  set y0 [expr {max([$box yMin] - $halo, [$core_box yMin])}]
+  set x1 [expr {min([$box xMax] + $halo, [$core_box xMax])}]
+  set y1 [expr {min([$box yMax] + $halo, [$core_box yMax])}]
+  odb::dbBlockage_create $db_block $x0 $y0 $x1 $y1
+  cut_rows_under $x0 $y0 $x1 $y1
+}
+
 # Taps, with rows kept clear of the blocks' pins
 set tap_cell [cell_name TAPCELL [lindex $synth_vts 0]]
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -37,7 +37,9 @@ set pin_depth 0.2
 
 # Power grid
 set strap_pitch 5.4
-set top_strap_pitch 10.8
+# M7 straps every 2.7 um: at 10.8 um a lane's 51 mW dropped 13 mV (1.9%)
+# through them in a drop probe of the placed top, against the top's 1.2%.
+set top_strap_pitch 2.7
 set regfile_strap_width 0.216
 set regfile_strap_pitch 0.768
 set supply_pin_layer M7
