@@ -223,3 +223,84 @@ the pending list::
 
 The three failures of that line are only the pending rows that no longer
 matched a miss. The lane is not signed off while its drop stands at 3.69%.
+
+Second routing, with the register-file grid
+-------------------------------------------
+
+The ir miss above came from the register files. A drop probe
+(``flow/scripts/drop_probe.tcl``, OpenROAD's static analysis on the
+floorplan with the register files at their specification power) read the
+same 3.70% at the same point, so the probe was used to choose a new grid
+before the lane was placed again. The probe draws each register file's
+current at one point of its M4 rails, and the core's straps cross a file only
+once every 5.4 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid over the register files (probe, register files only)
+     - VDD
+     - VSS
+   * - core straps only (the first routing)
+     - 3.70%
+     - 3.65%
+   * - 0.12 um M5 straps every 1.08 um, joined to M4 and M6
+     - 1.00%
+     - 0.89%
+   * - 0.12 um M5 straps every 0.768 um
+     - 0.87%
+     - 0.76%
+   * - 0.216 um M5 straps every 0.768 um (chosen, ``6cced7b``)
+     - 0.37%
+     - 0.41%
+
+The lane was then rebuilt from the floorplan on ``6cced7b``, with the same
+netlist (48,493 cells at synthesis) and the same flow, on 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - minutes
+     - result
+   * - place, scan, clock tree
+     - 6.9, 0.1, 3.2
+     - WNS -1.9 ps, hold +6.9 ps
+   * - global route
+     - 3.6
+     - WNS -0.7 ps, TNS -1.1 ps, hold +23.0 ps SS and +10.0 ps FF, no overflow
+   * - detailed route
+     - 32.3
+     - 11,024, 1,217, 551, 6 and 0 markers
+   * - ECO round 1
+     - 24.5
+     - 2 slew buffers, 124 hold buffers, 564 nets rerouted (513, 134, 132, 2
+       and 0 markers); FF hold -30.0 ps behind the new register-file clock
+       buffers
+   * - ECO round 2
+     - 24.2
+     - 52 hold buffers, 458 nets rerouted (335, 86, 83, 12, 12 and 0 markers)
+   * - final
+     - 1.2
+     - SS setup +19.0 ps, SS hold +25.2 ps, FF hold +6.5 ps
+
+The routed lane has 51,234 cells (599 SLVT, 1.2%) on 7,272 um2 (45%), and
+251,514 um of signal wire. The detailed route took 32 minutes against 79 for
+the first routing.
+
+The whole sign-off run on this database (``signoff run signoff/fft_lane.toml
+--record``, at ``50e5cf8`` with the lane's ir row taken off the pending
+list) reads::
+
+    PASS  power        3 of 3 items passed, 488 s
+    PASS  ir           2 of 2 items passed, 564 s
+        pass drop/VDD: 0.43214 % (at most 0.8), 3.02 mV at hold7127 (36.261, 20.25)
+        pass drop/VSS: 0.67786 % (at most 0.8), 4.75 mV at regfile_clock_buffer_0 (7.722, 36.72)
+    SIGNOFF PASS fft_lane: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Power is 50.8 mW at TT, setup slack +19.0 ps and hold slack +6.4 ps at
+sign-off (``runs/signoff.csv``). The worst VSS point sits in the halo above
+the 128x64 register file, where the rails meet no M5 strap of the core's
+grid; its margin is 0.12 points. The top blocks and cuts the rows in its
+register files' halos for the same reason; the lane does not yet.
+

@@ -4,15 +4,15 @@ fft_lane,bench_cube_range_bin_cycles,1024
 fft_lane,bench_drain_cycles,536
 fft_lane,bench_dummy_frames,1
 fft_lane,bench_range_bin_cycles,1024
-fft_lane,cell_area_um2,6597.87
+fft_lane,cell_area_um2,6597.54
 fft_lane,core_area_um2,16250.3
 fft_lane,die_area_um2,16838.9
 fft_lane,excepted_endpoints,8
 fft_lane,exceptions,4
-fft_lane,hold_slack_ns,0.005598
+fft_lane,hold_slack_ns,0.006414
 fft_lane,period_ns,0.943
-fft_lane,power_mw,50.8298
-fft_lane,setup_slack_ns,0.019053
+fft_lane,power_mw,50.8294
+fft_lane,setup_slack_ns,0.019012
 fft_lane,synth_cells,48493
 fft_lane,timed_endpoints,19560
-fft_lane,wire_length_um,251491
+fft_lane,wire_length_um,251514
