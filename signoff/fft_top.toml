@@ -1,5 +1,7 @@
 include = "signoff/fft_top.limits.toml"
 design = "designs/fft_top.json"
+# The top holds four lanes and the whole die's wiring, so its tools get twice the time-outs.
+patience = 2
 
 [vars]
 lane_views = "build/fft_lane/views"

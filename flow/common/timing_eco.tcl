@@ -109,9 +109,14 @@ read_spef -corner fast $build_dir/$eco_source.spef
 
 # Repair
 # The first lane ECO left 373 ps of slew on the long scan-input net behind its new port buffer.
+# A repair that spends its whole buffer budget stops with RSZ-0060. What it inserted stays, and the
+# round goes on, so that the database is still routed and judged; the log says where it stopped.
 repair_design
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_buffer_percent
-repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $route_buffer_percent
+foreach {kind margin} [list hold $route_hold_margin setup $route_setup_margin] {
+  if {[catch {repair_timing -$kind -${kind}_margin $margin -max_buffer_percent $route_buffer_percent} message]} {
+    puts "timing_eco: $kind repair stopped: $message"
+  }
+}
 detailed_placement
 check_placement -verbose
 

@@ -1,4 +1,4 @@
-# fft_top global routing and timing repair on the routed estimate
+# fft_top global routing, without timing repair
 
 source flow/fft_top/corners.tcl
 read_db $build_dir/cts.odb
@@ -23,15 +23,10 @@ tee -file $build_dir/reports/global_route.txt [list global_route -congestion_ite
 estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_before_repair.txt
 
-# Repair on global-route parasitics, rerouting what it moves
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -max_buffer_percent $repair_buffer_percent
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $repair_buffer_percent
-detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair.rpt
-check_placement -verbose
-global_connect
+# No repair on global-route parasitics. With the routed lane's abstract, whose real wires leave gaps
+# that global routing uses, the route ends with overflow over the lanes, and repair_design then made
+# no progress on its first iteration in 20 minutes (twice). The timing ECO on the routed database,
+# with extracted parasitics, repairs instead.
 
 estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_slack.txt

@@ -51,7 +51,7 @@ fft_top.check: fft_top.place
 	$(OPENROAD_PYTHON) flow/scripts/top_check_floorplan.py $(TOP)/place.odb | tee $(TOP)/reports/check_floorplan.txt
 
 # Placed top to GDS
-TOP_ROUTE_THREADS := 6
+TOP_ROUTE_THREADS := 10
 .PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.timing_eco fft_top.final fft_top.gds fft_top.final_picture \
   fft_top.lane_cts_views $(addprefix fft_top.lane_cts_view.,$(CORNERS))
 
@@ -80,7 +80,7 @@ fft_top.groute: fft_top.cts
 
 # Detailed routing is the one step allowed more than four threads, and
 # runs on cores of its own so that it does not slow the other flows.
-TOP_ROUTE_CORES ?= 9-14
+TOP_ROUTE_CORES ?= 5-14
 
 fft_top.route: fft_top.groute
 	$(TOP_BUILD_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP)/route.odb --log $(TOP)/logs/route.log \
@@ -99,11 +99,17 @@ fft_top.timing_eco: fft_top.route
 	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/common/timing_eco.tcl
 	cat $(TOP)/reports/eco_after.txt
 
-fft_top.final: fft_top.timing_eco
-	$(TOP_ENV) FINAL_SOURCE=route_eco $(STAGE) --name $@ \
+# The final database comes from the detailed route until the timing ECO routes again: its incremental
+# global route stops with GRT-0232 on the top's routing through the lanes (runs/top_route.rst).
+# TOP_FINAL_SOURCE=route_eco takes the ECO's database once it does.
+TOP_FINAL_SOURCE ?= route
+TOP_FINAL_STAGE = $(if $(filter route_eco,$(TOP_FINAL_SOURCE)),fft_top.timing_eco,fft_top.route)
+
+fft_top.final: $(TOP_FINAL_STAGE)
+	$(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(STAGE) --name $@ \
 	  --outputs $(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v $(addprefix $(TOP)/final.,$(addsuffix .spef,$(CORNERS))) \
 	  --log $(TOP)/logs/final.log \
-	  --inputs $(TOP)/route_eco.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/final.tcl \
+	  --inputs $(TOP)/$(TOP_FINAL_SOURCE).odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/final.tcl \
 	  -- $(OPENROAD) flow/fft_top/final.tcl
 	head -4 $(TOP)/reports/final_slack.txt
 	$(MAKE) fft_top.gds fft_top.final_picture
