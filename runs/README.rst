@@ -150,6 +150,27 @@ markers. Each record has the reports' lines, the cause and the fix.
      - not run
      - 72,640 (59%)
      - top_route.rst
+   * - lane, register-file grid
+     - ``6cced7b``
+     - final, GDS, routed views, whole sign-off run: SIGNOFF PASS
+     - +19.0 (FF +205.8)
+     - 0
+     - +25.2 (FF +6.5)
+     - 0
+     - 0 router markers
+     - 7,272 (45%)
+     - lane_route.rst
+   * - top, routed lane's views, new grid
+     - ``5fbd8af``
+     - final (from the detailed route), GDS, whole sign-off run: FAIL on
+       slack, electrical, clocks and drc
+     - -435.3 (FF -36.6)
+     - -19,621
+     - -158.7 (FF -207.7)
+     - 291
+     - 0 router markers
+     - 72,763 (59%)
+     - top_route.rst
    * - sign-off, function and early
      - ``dcbb974`` to ``86ad1f2``
      - lock, design, bench, mutants, early

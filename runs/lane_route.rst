@@ -301,6 +301,9 @@ list) reads::
 Power is 50.8 mW at TT, setup slack +19.0 ps and hold slack +6.4 ps at
 sign-off (``runs/signoff.csv``). The worst VSS point sits in the halo above
 the 128x64 register file, where the rails meet no M5 strap of the core's
-grid; its margin is 0.12 points. The top blocks and cuts the rows in its
+grid; its margin is 0.12 points. The grid's M4-M5 bar vias have M4 pads of
+0.216 by 0.096 um; the lane's own drc passes them, but the top's drc flags
+1,478 of them over the lanes' register files as ``M4.W.3``
+(``runs/top_route.rst``). The top blocks and cuts the rows in its
 register files' halos for the same reason; the lane does not yet.
 

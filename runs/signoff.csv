@@ -16,3 +16,21 @@ fft_lane,setup_slack_ns,0.019012
 fft_lane,synth_cells,48493
 fft_lane,timed_endpoints,19560
 fft_lane,wire_length_um,251514
+fft_top,bench_cube_gap_cycles,1279
+fft_top,bench_cube_range_bin_cycles,1024
+fft_top,bench_drain_cycles,536
+fft_top,bench_dummy_frames,1
+fft_top,bench_range_bin_cycles,1024
+fft_top,cell_area_um2,3986.7
+fft_top,core_area_um2,122457
+fft_top,die_area_um2,123985
+fft_top,excepted_endpoints,672
+fft_top,exceptions,10
+fft_top,hold_slack_ns,-0.207706
+fft_top,max_delays_ns,0.943
+fft_top,period_ns,0.943
+fft_top,power_mw,262.038
+fft_top,setup_slack_ns,-0.435248
+fft_top,synth_cells,22189
+fft_top,timed_endpoints,19518
+fft_top,wire_length_um,197232

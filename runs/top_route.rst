@@ -300,3 +300,254 @@ Open
   typical or an interim corner model, so every figure here is an estimate.
 - The picture ``fft_top_final.png`` is drawn from the final database, whose
   fill makes every row look full.
+
+Third run: the routed lane's views and a new power grid
+-------------------------------------------------------
+
+The sections above record the runs before this one. This run takes the
+frozen RTL (``0a2192c``, with the assertion change of
+``f407c71``) from synthesis to GDS against the routed lane of
+``a563591`` (its final views, written one corner a session), on the power
+grid of ``6cced7b`` and ``50e5cf8``. Every stage ran from a clean build
+folder, as ``make fft_top.final`` runs it.
+
+Power grid
+~~~~~~~~~~
+
+The top had no ir figure yet. A drop probe (``flow/scripts/drop_probe.tcl``)
+on the placed top, with each lane at its sign-off power of 50.8 mW and the
+register files at their specification power on top of their Liberty power,
+found two faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+     - worst point
+   * - M7 straps every 10.8 um, the first grid
+     - 6.28%
+     - 6.86%
+     - 44 mV in the one row between the stacked bank halves, whose rails
+       reach no M5 strap inside the register files' grid; 13.4 mV at each lane
+   * - M7 straps every 5.4 um
+     - 6.07%
+     - 6.66%
+     - the same row; 9.9 mV at each lane
+   * - M7 straps every 2.7 um
+     - 6.13%
+     - 6.71%
+     - the same row; 5.1 mV at each lane
+   * - M7 every 2.7 um, no cells or rows within 2.16 um of a register file
+       (``50e5cf8``, placed again)
+     - 0.73%
+     - 0.52%
+     - the lanes
+
+The top's share of the drop is 1.2%. The probe draws each lane's current
+at one point, so the M7 pitch over the lanes
+decides their figure.
+
+Synthesis to the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - synthesis
+     - 22,189 cells, 4,579 flops (22,487 against the lane's earlier views)
+   * - placement
+     - WNS +49.6 ps, TNS 0, hold +14.7 ps (ideal clocks)
+   * - clock tree, before repair
+     - WNS -294.5 ps, hold -120.0 ps
+   * - clock tree, after repair
+     - WNS -0.04 ps, hold +9.2 ps over SS and FF
+   * - lane flops against top registers
+     - 474.4 against 461.4 ps at SS, 311.3 against 290.4 ps at FF (lane pins
+       210.4 ps, lane insertion 264.0 ps at SS)
+
+Global routing
+~~~~~~~~~~~~~~
+
+The routed lane's abstract keeps its real wires as obstructions on M2 to M6,
+with gaps between them, where the placed lane's abstract had few shapes.
+Global routing used those gaps and ended with 291 overflows (M5 157, M7 115,
+M3 6, M4 8), nearly all inside lanes 1 and 2 near their east edges, on about
+100 nets between the foot and channel 2-3 and on the clock trunk
+``clknet_0_clk_regs``. ``repair_design`` on the global-route parasitics then
+made no progress on its first iteration, as in the previous run, so the stage
+now routes without repair (``flow/fft_top/global_route.tcl``) and the timing
+ECO repairs instead.
+
+Taking M2 to M6 (or M2 to M5) away from the global router over each lane,
+but for a 2 um strip at its pin edge, was tried in probes of global routing
+alone. It made things worse, and not through the M7 straps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing over the lanes
+     - overflow (M7)
+   * - the lanes' real wires as obstructions (the run below)
+     - 291 (115)
+   * - M2 to M6 removed, M7 straps every 2.7 um
+     - 4,762 (4,129)
+   * - M2 to M6 removed, M7 straps every 5.4 um
+     - 3,645 (3,340)
+   * - M2 to M6 removed, M7 straps every 10.8 um
+     - 3,448 (3,178)
+   * - M2 to M6 removed, no M7 adjustment
+     - 3,831 (3,154)
+   * - M2 to M5 removed
+     - 3,599 (3,102)
+
+Only 91 nets cross a whole lane, against some 1,200 free M7 tracks over a
+lane's width, so the overflow does not come from M7's capacity. Its cause is
+not found; the regions touch the 2.16 um gap between lanes 1 and 2, where the
+crossing nets' repeaters stand, and that is the next suspect.
+
+Detailed routing and extracted timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing on 10 pinned cores took 32 minutes (8,410, 940 and then
+2 markers, ending at 0), for 197,188 um of signal wire (M3 36%, M2 26%, M4
+20%, M5 9%, M6 5%, M7 1%). Of that wire, the top put this much inside the
+lanes' outlines (``final.def``, parsed by layer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - wire over the lanes (um)
+     - nets
+   * - M2
+     - 1,096
+     - 204
+   * - M3
+     - 6,446
+     - 310
+   * - M4
+     - 1,410
+     - 294
+   * - M5
+     - 7,586
+     - 499
+   * - M6
+     - 1,352
+     - 161
+   * - M7
+     - 2,439
+     - 109
+
+The plan crosses a lane on M7 only. Instead the crossing nets, the clock
+trunk among them, run for millimetres on M3 and M5 through the gaps of the
+lanes' own wiring. That is legal against the abstract, but slow, and it is
+what the extracted timing shows (``final.tcl``, SPEF of the kit's rules
+read for each corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - SS setup WNS / TNS
+     - -435.3 ps / -19,621 ps, at ``u_cube_port3.in_valid`` (from
+       ``cube3_ready``: 392 ps in one NOR2 behind 55 fF, and 316 ps on one
+       buffered wire)
+   * - hold WNS / TNS over SS and FF
+     - -207.7 ps / -122,371 ps, worst at ``scan_out[17]`` and
+       ``u_cfar_window.lead_add[38]``
+   * - slew
+     - 16 pins over 320 ps, worst 897 ps at ``wire3763/A``;
+       ``clkbuf_regs_0_clk/A`` at 587 ps
+   * - cells
+     - 30,445 (9,223 buffers; SLVT 38, 0.1%)
+   * - area
+     - 72,763 um2 (59% of the whole core, lanes and macros counted)
+
+Timing ECO
+~~~~~~~~~~
+
+The ECO stage ran on this database. Its hold repair spent its whole budget
+of 10% (3,266 buffers) against 898 endpoints and stopped at -184 ps with
+RSZ-0060; the stage now carries on past such a stop and logs it. Its setup
+repair stopped with GRT-0703, and the incremental global route of the 9,593
+touched nets then stopped with GRT-0232 (congestion too high). The final
+database is therefore taken from the detailed route (``TOP_FINAL_SOURCE``
+in ``flow/fft_top/top.mk``), with no repair after routing.
+
+Sign-off and flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole run on this database (``signoff run signoff/fft_top.toml
+--record`` at ``5fbd8af``, with no ``fft_top`` row on the pending list)::
+
+    PASS  ir           2 of 2 items passed, 510 s
+    PASS  routing      6 of 6 items passed, 697 s
+    PASS  lvs          7 of 7 items passed, 781 s
+    FAIL  drc          3 of 4 items passed, 1524 s
+    FAIL  electrical   7 of 13 items passed, 88 s
+    FAIL  slack        25 of 36 items passed, 90 s
+    FAIL  clocks       13 of 16 items passed, 262 s
+    SIGNOFF FAIL fft_top (not signed off): 25 passed; failed: drc, slack, clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - result
+   * - ir
+     - 0.80% on VDD (5.59 mV at ``wire3686``) and 0.88% on VSS (6.17 mV at
+       ``hold5938``) against 1.2%
+   * - power
+     - 262 mW at TT on the workload, each lane counted at its own 50.83 mW
+   * - levels
+     - passes on the lane's own run (SIGNOFF PASS)
+   * - mutants, coverage, gatesim, bench
+     - pass: 29 of 30 mutants caught (2 more proved equivalent), 20 of 20 in
+       control; 100% of lines and branches
+   * - slack
+     - setup -435.3 ps at SS (22 endpoints), -184.7 ps at TT, -36.6 ps at FF;
+       hold -158.7 ps at SS and -207.7 ps at FF over about 1,000 endpoints
+   * - electrical
+     - 21 pins over the 320 ps slew limit at SS, worst 897 ps
+   * - clocks
+     - port registers up to 116.5 ps from their mean at SS against 47.2 ps,
+       all 423 over
+   * - drc
+     - 1,478 ``M4.W.3`` markers, 1,326 of them over lane 3's 128x64 register
+       file and the rest over the register files of lanes 1 and 2; the lane's
+       own run on the same GDS has none. Each marker pair stands 0.216 um
+       apart over 0.096 um, the size of the M4 pad of the register-file
+       grid's M4-M5 bar vias, and 0.096 um is four times M4's width
+
+Flat timing (``make check-flat-timing``: each level's final netlist and
+SPEF in one sta session a corner and mode) fails the same way::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS lane setup  lane hold  verdict
+    func   SS         -435.2      -1223.6     -175.4     -85534.3      -47.4     -175.4  FAIL setup, hold
+    shift  SS          554.8          0.0     -154.2      -2272.0     5477.2     -154.2  FAIL hold
+    func   TT         -184.7       -205.1     -192.3    -120340.6      137.1     -192.3  record
+    shift  TT          682.7          0.0     -179.5      -2886.5     5598.8     -179.5  record
+    func   FF          -36.6        -36.6     -207.7    -140671.0      256.1     -200.6  FAIL hold
+    shift  FF          752.9          0.0     -191.4      -3539.1     5667.9     -191.4  FAIL hold
+
+Every miss is a row of ``signoff/pending`` with its figure.
+
+What this run leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Crossing the lanes on M7. The global router must not use the gaps of the
+  lanes' wiring, and removing M2 to M6 over the lanes must not leave it in
+  overflow on M7. The next step is to find why that overflow appears with
+  91 crossing nets, starting with the regions' edges at the gap between
+  lanes 1 and 2 and at the channels, and to give the lane an abstract whose
+  obstructions cover M2 to M5 in full.
+- The timing ECO, which stops in its incremental global route on the same
+  congestion.
+- The ``M4.W.3`` markers over the lanes' register files, whose size is that
+  of the M4 pads of the register-file grid's bar vias: the grid needs vias
+  with legal pads.

@@ -12,10 +12,10 @@ and any mismatch reaches the 8-bit fault code within 6 core cycles.
 
 ![routed fft_top](runs/fft_top_final.png)
 
-The picture is the first routed top, on the netlist before RTL freeze: four
-lanes in mirrored pairs on the west, the foot with its logic and five
-register files in the south-east, and the notch left empty for the safety
-island. The routed lane is in [runs/](runs/README.rst).
+The picture is the routed top on the frozen RTL (`make fft_top.final` at
+`5fbd8af`): four lanes in mirrored pairs on the west, the foot with its
+logic and five register files in the south-east, and the notch left empty
+for the safety island. The routed lane is in [runs/](runs/README.rst).
 
 ## RTL freeze
 
@@ -29,27 +29,31 @@ once the lanes are out of reset.
 
 ## Targets and results
 
-Nothing is signed off. The lane's whole sign-off run on its routed database
-passes every group but static IR drop; the top's run on the frozen RTL has
-not been made. Figures come
-from the commits and runs named beside them.
+The lane is signed off: its whole sign-off run on its routed database reads
+SIGNOFF PASS (at `50e5cf8`, on the lane built from `6cced7b`). The top is
+routed to GDS on the frozen RTL and has a whole sign-off run, which fails
+on timing and on one drc rule: the top's nets cross the lanes through the gaps of the lanes' own
+wiring instead of on M7 (`runs/top_route.rst`). Figures come from the
+commits and runs named beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane routed and extracted, after two timing ECO rounds: +19.1 ps (sign-off slack passes in both modes); top, first routing before freeze: -41.7 ps | runs/lane_route.rst, runs/top_route.rst |
-| hold at SS and FF | >= 0 | lane: +26.0 ps SS, +5.6 ps FF; top, first routing: -27.2 ps SS, -17.7 ps FF | runs/lane_route.rst, runs/top_route.rst |
-| sign-off | SIGNOFF PASS at every level | lane: every group passes but ir, which is open (`0150d7b`); top: no whole run on the frozen RTL | runs/lane_route.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane routed and extracted, after two timing ECO rounds: +19.0 ps; top routed: -435.3 ps | runs/lane_route.rst, runs/top_route.rst |
+| hold at SS and FF | >= 0 | lane: +25.2 ps SS, +6.5 ps FF; top routed: -158.7 ps SS, -207.7 ps FF | runs/lane_route.rst, runs/top_route.rst |
+| flat timing across the levels | WNS >= 0 at every corner and mode | setup -435.2 ps at SS; hold -175.4 ps at SS and -207.7 ps at FF, -200.6 ps through a lane's pins | `make check-flat-timing`, runs/top_route.rst |
+| sign-off | SIGNOFF PASS at every level | lane: PASS; top: SIGNOFF FAIL on slack, electrical, clocks and drc; ir, routing, lvs, power, levels, mutants and coverage pass (`5fbd8af`) | runs/lane_route.rst, runs/top_route.rst |
 | throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | bench `workload`, `cubes` |
 | fault reaction | within 6 cycles | worst 4 register stages from a lane checker, 3 from a top checker | `make check-fault-path` |
-| SLVT share | at most 25% of cells | lane routed 1.1%; top placed 0% | runs/lane_route.rst, `make check-vt` |
+| SLVT share | at most 25% of cells | lane routed 1.2%; top routed 0.1% | runs/lane_route.rst, runs/top_route.rst |
 | lane utilization | 46% at RTL freeze | 45% routed (taps and macros counted) | runs/lane_route.rst |
 | channels between lanes | at most 12 um | 11.88 um (0-1 and 2-3), gap 1-2 2.16 um | runs/top_placement.rst |
 | notch of the L | about 30% of the box | 30.0% | runs/top_placement.rst |
-| routing layers | lane M1-M6, top M1-M7 | lane routed on M2-M6 with no router marker | runs/lane_route.rst |
-| static IR drop | 0.8% lane, 1.2% top | lane 3.69% VDD, 3.64% VSS at the 32x46 register file (sign-off ir, fails); top not run | runs/lane_route.rst |
-| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,487 at synthesis, lane 51,234 routed | runs/lane_synthesis.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage` at `2b599d0` |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20, top 29 and 20 | `signoff --only mutants` at `2b599d0` |
+| routing layers | lane M1-M6, top M1-M7 | lane on M2-M6 and top on M2-M7, no router marker at either level | runs/lane_route.rst, runs/top_route.rst |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.43% VDD, 0.68% VSS; top 0.80% VDD, 0.88% VSS (sign-off ir, both pass) | runs/lane_route.rst, runs/top_route.rst |
+| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262 mW with its four lanes | runs/signoff.csv |
+| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis; lane 51,234 and top 30,445 routed | runs/lane_route.rst, runs/top_route.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | the whole sign-off runs of both levels |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20 (at `2b599d0`); top 29 and 20 | whole sign-off runs |
 
 ## What is closed and what is open
 
@@ -57,10 +61,13 @@ Closed: the specification, interface, integration notes and design review
 (`doc/`), the bit-exact model (`model/`), the full RTL at `BF_WIDTH` 17
 (`rtl/`), the testbench with its ten runs and cases (`tb/`, `tests/cases/`),
 constraints for both levels and modes (`constraints/`), and the flow of both
-levels through routing (`flow/`, `Makefile`). The lane is routed with no
-router marker, repaired by two scripted timing ECO rounds, streamed to GDS,
-and has its routed LEF and a Liberty view for each corner, each written in a
-session of its own.
+levels to GDS (`flow/`, `Makefile`). The lane is routed with no router
+marker, repaired by two scripted timing ECO rounds, streamed to GDS, has its
+routed LEF and a Liberty view for each corner, each written in a session of
+its own, and is signed off. The power grids of both levels pass sign-off's
+static drop: the register files have their own dense M5 straps, the top's M7
+straps stand 2.7 um apart, and no top cell or row lies within a register
+file's halo.
 
 The project's own checks, each seen to fail on a bad input, are the
 four-state outputs after reset (`make check-x`), the fault-path stages
@@ -68,23 +75,31 @@ four-state outputs after reset (`make check-x`), the fault-path stages
 through every lane chain (`make check-scan-shift`), the floorplan targets
 (`flow/scripts/check_floorplan.py`) and flat timing across the levels
 (`make check-flat-timing`). Static IR drop is judged by the sign-off command
-itself, at each level against its share in that level's limits file.
+itself, at each level against its share in that level's limits file;
+`flow/scripts/drop_probe.tcl` is only the estimate that chose the grids.
 
 Open:
 
-- The top on the frozen RTL is placed and has its clock trees, but its
-  routing had not finished when this was written (global routing left 136
-  overflows on M4, M5 and M7 over the lanes). Its first routing, on the
-  netlist before the freeze, is the one in `runs/top_route.rst`, and the
-  `fft_top` rows of `signoff/pending` carry its misses.
-- The lane's static IR drop, 3.69% against its 0.8% share at the 32x46
-  register file. The grid over the register files needs more straps and
-  vias, which means a new floorplan and route. It stands in `signoff/pending`.
-- Flat timing has not run on final databases of both levels, and the top has
-  no sign-off run with every group.
-- One mutant at the top survives: a lane checker that no test at the ports
-  can isolate, because an injection inverts every checker of its class that
-  compares in the same cycle (`tb/README.rst`).
+- The top's timing. Its global route uses the gaps in the routed lane's
+  abstract, so the crossing nets and the clock trunk run on M3 and M5
+  through the lanes instead of on M7: setup -435.3 ps, hold -207.7 ps, 21
+  pins over the slew limit, and port registers up to 116 ps from their mean
+  against 47 ps. Taking M2 to M6 away from the global router over the lanes
+  gave 3,400 to 4,800 overflows on M7 whatever the strap pitch, and the cause
+  is not found. These misses are the `fft_top` rows of `signoff/pending`.
+- The top's timing ECO: its incremental global route stops on the same
+  congestion (GRT-0232), so the final database is the detailed route's.
+- The lane's VSS drop of 0.68% sits in the halo of its 128x64 register file,
+  0.12 points under its share; the top blocks and cuts the rows in its
+  register files' halos, and the lane does not yet.
+- One mutant at the top survives (29 of 30 caught): a lane checker that no
+  test at the ports can isolate, because an injection inverts every checker
+  of its class that compares in the same cycle (`tb/README.rst`).
+- 1,478 `M4.W.3` markers in the top's GDS over the lanes' register files,
+  which the lane's own run on the same GDS does not have. Their size is
+  that of the M4 pads of the register-file grid's bar vias (0.216 by
+  0.096 um, four times M4's width), so the grid of `6cced7b` needs vias
+  with legal pads.
 - The lane is about twice the planned size (`runs/lane_synthesis.rst`), and
   its combining stages still rely on repair at placement.
 - The ECO revisions (B0) are not built, so `make signoff` fails on their
@@ -100,8 +115,9 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 placement and scan stitching with its gates, the early sign-off runs of both
 levels, the four-state check, the fault-path count and the floorplan checks.
-`.ci/run` from a clean clone of commit `f407c71` passed in 35 minutes
-with an empty home folder.
+`.ci/run` from a clean clone of commit `a563591` passed in 23 minutes
+with an empty home folder; the run on `5fbd8af` is noted in
+`runs/README.rst`.
 
 `make signoff` rebuilds every level to GDS, runs `signoff` on each and every
 own check, and passes only when each level reads SIGNOFF PASS. `make handoff`
@@ -110,7 +126,10 @@ copies the GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest into
 `fft_lane.final` (through `fft_lane.groute`, `fft_lane.route`,
 `fft_lane.timing_eco` and `fft_lane.timing_eco2`) and `fft_top.synth` to
 `fft_top.final`; results go to `build/`, and a stage is redone only when the
-content of its inputs changes.
+content of its inputs changes. `fft_top.final` takes the detailed route's
+database for now (`TOP_FINAL_SOURCE=route`), since the top's timing ECO
+stops in its incremental global route; `TOP_BUILD_VIEWS` lets the top's
+stages up to detailed routing take interim lane views.
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD with OpenSTA, KLayout, Verilator, Icarus Verilog,
