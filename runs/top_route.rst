@@ -403,11 +403,18 @@ alone. It made things worse, and not through the M7 straps:
      - 3,831 (3,154)
    * - M2 to M5 removed
      - 3,599 (3,102)
+   * - M2 to M6 removed, regions 1.5 um inside the lanes' other edges
+     - 1,153 (1,105)
+   * - M2 to M6 removed, regions 5 um inside
+     - 604 (337)
+   * - M2 to M4 removed, regions 1.5 um inside
+     - 487 (236)
 
-Only 91 nets cross a whole lane, against some 1,200 free M7 tracks over a
-lane's width, so the overflow does not come from M7's capacity. Its cause is
-not found; the regions touch the 2.16 um gap between lanes 1 and 2, where the
-crossing nets' repeaters stand, and that is the next suspect.
+Only 91 nets cross a whole lane, against about 1,200 free M7 tracks over a
+lane's width, so the overflow does not come from M7's capacity. It falls as
+the regions pull back from the lanes' edges, so it sits where nets leave M7
+for the 2.16 um gap between lanes 1 and 2, where the crossing nets'
+repeaters stand, and for the channels. Its cause there is not found.
 
 Detailed routing and extracted timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

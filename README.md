@@ -31,10 +31,10 @@ once the lanes are out of reset.
 
 The lane is signed off: its whole sign-off run on its routed database reads
 SIGNOFF PASS (at `50e5cf8`, on the lane built from `6cced7b`). The top is
-routed to GDS on the frozen RTL and has a whole sign-off run, which fails
-on timing and on one drc rule: the top's nets cross the lanes through the gaps of the lanes' own
-wiring instead of on M7 (`runs/top_route.rst`). Figures come from the
-commits and runs named beside them.
+routed to GDS on the frozen RTL and has a whole sign-off run, which fails on
+timing and on one drc rule: the top's nets cross the lanes through the gaps
+of the lanes' own wiring instead of on M7 (`runs/top_route.rst`). Figures
+come from the commits and runs named beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -85,8 +85,9 @@ Open:
   through the lanes instead of on M7: setup -435.3 ps, hold -207.7 ps, 21
   pins over the slew limit, and port registers up to 116 ps from their mean
   against 47 ps. Taking M2 to M6 away from the global router over the lanes
-  gave 3,400 to 4,800 overflows on M7 whatever the strap pitch, and the cause
-  is not found. These misses are the `fft_top` rows of `signoff/pending`.
+  gave 3,400 to 4,800 overflows on M7 whatever the strap pitch, falling to
+  604 as the blocked regions pulled back from the lanes' edges; the cause at
+  those edges is not found. These misses are the `fft_top` rows of `signoff/pending`.
 - The top's timing ECO: its incremental global route stops on the same
   congestion (GRT-0232), so the final database is the detailed route's.
 - The lane's VSS drop of 0.68% sits in the halo of its 128x64 register file,
@@ -115,9 +116,9 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 placement and scan stitching with its gates, the early sign-off runs of both
 levels, the four-state check, the fault-path count and the floorplan checks.
-`.ci/run` from a clean clone of commit `a563591` passed in 23 minutes
-with an empty home folder; the run on `5fbd8af` is noted in
-`runs/README.rst`.
+`.ci/run` from a clean clone of commit `5fbd8af` passed in 24 minutes
+with an empty home folder; the commits after it change only records,
+documents and `signoff/pending`.
 
 `make signoff` rebuilds every level to GDS, runs `signoff` on each and every
 own check, and passes only when each level reads SIGNOFF PASS. `make handoff`
