@@ -97,7 +97,9 @@ edge and that the point-cloud block and the safety island capture 425 ps and
 
 The top uses metal up to M7. The chip's M8 straps are assumed at a 40 um
 pitch for each rail, and the top's vertical M7 straps are fed where they
-cross them.
+cross them. Those straps are 0.544 um wide and stand 2.7 um apart (a pair
+every 2.7 um), across the lanes too, where they drop onto the lanes' M6
+supply straps.
 
 Configuration
 -------------
