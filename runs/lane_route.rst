@@ -307,3 +307,8 @@ grid; its margin is 0.12 points. The grid's M4-M5 bar vias have M4 pads of
 (``runs/top_route.rst``). The top blocks and cuts the rows in its
 register files' halos for the same reason; the lane does not yet.
 
+
+The lane's two ECO rounds of this routing ran before ``5fbd8af`` changed
+``flow/common/timing_eco.tcl`` (a repair that spends its buffer budget no
+longer stops the round). The lane's rounds made no such stop, but their
+stamps no longer match, so a rebuild runs both rounds again.
