@@ -12,6 +12,9 @@ RANGE_BITS = 10
 TRAIN_CELLS = {0: 4, 1: 8, 2: 16, 3: 16}
 DEFAULT_CONFIG = (2, 1, 0x16)
 
+# ECO A (lane) and ECO B (top) of each revision
+REVISIONS = {"A0": (False, False), "B0": (True, True)}
+
 
 def bitrev(value, bits):
     result = 0
@@ -358,6 +361,11 @@ class Top:
             index = (first_index + number) % (1 << RANGE_BITS)
             words.extend(self.range_bin(i[number], q[number], configs[number], index))
         return words
+
+
+def revision_top(revision, width=17):
+    eco_a, eco_b = REVISIONS[revision]
+    return Top(width, eco_a, eco_b)
 
 
 def detection_word(range_index, doppler_bin, power):

@@ -147,6 +147,34 @@ def single_cube():
     return np.array([signal])
 
 
+def zero_doppler_cube():
+    """A constant in I under white noise, so that bin 0 collects the rounding bias of every butterfly."""
+    rng = np.random.default_rng(1007)
+    return np.array([noise(rng, 1500) + 4000 for _ in range(8)])
+
+
+def clutter_edge_cube():
+    """Clutter on Doppler bins -24 to 24, targets beside its two edges, inside it and in the clear."""
+    rng = np.random.default_rng(1008)
+    targets = [(30, 900), (34, 600), (226, 900), (222, 600), (10, 3000), (100, 34), (128, 34), (150, 34), (170, 34)]
+    range_bins = []
+    for number in range(2):
+        signal = noise(rng, 100)
+        for doppler in range(-24, 25):
+            amplitude = float(rng.uniform(420, 780))
+            offsets = phases(rng)
+            for lane in range(model.LANES):
+                for pass_index in range(model.PASSES):
+                    signal[lane, pass_index] += tone(doppler, amplitude, offsets[lane, pass_index])
+        for doppler, amplitude in targets:
+            offsets = phases(rng)
+            for lane in range(model.LANES):
+                for pass_index in range(model.PASSES):
+                    signal[lane, pass_index] += tone(doppler, amplitude, offsets[lane, pass_index])
+        range_bins.append(signal)
+    return np.array(range_bins)
+
+
 def corner_frames():
     """Full-scale vectors: the BF1 pair, the four-chirp rotation pattern, clipped tones."""
     frames = []
@@ -219,13 +247,12 @@ def config_word(config):
     return (guard << 12) | (train << 8) | alpha
 
 
-ECO_A = False
-ECO_B = False
+REVISION = "A0"
 
 
 def detections(cube, configs, sizes=None):
     """Detection words of cubes sent one after another, with the range index restarted for each."""
-    top = model.Top(WIDTH, ECO_A, ECO_B)
+    top = model.revision_top(REVISION, WIDTH)
     i = np.rint(cube.real).astype(np.int64)
     q = np.rint(cube.imag).astype(np.int64)
     words = []
@@ -241,20 +268,45 @@ def detections(cube, configs, sizes=None):
 def write_case(folder, name, cube, configs, sizes=None):
     words = detections(cube, configs, sizes)
     write(folder / f"{name}.cfg.hex", [f"{config_word(config):04x}\n" for config in configs])
-    write(folder / f"{name}.det.hex", [f"{word:016x}\n" for word in words])
+    # B0 shares the inputs and schedules of A0 and has detections of its own
+    detection_folder = folder if REVISION == "A0" else folder.parent / REVISION.lower() / folder.name
+    write(detection_folder / f"{name}.det.hex", [f"{word:016x}\n" for word in words])
     per_bin = [sum(1 for word in words if word >> 54 == number) for number in range(max(sizes or [len(configs)]))]
     print(f"{folder.name}/{name}: {len(words)} detections {per_bin}")
     return words
 
 
+def side_decisions(cube, config):
+    """Bins of each range bin whose decision turns when the smaller training sum stands in for the greater.
+
+    Returns two lists of bin lists, for the bins where the leading and where the trailing sum is the greater.
+    """
+    guard, train_code, alpha = config
+    cells = range(guard + 1, guard + model.TRAIN_CELLS[train_code] + 1)
+    top = model.revision_top(REVISION, WIDTH)
+    i = np.rint(cube.real).astype(np.int64)
+    q = np.rint(cube.imag).astype(np.int64)
+    by_lead, by_trail = [], []
+    for number in range(cube.shape[0]):
+        power = [int(value) for value in top.integrate(i[number], q[number])[0]]
+        by_lead.append([])
+        by_trail.append([])
+        for k in range(model.FRAME):
+            lead = sum(power[(k - cell) % model.FRAME] for cell in cells)
+            trail = sum(power[(k + cell) % model.FRAME] for cell in cells)
+            if alpha * min(lead, trail) < 16 * power[k] <= alpha * max(lead, trail):
+                (by_lead if lead >= trail else by_trail)[-1].append(k)
+    return by_lead, by_trail
+
+
 def main():
-    global ROOT, ECO_A, ECO_B
+    global ROOT, REVISION
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--eco", default="", help="revision B0 changes to model: a, b or a,b")
+    parser.add_argument("--revision", default="A0", choices=sorted(model.REVISIONS),
+                        help="B0 writes its detections under b0/ and shares the rest")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT, help="folder of the cases")
     arguments = parser.parse_args()
-    ECO_A = "a" in arguments.eco.split(",")
-    ECO_B = "b" in arguments.eco.split(",")
+    REVISION = arguments.revision
     ROOT = arguments.out
 
     inputs = {
@@ -265,6 +317,8 @@ def main():
         "cubes": cubes_cube(),
         "settings": settings_cube(),
         "single": single_cube(),
+        "zero_doppler": zero_doppler_cube(),
+        "clutter_edge": clutter_edge_cube(),
     }
     sizes = {"cubes": CUBE_SIZES}
     for name, cube in inputs.items():
@@ -289,6 +343,8 @@ def main():
         ("single", "committed", [COMMITTED]),
         ("single", "realpha", [REALPHA]),
         ("single", "torn", [TORN]),
+        ("zero_doppler", "default", [DEFAULT] * 8),
+        ("clutter_edge", "default", [DEFAULT] * 2),
     ]
     results = {}
     for input_name, case, configs in cases:
@@ -318,7 +374,9 @@ def main():
                   for number in range(1, len(SCHEDULE))]
     mixed = [STALL_NEW, (STALL_OLD[0], STALL_NEW[1], STALL_OLD[2]), (STALL_NEW[0], STALL_NEW[1], STALL_OLD[2]),
              (STALL_OLD[0], STALL_OLD[1], STALL_NEW[2])]
-    contrasts += [("settings", range(1, 4), STALL_OLD, other) for other in (mixed[0], mixed[3])]
+    # Under ECO B both settings detect the whole comb of range bins 1 and 2
+    stall_bins = range(1, 4) if REVISION == "A0" else [3]
+    contrasts += [("settings", stall_bins, STALL_OLD, other) for other in (mixed[0], mixed[3])]
     contrasts += [("settings", [3], STALL_NEW, other) for other in mixed[1:] + [STALL_OLD]]
     single = [DEFAULT, COMMITTED, REALPHA, TORN]
     contrasts += [("single", [0], first, second)
@@ -333,6 +391,23 @@ def main():
               if word >> 54 == 1 and (word >> 46) & 0xFF == 255]
     if not target:
         raise SystemExit("sparse/schedule: no detection at bin 255 of range bin 1")
+
+    # bin 0 of every range bin must leave for the bias figure
+    zero_bins = {word >> 54 for word in results[("zero_doppler", "default")] if (word >> 46) & 0xFF == 0}
+    if zero_bins != set(range(8)):
+        raise SystemExit("zero_doppler: bin 0 not detected in every range bin")
+
+    # With ECO B, each edge of the clutter must turn decisions on the side it favours, and the
+    # targets in the clear must pass the lower threshold in every range bin.
+    if REVISION != "A0":
+        for number, bins in enumerate(zip(*side_decisions(inputs["clutter_edge"], DEFAULT))):
+            print(f"clutter_edge range bin {number}: turned by the leading sum {bins[0]}, by the trailing sum {bins[1]}")
+            if not bins[0] or not bins[1]:
+                raise SystemExit(f"clutter_edge range bin {number}: no decision turns on one of the two sums")
+        clear = {(number, doppler) for number in range(2) for doppler in (100, 128, 150, 170)}
+        found = {(word >> 54, (word >> 46) & 0xFF) for word in results[("clutter_edge", "default")]}
+        if not clear <= found:
+            raise SystemExit(f"clutter_edge: targets in the clear missed, {sorted(clear - found)}")
     return 0
 
 

@@ -172,3 +172,19 @@ def test_eco_a_rounds_half_to_even():
     value = np.array([1, 3, -1, -3, 5])
     result, _ = model.round_bits(value, value % 3, 1, model.Checks(), "probe", half_even=True)
     assert list(result) == [0, 2, 0, -2, 2]
+
+
+def test_revision_b0_removes_zero_doppler_bias():
+    # a constant under white noise, where round half up leaves a quarter LSB in bin 0 per butterfly
+    rng = np.random.default_rng(31)
+    i = clip16(4000 + rng.normal(0, 1500, size=(256, model.FRAME)))
+    q = clip16(rng.normal(0, 1500, size=(256, model.FRAME)))
+    exact = (i + 1j * q).sum(axis=-1) / model.FRAME
+    bias = {}
+    for revision in ("A0", "B0"):
+        top = model.revision_top(revision)
+        word = top.lane.transform(i, q)
+        bias[revision] = np.mean(word.re[:, 0] + 1j * word.im[:, 0] - exact)
+        assert not top.checks.failures
+    assert abs(bias["A0"] - (2 + 2j)) < 0.3
+    assert abs(bias["B0"]) < 0.15

@@ -144,6 +144,7 @@ module fft_top_tb;
 
   // bench state
   string test_name = "workload";
+  string revision = "A0";
   bit failed = 1'b0;
   int seed = 1;
   int cycle = 0;
@@ -178,6 +179,8 @@ module fft_top_tb;
   int det_ready_percent = 100;
   bit det_valid_seen = 1'b0;
   logic [63:0] det_data_seen = '0;
+
+  logic [43:0] zero_doppler_power [MAX_RANGE_BINS];
 
   logic [15:0] config_buffer [MAX_RANGE_BINS];
   logic [15:0] schedule [MAX_RANGE_BINS];
@@ -370,6 +373,9 @@ module fft_top_tb;
     if (!matched) begin
       fail($sformatf("detection %016x (range %0d bin %0d) not predicted, expected %016x",
                      word, word[63:54], word[53:46], next_word));
+    end
+    if (word[53:46] == 8'd0 && word[63:54] < 10'(MAX_RANGE_BINS)) begin
+      zero_doppler_power[word[58:54]] = word[45:2];
     end
     detections_taken = detections_taken + 1;
     last_detection_cycle = cycle;
@@ -714,6 +720,10 @@ module fft_top_tb;
     int length;
 
     path = $sformatf("tests/cases/%s/%s.det.hex", name, case_name);
+    // B0 has detections of its own and shares inputs and schedules with A0
+    if (revision == "B0") begin
+      path = $sformatf("tests/cases/b0/%s/%s.det.hex", name, case_name);
+    end
     if (!file_exists(path)) begin
       fail({"missing ", path});
     end
@@ -1727,6 +1737,63 @@ module fft_top_tb;
     finish_run();
   endtask
 
+  // Each frame's exact bin 0 is the mean of its samples. Along the exact value the error of bin 0 is
+  // about (power - exact power) / (2 |exact|), and round half up leaves a quarter LSB in each of the
+  // eight butterflies.
+  task automatic check_zero_doppler();
+    logic [39:0] word;
+    real re;
+    real im;
+    real exact_power;
+    real error_sum;
+    real magnitude_sum;
+    real error;
+    int range_bins;
+
+    range_bins = word_count / RANGE_WORDS;
+    error_sum = 0.0;
+    magnitude_sum = 0.0;
+    for (int bin = 0; bin < range_bins; bin++) begin
+      exact_power = 0.0;
+      for (int k = 0; k < LANES; k++) begin
+        for (int frame = 0; frame < 4; frame++) begin
+          re = 0.0;
+          im = 0.0;
+          for (int n = 0; n < 256; n++) begin
+            word = samples[k][bin * RANGE_WORDS + frame * 256 + n];
+            re = re + real'($signed(word[35:20]));
+            im = im + real'($signed(word[19:4]));
+          end
+          re = re / 256.0;
+          im = im / 256.0;
+          exact_power = exact_power + re * re + im * im;
+          magnitude_sum = magnitude_sum + 2.0 * $sqrt(re * re + im * im);
+        end
+      end
+      error_sum = error_sum + real'(zero_doppler_power[bin]) - exact_power;
+    end
+    error = error_sum / magnitude_sum;
+    $display("zero Doppler: bin 0 off its exact value by %0.3f LSB on average over %0d frames (%s)",
+             error, range_bins * LANES * 4, revision);
+    if (revision == "A0" && (error < 1.5 || error > 2.5)) begin
+      fail($sformatf("bin 0 error %0.3f LSB, round half up gives about 2", error));
+    end
+    if (revision == "B0" && (error < -0.25 || error > 0.25)) begin
+      fail($sformatf("bin 0 error %0.3f LSB, half to even gives no bias", error));
+    end
+  endtask
+
+  // zero-Doppler bias, then a clutter edge
+  task automatic run_eco();
+    play("zero_doppler", "default");
+    wait_drain();
+    check_zero_doppler();
+    finish_run();
+    play("clutter_edge", "default");
+    wait_drain();
+    finish_run();
+  endtask
+
   task automatic run_corners();
     play("corners", "default");
     wait_drain();
@@ -1736,8 +1803,12 @@ module fft_top_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("revision=%s", revision));
     void'($urandom(seed));
-    $display("test %s, clk period %0.3f ns", test_name, period_ns);
+    $display("test %s, clk period %0.3f ns, revision %s", test_name, period_ns, revision);
+    if (revision != "A0" && revision != "B0") begin
+      fail({"unknown revision ", revision});
+    end
 
     startup();
     case (test_name)
@@ -1751,6 +1822,7 @@ module fft_top_tb;
       "core_reset": run_core_reset();
       "ring_reset": run_ring_reset();
       "corners": run_corners();
+      "eco": run_eco();
       default: fail({"unknown test ", test_name});
     endcase
     if (!failed) begin

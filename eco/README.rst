@@ -1,0 +1,109 @@
+Revision B0
+===========
+
+Revision B0 is the A0 design with two functional ECOs taken after netlist
+freeze. The RTL under ``rtl/`` stays frozen, and the RTL change of each ECO is
+a patch in this folder that make applies to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - level
+     - change
+   * - ``eco_a.patch``
+     - ``fft_lane``
+     - ``round_half`` gets the parameter ``TIES_TO_EVEN``, and the 32
+       butterfly roundings set it
+   * - ``eco_b.patch``
+     - ``fft_top``
+     - the noise register of ``cfar_threshold`` takes the greater of the
+       leading and trailing sums, with that sum's residue
+
+``make eco-rtl`` copies ``rtl/`` to ``build/eco/rtl_b0``, applies both patches
+without fuzz, so that any change under them stops the build, and rewrites each
+level's ``files.f`` in the copy to name the copy. ``make fft_lane_b0.synth``
+and ``make fft_top_b0.synth`` run the flow's synthesis on it into
+``build/eco/fft_lane_b0`` and ``build/eco/fft_top_b0``. The block setups name
+their RTL lists under ``rtl/``, so these two run in ``build/eco/tree_b0``, a
+tree whose ``rtl/`` is the patched copy and whose ``flow/`` is the project's
+own. The top is synthesized against the A0 lane views, because ECO A changes
+no lane pin.
+
+The testbench runs on the B0 RTL with ``+revision=B0`` and has a directed case
+for each ECO (``tb/README.rst``).
+
+ECO A
+-----
+
+Each butterfly halves its ``W + 1``-bit sum or difference ``s``. A0 rounds
+half up with the increment ``s[0]``. In B0 a tie is incremented only when the
+kept part is odd, so the increment becomes ``s[0] & s[1]``. For example
+``s = 5`` gives 2 and ``s = 7`` gives 4, where A0 gives 3 and 4. The
+prediction ``r(q) = 2 (r(s) - s[0]) + increment (mod 3)`` keeps the split of
+"Implementation of a modular-arithmetic reverse converter combined with
+rounding for DSP tasks", section III, and only its increment term changes, so
+it stays exact. The 32 roundings are the sum and difference of both parts in
+each of the eight stages. The six roundings after the rotations keep half up.
+For a longer shift the parameter also looks at the bits below the half bit,
+and for the butterfly's one-bit shift there are none.
+
+ECO B
+-----
+
+A0 compares ``16 x[k]`` with ``ALPHA * (lead + trail)``, and B0 with
+``ALPHA * max(lead, trail)``. The noise register loads the leading sum when it
+is at least the trailing one, and the trailing sum otherwise, and
+``noise_res`` takes the residue of the same sum. The noise check then still
+catches a wrong sum or a wrong residue on either side. A wrong comparison,
+however, selects a value and residue that agree, so no residue check covers
+the comparator. The register keeps its width, and its top bit is now always
+zero, so synthesis drops that flop and the product bits above it.
+
+Synthesis
+---------
+
+Cell counts from the flow's synthesis at SS, A0 from ``make fft_lane.synth``
+and ``make fft_top.synth`` on the frozen RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - A0
+     - B0
+     - change
+   * - ``fft_lane``
+     - 48,493
+     - 48,897
+     - +404
+   * - the 32 butterfly roundings
+     - 1,568
+     - 1,504
+     - -64
+   * - the six rotation roundings
+     - 804
+     - 804
+     - 0
+   * - the rest of the lane, flattened
+     - 46,121
+     - 46,589
+     - +468
+   * - ``fft_top``
+     - 22,189
+     - 22,470
+     - +281
+   * - flops, lane and top
+     - 4,782 and 4,579
+     - 4,782 and 4,574
+     - 0 and -5
+
+Each butterfly rounding loses two cells. The rest of the lane has the same RTL
+in both revisions and reaches ABC with the same 60,918 gates, yet ABC maps it
+to 468 more cells (977 instead of 1,113 ps by its own delay estimate). Most
+likely the generated names, and with them the order in which ABC sees the
+netlist, shift with the roundings' extra gate, because a variant that only
+adds the parameter, unset, maps to exactly the A0 netlist. The top is
+flattened whole, so its count carries the same kind of remapping. The
+whole-level differences are therefore no measure of the ECOs, and the size of
+a physical ECO is better judged on the A0 netlists.
