@@ -28,7 +28,7 @@ fft_lane.synth:
 
 fft_lane.floorplan: fft_lane.synth
 	$(LANE_ENV) $(STAGE) --name $@ --outputs $(LANE)/floorplan.odb --log $(LANE)/logs/floorplan.log \
-	  --inputs $(LANE)/synth.v $(LANE_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/pdn.tcl flow/common/scan.tcl \
+	  --inputs $(LANE)/synth.v $(LANE_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/pdn.tcl flow/common/regfile_vias.tcl flow/common/scan.tcl \
 	    flow/fft_lane/setup.tcl flow/fft_lane/floorplan.tcl \
 	  -- $(OPENROAD) flow/fft_lane/floorplan.tcl
 
@@ -45,7 +45,7 @@ $(addprefix fft_lane.view.,$(CORNERS)): fft_lane.view.%: fft_lane.place
 	@mkdir -p $(LANE)/views
 	$(LANE_ENV) CORNER=$* $(STAGE) --name $@ --log $(LANE)/logs/views_$*.log \
 	  --outputs $(LANE)/views/fft_lane_$*.lib $(if $(filter SS,$*),$(LANE)/views/fft_lane.lef) \
-	  --inputs $(LANE)/place.odb $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/views.tcl flow/fft_lane/setup.tcl \
+	  --inputs $(LANE)/place.odb $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/views.tcl flow/common/abstract.tcl flow/fft_lane/setup.tcl flow/fft_lane/abstract.tcl \
 	  -- $(OPENROAD) flow/common/views.tcl
 
 fft_lane.views: $(addprefix fft_lane.view.,$(CORNERS))
@@ -59,3 +59,4 @@ ci-flow: fft_lane.place
 -include flow/stages.mk
 -include tests/checks.mk
 -include flow/signoff.mk
+-include eco/eco.mk

@@ -229,3 +229,63 @@ No fault was left without a fix. One port-budget calculation counted the
 whole clock insertion delay against the budget. Sign-off counts budgets from
 the mean clock arrival, so that case does not fail, but the port registers of
 row 9 are kept for the skew that the clocks check does judge.
+
+Floorplan review
+----------------
+
+The first routed top stacked the four lanes up the west edge, so lanes 2 and
+3 reached the top's logic only through the wiring of the lanes in front of
+them. It missed setup by 435 ps, the port registers spread 116 ps from their
+mean, and the timing ECO stopped in congestion. The floorplan was redrawn as
+a two-by-two lane block with one channel that opens west into a short leg,
+and a reviewer with no part in the change checked it against the measured
+lane size and pin list. Rows F1 to F3 are the faults found, and each fix is
+in the specification's Floorplan section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The channel's mouth is too narrow. With each lane's busiest pins
+       simply placed nearest the mouth, about 400 nets cross it and 278 of
+       them run 90 to 366 um east. After the M2 rails, the via pads of the
+       supply stacks and the router's 25% adjustment, the M4 and M6 tracks
+       hold only 189 to 257 of those long nets, and M2 is too slow over that
+       length.
+     - high
+     - The lanes are oriented so that their output ends meet at the gap
+       between the columns (lane 0 R0, lane 2 MX, lane 1 MY, lane 3 R180).
+       The lane registers, capture registers and power sum stand there, so
+       one summed word runs west instead of four. The floorplan counts the
+       nets that cross the mouth and the global router's free horizontal
+       tracks there after the power grid, and the floorplan check fails
+       above 80% of them.
+     - Floorplan check ``mouth`` (328 nets on 529 free tracks, 226 long
+       ones on 310 free M4 and M6 tracks), and global routing of the placed
+       top without overflow
+   * - F2
+     - The bank columns' supply. The register files take their supply on M4
+       under their own obstruction, so a column of two 128x64 files (8 mW)
+       draws through the few M7 straps above it, about 1.1% to 1.5% of the
+       supply against the top's 1.2% share.
+     - medium
+     - The core grid's M6 straps run across the whole short leg and tie
+       every M7 strap there, and the register files have their own dense M5
+       straps. The drop over the bank columns is estimated on the placed top
+       with the banks at 4 mW each.
+     - Drop probe on the placed top, sign-off ``ir`` on the routed top
+   * - F3
+     - The size table gives 12,000 cells for the top, while synthesis gives
+       about 22,000, with 4,576 scan flops and about 400 channel registers
+       that no row lists.
+     - low
+     - The size table takes the synthesized counts and states the short
+       leg's utilization.
+     - Specification size table against the synthesis report
+

@@ -24,13 +24,13 @@ the mean clock arrival at the port registers.
      - in
      - 1
      -
-     - south, west end of the foot
+     - south, short leg
      -
    * - ``cube{k}_valid``, ``cube{k}_last`` (k = 0 to 3)
      - in
      - 1
      - ``clk``
-     - west, in lane k's channel
+     - west, around the channel
      - 470 ps
    * - ``cube{k}_i``, ``cube{k}_q``
      - in
@@ -66,7 +66,7 @@ the mean clock arrival at the port registers.
      - out
      - 8
      - ``clk``
-     - south edge of the notch
+     - notch west edge, south end
      - 330 ps
    * - ``ring_clk``, ``ring_rst_n``
      - in

@@ -23,16 +23,28 @@ Levels and revisions
 
    * - level
      - instances
-     - own cells, estimate
+     - own cells, plan's estimate
+     - own cells at synthesis
+     - flops
      - routing layers
    * - ``fft_lane``
      - ``u_lane0`` to ``u_lane3`` in ``fft_top``
      - 25,000
+     - 48,493
+     - 4,782
      - M1 to M6
    * - ``fft_top``
      - the block
      - 12,000
+     - 22,189
+     - 4,579
      - M1 to M7
+
+The synthesized counts are about twice the plan's estimates. The lane has
+exact full-width products and about 90 residue checkers, and the top has
+4,579 scan flops, of which 438 are the lane, capture and power-sum registers
+in the channel. At placement the top's own cells fill 28% of the
+short leg's rows and 10% of the channel's.
 
 ``fft_lane`` is hardened once and placed four times. Revision A0 is the base
 design. Revision B0 adds ECO A in the lane and ECO B in the top, each scripted
@@ -339,7 +351,7 @@ Lane capture, power sum and integration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every signal between a lane and the top's logic passes exactly one register
-in channel 0-1, the same for all four lanes, so the lanes stay aligned bin
+in the channel, the same for all four lanes, so the lanes stay aligned bin
 for bin. The top registers each lane's ``pwr_*`` and checks its residue,
 then adds the four powers (``2W + 2`` bits). The four lanes raise
 ``pwr_valid`` together.
@@ -453,7 +465,7 @@ registers on the free-running clock:
      - class OR, lane port register ``flt_class``
      - class OR
    * - 3
-     - register in channel 0-1
+     - register in the channel
      - sticky flag, which is the ``fault_code`` port register
    * - 4
      - sticky flag, which is the ``fault_code`` port register
@@ -494,23 +506,27 @@ Floorplan
 ---------
 
 The die is L-shaped: the safety island fills a north-east notch of 30% of
-the bounding box. The four lanes are stacked on the west, mirrored in pairs
-that face their shared channel, and the top's own logic fills the short leg
-(the foot) in the south-east.
+the bounding box. The four lanes stand in two rows and two columns in the
+long leg along the south edge, with one channel between the rows. The
+channel opens west into the short leg, which holds the top's own logic, its
+five register files and every port. No top signal crosses a lane, so at the
+top each lane is a routing blockage on M1 to M6, and only the top's M7
+supply straps pass over it.
 
 The lane is sized first. Its synthesized logic at ``W = 17`` is 5,963 um2,
 and we allow 15% for scan flops, the clock tree and repair. With the three
 register files (617 um2) at 46% utilization the core needs
 ``(5963 * 1.15 + 617) / 0.46 = 16,250`` um2, which is 180.20 x 90.18 um at
 an aspect of 2:1. A 1.08 um margin on each side gives a lane of 182.36 x
-92.34 um. This is about twice the plan's first estimate of 130 x 66 um,
-because the lane has about twice the planned cells.
+92.34 um (16,839 um2). This is about twice the plan's first estimate of
+130 x 66 um, because the lane has about twice the planned cells.
 
-The top follows from the lane. Channels 0-1 and 2-3 are 11.88 um (44 rows,
-under the 12 um limit), and the gap between lanes 1 and 2 is 2.16 um, which
-holds rows for repeaters of the nets that cross the lanes. The foot reaches
-up to the top of channel 0-1, and its width is chosen so that the notch is
-30% of the bounding box.
+The top follows from the lane. The channel is 11.88 um (44 rows, under the
+12 um limit), and the columns stand 2.12 um apart, with no rows beside the
+lanes. The long leg ends one margin above the lanes. The short leg is 45.5
+um wide, which puts the lanes' pins on the top's M5 tracks and leaves room
+for two columns of banks, and its height is chosen so that the notch is 30%
+of the bounding box. The box is then 413.42 x 299.97 um (124,015 um2).
 
 .. list-table::
    :header-rows: 1
@@ -519,23 +535,64 @@ up to the top of channel 0-1, and its width is chosen so that the notch is
      - extent (um)
      - holds
    * - bounding box
-     - 311.96 x 397.44
+     - 413.42 x 299.97
      -
+   * - short leg
+     - x 0 to 45.50, full height
+     - top logic, four banks, the detection FIFO and every top port
+   * - lanes 0 and 1
+     - x 45.50 and 229.99, y 1.08
+     - bottom row, lane 0 R0 and lane 1 MY, pins north into the channel
+   * - channel
+     - x 45.50 to 412.34, y 93.42 to 105.30
+     - every lane pin, the lane registers, capture registers and power sum
+       at the column gap, repeaters
+   * - lanes 2 and 3
+     - x 45.50 and 229.99, y 105.30
+     - top row, lane 2 MX and lane 3 R180, pins south into the channel
    * - notch
-     - x 184.63 to 311.96, y 105.30 to 397.44
+     - x 45.50 to 413.42, y 198.72 to 299.97
      - nothing (30.0% of the box)
-   * - lanes 0 to 3
-     - x 0 to 184.63, stacked from y 0
-     - lane 0 R0, lane 1 MX, lane 2 R0, lane 3 MX
-   * - channel 0-1
-     - 11.88 high, below y 105.30
-     - cube port registers of lanes 0 and 1, the lane registers of all four
-   * - channel 2-3
-     - 11.88 high
-     - cube port registers of lanes 2 and 3
-   * - foot
-     - x 184.63 to 311.96, y 0 to 105.30
-     - top logic and its five register files
+
+The lanes are oriented so that their output ends meet at the gap between
+the columns. The input pins of lanes 0 and 2 stand at the channel's mouth,
+and those of lanes 1 and 3 at its east end. The lane registers of all four
+lanes, the capture registers and the power sum stand in the channel at the
+column gap, so only the summed power word, the fault and status flags and
+the shared controls run west to the short leg, about 180 um. Controls that
+are equal for all lanes (``fc_adv``, ``fc_zero``, the reset) cross the mouth
+once and fan out to the four lanes' registers at the gap. The input words of lanes 1 and 3
+run about 410 um from their port registers, with repeaters in the channel.
+
+The mouth is the densest spot of the top. The floorplan counts the nets
+that cross it from the netlist, taking as channel cells the lanes, the
+registers of the lane channel, capture and power sum, and the logic between
+those registers. It then reads the global router's grid once the power
+grid is built and takes the 25% layer adjustment off. The floorplan check
+fails above 80% of those tracks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at the mouth
+     - nets
+     - free tracks
+     - share
+   * - every net (M2, M4, M6)
+     - 328
+     - 529
+     - 62%
+   * - long nets, ending more than a lane's width east (M4, M6)
+     - 226
+     - 310
+     - 73%
+
+Cube pins are on the west edge of the short leg, grouped by lane around the
+channel's height (lane 0 lowest, then 1, 3 and 2). The detections, clock,
+resets, ring and scan pins are on its south edge, and ``fault_code`` is on
+the notch's west edge at its south end, nearest the mouth. The clock enters
+at the south edge, runs north through the short leg and branches east along
+the channel to the four lane clock pins.
 
 Inside the lane the stages run west to east. The three register files stand
 on the south edge in stage order with their pins facing their stage's logic:
@@ -545,12 +602,14 @@ BF1 and BF2 logic, the 64x64 with its pins west into that channel, and the
 along the lane's north edge: the input stream at the west end, clock and
 reset in the middle, and the rest at the east end.
 
-In the foot the four bank macros stand at the east edge in two columns of
-two, pins facing west, 3.03 um apart. The detection FIFO sits by the
-``det_*`` pins on the south edge and the fault collector in the north-west
-corner of the foot, under the ``fault_code`` pins on the notch's south edge.
-Port registers are placed beside their pins before global placement, and the
-lane registers of all four lanes at the mouth of channel 0-1.
+In the short leg the four bank macros stand in two columns of two at its
+east side, between the south edge and the mouth, pins facing west, 3.03 um
+apart. The detection FIFO sits on the south edge by the ``det_*`` pins, its
+halo joined to that of the banks so that no rows too narrow for the power
+grid's straps stand between them. Port registers are placed beside their
+pins before global placement, and the lane registers at the column gap.
+Soft blockages keep other logic out of the channel between the mouth and the
+gap and east of the gap, where only repeaters stand.
 
 Power
 -----

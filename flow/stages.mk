@@ -82,7 +82,7 @@ $(addprefix fft_lane.routed_view.,$(CORNERS)): fft_lane.routed_view.%:
 	$(LANE_ENV) CORNER=$* VIEW_SOURCE=final $(STAGE) --name $@ --log $(LANE)/logs/routed_views_$*.log \
 	  --outputs $(LANE)/views/fft_lane_$*.lib $(if $(filter SS,$*),$(LANE)/views/fft_lane.lef) \
 	  --inputs $(LANE)/final.odb $(LANE)/final.$*.spef $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) \
-	    flow/common/views.tcl flow/fft_lane/setup.tcl \
+	    flow/common/views.tcl flow/common/abstract.tcl flow/fft_lane/setup.tcl flow/fft_lane/abstract.tcl \
 	  -- $(OPENROAD) flow/common/views.tcl
 
 fft_lane.routed_views: $(addprefix fft_lane.routed_view.,$(CORNERS))

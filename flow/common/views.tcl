@@ -18,17 +18,7 @@ if {$source_stage eq "place"} {
 file mkdir $build_dir/views
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $build_dir/views/${top_module}_$corner.lib
 
-# The abstract keeps the real M6 shapes: an M6 blockage over the whole lane
-# made the top's global router drop M7 over it too (4,679 overflows). The
-# lane is placed mirrored at the top, so its LEF declares the symmetry.
 if {$corner eq "SS"} {
   set lef_file $build_dir/views/$top_module.lef
-  write_abstract_lef $lef_file
-  set handle [open $lef_file]
-  set text [read $handle]
-  close $handle
-  regsub {(\n  CLASS BLOCK ;)} $text "\\1\n  SYMMETRY X Y ;" text
-  set handle [open $lef_file w]
-  puts -nonewline $handle $text
-  close $handle
+  source flow/common/abstract.tcl
 }

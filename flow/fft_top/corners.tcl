@@ -4,7 +4,7 @@ source flow/common/platform.tcl
 set block fft_top
 source flow/fft_top/setup.tcl
 source flow/fft_top/clock.tcl
-set build_dir build/$block
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$block"}]
 file mkdir $build_dir/reports
 set_thread_count 4
 suppress_message STA 1212

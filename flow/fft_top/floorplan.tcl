@@ -21,30 +21,32 @@ proc microns {value} {
   return [expr {double($value) / $::dbu}]
 }
 
-# Lane stack on the west edge, bottom to top
+# Lane block in the long leg, two rows of two around one channel
 set lane [[ord::get_db] findMaster $lane_master]
 set lane_width [microns [$lane getWidth]]
 set lane_height [microns [$lane getHeight]]
 
-# The lanes' x origin is a multiple of 0.576 um, the common pitch of M3, M5
-# and M7, so that their north-edge pins land on the top's vertical tracks.
-set lane_x [snap_up $core_margin 0.576]
-set lane_y(0) $core_margin
-set lane_y(1) [snap_down [expr {$lane_y(0) + $lane_height + $channel_limit}] $row_height]
-set lane_y(2) [snap_up [expr {$lane_y(1) + $lane_height + $lane_gap}] $row_height]
-set lane_y(3) [snap_down [expr {$lane_y(2) + $lane_height + $channel_limit}] $row_height]
-set die_height [snap_up [expr {$lane_y(3) + $lane_height + $core_margin}] $row_height]
+# The west column's x origin is a multiple of 0.576 um, the common pitch of
+# M3, M5 and M7, so that its lanes' pins land on the top's vertical tracks.
+set column_x(0) [snap_up $leg_width 0.576]
+set column_x(1) [snap_up [expr {$column_x(0) + $lane_width + $column_gap}] $site_width]
+set row_y(0) $core_margin
+set row_y(1) [snap_up [expr {$row_y(0) + $lane_height + $channel_height}] $row_height]
+set channel_low [expr {$row_y(0) + $lane_height}]
+set channel_high $row_y(1)
 
-# The foot reaches up to the top of channel 0-1, and its width sets the
-# notch to its share of the bounding box.
-set foot_top $lane_y(1)
-set notch_x [snap_up [expr {$lane_x + $lane_width + $core_margin}] $site_width]
-set die_width [snap_up [expr {$notch_x * ($die_height - $foot_top) / ((1.0 - $notch_share) * $die_height - $foot_top)}] $site_width]
-set notch_area [expr {($die_width - $notch_x) * ($die_height - $foot_top)}]
-puts [format "floorplan: die %.3f x %.3f um, foot %.3f x %.3f um, notch %.1f%% of the box" \
-  $die_width $die_height [expr {$die_width - $notch_x}] $foot_top [expr {100.0 * $notch_area / ($die_width * $die_height)}]]
+# The long leg ends one margin above the lanes, and the short leg's height
+# sets the notch to its share of the bounding box.
+set notch_x $column_x(0)
+set leg_top [snap_up [expr {$row_y(1) + $lane_height + $core_margin}] $row_height]
+set die_width [snap_up [expr {$column_x(1) + $lane_width + $core_margin}] $site_width]
+set die_height [snap_up [expr {($die_width - $notch_x) * $leg_top / ((1.0 - $notch_share) * $die_width - $notch_x)}] $row_height]
+set notch_area [expr {($die_width - $notch_x) * ($die_height - $leg_top)}]
+puts [format "floorplan: die %.3f x %.3f um (%.0f um2), short leg %.3f um wide, channel %.3f um, notch %.1f%% of the box" \
+  $die_width $die_height [expr {$die_width * $die_height}] $notch_x [expr {$channel_high - $channel_low}] \
+  [expr {100.0 * $notch_area / ($die_width * $die_height)}]]
 
-set die_outline [list 0 0 $die_width 0 $die_width $foot_top $notch_x $foot_top $notch_x $die_height 0 $die_height]
+set die_outline [list 0 0 $die_width 0 $die_width $leg_top $notch_x $leg_top $notch_x $die_height 0 $die_height]
 set core_outline {}
 foreach {x y} $die_outline {
   lappend core_outline [expr {$x > 0 ? $x - $core_margin : $core_margin}] [expr {$y > 0 ? $y - $core_margin : $core_margin}]
@@ -52,10 +54,17 @@ foreach {x y} $die_outline {
 initialize_floorplan -site $site_name -die_area $die_outline -core_area $core_outline
 source $track_settings
 
-# Lanes, mirrored in pairs so that each pair faces its shared channel
-array set lane_orient {0 R0 1 MX 2 R0 3 MX}
+# Lanes, oriented so that their output ends meet at the gap between the
+# columns and their pins face the channel
+array set lane_place {
+  0 {0 0 R0}
+  1 {1 0 MY}
+  2 {0 1 MX}
+  3 {1 1 R180}
+}
 for {set k 0} {$k < 4} {incr k} {
-  place_macro -macro_name u_lane$k -location [list $lane_x $lane_y($k)] -orientation $lane_orient($k)
+  lassign $lane_place($k) column row orient
+  place_macro -macro_name u_lane$k -location [list $column_x($column) $row_y($row)] -orientation $orient
   [$db_block findInst u_lane$k] setPlacementStatus FIRM
 }
 
@@ -73,28 +82,31 @@ if {[llength $banks] != 4 || [llength $fifos] != 1} {
 }
 set fifo [lindex $fifos 0]
 
-# Banks at the east edge, one bank to a column, pins facing west. The
-# register files' M4 pins sit 0.06 um above a multiple of 0.144 um, so a y
-# origin on a multiple of 2.16 um puts them on the top's M4 tracks.
+# Banks in two columns of two at the short leg's east side, between the south
+# edge and the channel's mouth, pins facing west. Rows between a bank's halo
+# and the south edge would be too narrow for the power grid's straps. The register files' M4 pins sit 0.06 um
+# above a multiple of 0.144 um, so a y origin on a multiple of 2.16 um puts
+# them on the top's M4 tracks.
 set macro_grid_y 2.16
 set bank_master [[lindex $banks 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
-set column_x(1) [expr {$core_margin + [snap_down [expr {$die_width - 2 * $core_margin - $bank_width}] $site_width]}]
-set column_x(0) [expr {$core_margin + [snap_down [expr {$column_x(1) - $bank_gap - $bank_width - $core_margin}] $site_width]}]
+set bank_x(1) [expr {$core_margin + [snap_down [expr {$notch_x - $bank_edge_gap - $bank_width - $core_margin}] $site_width]}]
+set bank_x(0) [expr {$core_margin + [snap_down [expr {$bank_x(1) - $bank_gap - $bank_width - $core_margin}] $site_width]}]
 set level_y(low) $macro_grid_y
 set level_y(high) [snap_up [expr {$macro_grid_y + $bank_height}] $macro_grid_y]
 foreach inst $banks {
   if {![regexp {bank([01])_(low|high)} [$inst getName] -> bank level]} {
     error "floorplan: [$inst getName] is no bank half"
   }
-  place_macro -macro_name [$inst getName] -location [list $column_x($bank) $level_y($level)] -orientation R0
+  place_macro -macro_name [$inst getName] -location [list $bank_x($bank) $level_y($level)] -orientation R0
   $inst setPlacementStatus FIRM
 }
 
-# Detection FIFO on the south edge, its pins facing the det_* port registers
-set fifo_x [expr {$core_margin + [snap_down [expr {$notch_x + $fifo_offset - $core_margin}] $site_width]}]
-set fifo_width [microns [[$fifo getMaster] getWidth]]
+# Detection FIFO on the south edge, its pins facing the det_* port registers.
+# Its halo overlaps that of the west bank column, so that no narrow rows stand
+# between them.
+set fifo_x [expr {$core_margin + [snap_down [expr {$fifo_offset - $core_margin}] $site_width]}]
 place_macro -macro_name [$fifo getName] -location [list $fifo_x $macro_grid_y] -orientation R0
 $fifo setPlacementStatus FIRM
 
@@ -134,16 +146,26 @@ proc cut_rows_under {x0 y0 x1 y1} {
   }
 }
 
+proc block_area {x0 y0 x1 y1} {
+  odb::dbBlockage_create $::db_block $x0 $y0 $x1 $y1
+  cut_rows_under $x0 $y0 $x1 $y1
+}
+
 set core_box [$db_block getCoreArea]
 set halo [expr {round($macro_halo * $dbu)}]
 foreach inst [concat $banks [list $fifo]] {
   set box [$inst getBBox]
-  set x0 [expr {max([$box xMin] - $halo, [$core_box xMin])}]
-  set y0 [expr {max([$box yMin] - $halo, [$core_box yMin])}]
-  set x1 [expr {min([$box xMax] + $halo, [$core_box xMax])}]
-  set y1 [expr {min([$box yMax] + $halo, [$core_box yMax])}]
-  odb::dbBlockage_create $db_block $x0 $y0 $x1 $y1
-  cut_rows_under $x0 $y0 $x1 $y1
+  block_area [expr {max([$box xMin] - $halo, [$core_box xMin])}] [expr {max([$box yMin] - $halo, [$core_box yMin])}] \
+    [expr {min([$box xMax] + $halo, [$core_box xMax])}] [expr {min([$box yMax] + $halo, [$core_box yMax])}]
+}
+
+# The gap between the lane columns has no rows beside the lanes, only where
+# the channel crosses it.
+set gap_west [[[$db_block findInst u_lane0] getBBox] xMax]
+set gap_east [[[$db_block findInst u_lane1] getBBox] xMin]
+foreach row {0 1} {
+  set box [[$db_block findInst u_lane[expr {2 * $row}]] getBBox]
+  block_area $gap_west [$box yMin] $gap_east [$box yMax]
 }
 
 # Taps, with rows kept clear of the blocks' pins
@@ -155,7 +177,7 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # place_pins crashes on a polygon die once a pin region is given, so every
 # pin is placed here.
 proc place_pin_row {patterns layer edge start spacing} {
-  global db_block dbu pin_depth placed_ports foot_top
+  global db_block dbu pin_depth placed_ports notch_x
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set track_grid [$db_block findTrackGrid $tech_layer]
   if {[$tech_layer getDirection] eq "HORIZONTAL"} {
@@ -189,8 +211,8 @@ proc place_pin_row {patterns layer edge start spacing} {
         set size [list $width $pin_depth]
       }
       notch {
-        set location [list $position [expr {$foot_top - $pin_depth / 2}]]
-        set size [list $width $pin_depth]
+        set location [list [expr {$notch_x - $pin_depth / 2}] $position]
+        set size [list $pin_depth $width]
       }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
@@ -201,25 +223,30 @@ proc place_pin_row {patterns layer edge start spacing} {
   return $last
 }
 
-# Cube streams in their lane's channel, each next to its lane's pins
-set channel_base(0) [expr {$lane_y(0) + $lane_height}]
-set channel_base(2) [expr {$lane_y(2) + $lane_height}]
-foreach k {0 2} {
-  set last [place_pin_row cube${k}_* $cube_pin_layer west [expr {$channel_base($k) + 0.2}] 3]
-  set last [place_pin_row cube[expr {$k + 1}]_* $cube_pin_layer west [expr {$last + 0.3}] 3]
-  if {$last > $lane_y([expr {$k + 1}]) - 0.1} {
-    error "floorplan: the cube pins of lanes $k and [expr {$k + 1}] overflow their channel"
-  }
+# Cube streams on the west edge around the channel's height, in the order in
+# which their lanes' inputs leave the channel: lane 0 south, lane 2 north, and
+# lanes 1 and 3, whose inputs run to the channel's east end, between them.
+set cube_order {0 1 3 2}
+set cube_pins [llength [get_ports cube*]]
+set cube_grid [$db_block findTrackGrid [[ord::get_db_tech] findLayer $cube_pin_layer]]
+set cube_pitch [expr {$cube_pin_spacing * [microns [lindex [$cube_grid getGridPatternY 0] 2]]}]
+set cube_start [expr {($channel_low + $channel_high) / 2 - $cube_pins * $cube_pitch / 2}]
+foreach k $cube_order {
+  set last [place_pin_row cube${k}_* $cube_pin_layer west $cube_start $cube_pin_spacing]
+  set cube_start [expr {$last + $cube_pitch}]
 }
 
-# South edge of the foot: clock and reset at its west end, detections by the
-# FIFO, ring and scan between the FIFO and the banks
-place_pin_row {clk rst_n} $south_pin_layer south [expr {$notch_x + 0.5}] 8
-place_pin_row {det_*} $south_pin_layer south [expr {$notch_x + 3.0}] 6
-place_pin_row {ring_* scan_*} $south_pin_layer south [expr {$fifo_x + $fifo_width + $macro_halo + 1.0}] 5
+# South edge of the short leg: detections by the FIFO, then clock and reset,
+# then ring and scan
+set last [place_pin_row {det_*} $south_pin_layer south $south_pin_start $south_pin_spacing]
+set last [place_pin_row {clk rst_n} $south_pin_layer south [expr {$last + 1.0}] [expr {2 * $south_pin_spacing}]]
+set last [place_pin_row {ring_* scan_*} $south_pin_layer south [expr {$last + 1.0}] $south_pin_spacing]
+if {$last > $notch_x - $core_margin} {
+  error "floorplan: the south pins reach x $last um, past the short leg"
+}
 
-# Fault code on the notch's south edge, above the fault collector
-place_pin_row {fault_code*} $south_pin_layer notch [expr {$notch_x + 1.0}] 12
+# Fault code on the notch's west edge at its south end, nearest the mouth
+place_pin_row {fault_code*} $notch_pin_layer notch [expr {$leg_top + 0.5}] $notch_pin_spacing
 
 set unplaced {}
 foreach bterm [$db_block getBTerms] {
@@ -235,3 +262,162 @@ source flow/fft_top/pdn.tcl
 source flow/common/scan.tcl
 
 write_db $build_dir/floorplan.odb
+
+# Mouth of the channel
+# Every signal between the lanes and the short leg crosses the line where the
+# channel opens west. The cells that stand in the channel are the lane
+# registers, the capture registers and the power sum, so a net crosses when
+# it joins one of them or a lane to any other cell or port. We count those
+# nets, and the long ones among them that end more than a lane's width from
+# the mouth, against the free horizontal tracks that the global router sees
+# there once the power grid is built.
+# Synthesis keeps module names on registers only, so the channel's logic
+# between its registers is found by connection: cells fed from the channel
+# whose outputs reach a channel register again.
+proc signal_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [$net getSigType] ni {POWER GROUND CLOCK}} {
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+set channel_cells [dict create]
+foreach inst [$db_block getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_master || [regexp {^(g_channel|g_capture)\\?\[|^u_power_sum\.} [$inst getName]]} {
+    dict set channel_cells $inst 1
+  }
+}
+set fed [dict create]
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [$db_block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $channel_cells $inst] || [dict exists $fed $inst] || [$master isBlock] || [$master isSequential]} {
+      continue
+    }
+    set from_channel 0
+    foreach iterm [signal_pins $inst] {
+      if {[$iterm isOutputSignal] || [[$iterm getNet] getName] eq "scan_en"} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal] && ([dict exists $channel_cells [$other getInst]] || [dict exists $fed [$other getInst]])} {
+          set from_channel 1
+        }
+      }
+    }
+    if {$from_channel} {
+      dict set fed $inst 1
+      set changed 1
+    }
+  }
+}
+set changed 1
+while {$changed} {
+  set changed 0
+  foreach inst [dict keys $fed] {
+    if {[dict exists $channel_cells $inst]} {
+      continue
+    }
+    foreach iterm [signal_pins $inst] {
+      if {![$iterm isOutputSignal]} {
+        continue
+      }
+      foreach other [[$iterm getNet] getITerms] {
+        if {![$other isOutputSignal] && [dict exists $channel_cells [$other getInst]]} {
+          dict set channel_cells $inst 1
+          set changed 1
+        }
+      }
+    }
+  }
+}
+puts "floorplan: [dict size $channel_cells] cells and lanes stand in the channel"
+
+set gap_x [expr {($gap_west + $gap_east) / 2.0 / $dbu}]
+set crossing 0
+set long 0
+foreach net [$db_block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getName] eq $clock_port} {
+    continue
+  }
+  set inside 0
+  set outside [llength [$net getBTerms]]
+  set reach 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict exists $channel_cells $inst]} {
+      incr inside
+      if {[[$inst getMaster] getName] eq $lane_master} {
+        lassign [$iterm getAvgXY] found x y
+        set x [microns $x]
+      } else {
+        set x $gap_x
+      }
+      set reach [expr {max($reach, $x - $notch_x)}]
+    } else {
+      incr outside
+    }
+  }
+  if {$inside > 0 && $outside > 0} {
+    incr crossing
+    if {$reach > $lane_width} {
+      incr long
+    }
+  }
+}
+
+# The global router's grid is read with every cell put at one spot in the
+# short leg, so that only the nets to lanes and ports are routed. Its stored
+# capacity leaves the layer adjustment out, so we take that off here.
+set park_x [expr {round(($core_margin + 10.0) * $dbu)}]
+set park_y [expr {round(($channel_high + 40.0) * $dbu)}]
+foreach inst [$db_block getInsts] {
+  if {![$inst isPlaced]} {
+    $inst setLocation $park_x $park_y
+    $inst setPlacementStatus PLACED
+  }
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $global_route_adjustment
+if {[catch {global_route -allow_congestion -congestion_iterations 0} message]} {
+  puts "floorplan: global routing for its grid stopped: $message"
+}
+set grid [$db_block getGCellGrid]
+if {$grid eq "NULL"} {
+  error "floorplan: no global-routing grid to read the mouth's tracks from"
+}
+set grid_x [$grid getGridX]
+set grid_y [$grid getGridY]
+set mouth_column [expr {[lsearch -sorted -integer -bisect $grid_x [expr {round(($notch_x + 1.0) * $dbu)}]]}]
+
+set report [open $build_dir/reports/floorplan_mouth.txt w]
+puts $report [format "mouth x %.3f um, y %.3f to %.3f um, gcell column %d" $notch_x $channel_low $channel_high $mouth_column]
+set free_total 0
+set free_long 0
+foreach layer_name $mouth_layers {
+  set layer [[ord::get_db_tech] findLayer $layer_name]
+  set capacity 0
+  for {set k 0} {$k < [llength $grid_y] - 1} {incr k} {
+    set low [microns [lindex $grid_y $k]]
+    set high [microns [lindex $grid_y [expr {$k + 1}]]]
+    if {$low >= $channel_low && $high <= $channel_high} {
+      set capacity [expr {$capacity + [$grid getCapacity $layer $mouth_column $k]}]
+    }
+  }
+  set free [expr {int(floor($capacity * (1.0 - $global_route_adjustment)))}]
+  puts $report [format "layer %s tracks %d free %d" $layer_name [expr {int($capacity)}] $free]
+  incr free_total $free
+  if {$layer_name in $long_run_layers} {
+    incr free_long $free
+  }
+}
+puts $report "nets $crossing free $free_total"
+puts $report "long_nets $long free_long $free_long"
+close $report
+puts "floorplan: $crossing nets cross the mouth against $free_total free tracks, $long long ones against $free_long on $long_run_layers"

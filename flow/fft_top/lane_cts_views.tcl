@@ -11,3 +11,8 @@ read_constraints $::env(VIEW_SDC) $view_dir/views_sdc_$corner.txt
 source $rc_settings
 estimate_parasitics -placement
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $view_dir/${top_module}_$corner.lib
+
+if {$corner eq "SS"} {
+  set lef_file $view_dir/$top_module.lef
+  source flow/common/abstract.tcl
+}

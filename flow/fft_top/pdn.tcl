@@ -31,6 +31,7 @@ add_pdn_connect -grid regfiles -layers {M4 M5}
 add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
+source flow/common/regfile_vias.tcl
 
 foreach net {VDD VSS} {
   check_power_grid -net $net

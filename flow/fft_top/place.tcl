@@ -19,12 +19,13 @@ foreach {base port} {TIELOx1 L TIEHIx1 H} {
   repair_tie_fanout -separation 2 $library/[get_name $tie_cell]/$port
 }
 
-# Lane registers. Every signal between a lane and the foot passes one
-# register in channel 0-1, for lanes 2 and 3 as well, so that the four lanes
-# stay aligned. We pack them at the channel's mouth, lane 0's along lane 0,
-# lane 1's along lane 1 and the others between, and hold them there through
-# global placement. Fences would be the usual way, but the global placer
-# counts every fixed block of the die into a fence and diverges.
+# Lane registers. Every signal between a lane and the short leg passes one
+# register in the channel, and the four lanes' registers stand at the gap
+# between the lane columns, where their output pins meet. We pack them there,
+# lanes 0 and 2 west of the gap and lanes 1 and 3 east of it, each on the
+# side of the channel that its lane faces, and hold them through global
+# placement. Fences would be the usual way, but the global placer counts
+# every fixed block of the die into a fence and diverges.
 proc lane_registers {lane} {
   set found {}
   foreach iterm [$lane getITerms] {
@@ -83,7 +84,7 @@ proc pack_east {insts rows east west} {
         lappend blocked [list [$box xMin] [$box xMax]]
       }
     }
-    set cursor $east
+    set cursor [expr {min($east, [$row_box xMax])}]
     while {[llength $queue] > 0} {
       set inst [lindex $queue 0]
       set width [[$inst getMaster] getWidth]
@@ -110,21 +111,30 @@ proc pack_east {insts rows east west} {
   }
 }
 
-set lane_box(0) [[$db_block findInst u_lane0] getBBox]
-set lane_box(1) [[$db_block findInst u_lane1] getBBox]
+for {set k 0} {$k < 4} {incr k} {
+  set lane_box($k) [[$db_block findInst u_lane$k] getBBox]
+}
+set channel_low [$lane_box(0) yMax]
+set channel_high [$lane_box(2) yMin]
+set gap_west [$lane_box(0) xMax]
+set gap_east [$lane_box(1) xMin]
 set channel_rows {}
 foreach row [$db_block getRows] {
   set box [$row getBBox]
-  if {[$box yMin] >= [$lane_box(0) yMax] && [$box yMax] <= [$lane_box(1) yMin] && [$box xMin] < [$lane_box(0) xMax]} {
+  if {[$box yMin] >= $channel_low && [$box yMax] <= $channel_high && [$box xMin] < $gap_west && [$box xMax] > $gap_east} {
     lappend channel_rows [list [$box yMin] $row]
   }
 }
 set channel_rows [lmap entry [lsort -integer -index 0 $channel_rows] {lindex $entry 1}]
-set band [expr {[llength $channel_rows] / 4}]
-set lane_rows(0) [lrange $channel_rows 0 [expr {$band - 1}]]
-set lane_rows(2) [lrange $channel_rows $band [expr {2 * $band - 1}]]
-set lane_rows(3) [lrange $channel_rows [expr {2 * $band}] [expr {3 * $band - 1}]]
-set lane_rows(1) [lreverse [lrange $channel_rows [expr {3 * $band}] end]]
+set half [expr {[llength $channel_rows] / 2}]
+set south_rows [lrange $channel_rows 0 [expr {$half - 1}]]
+set north_rows [lreverse [lrange $channel_rows $half end]]
+set register_width [expr {round($lane_register_width * $dbu)}]
+array set lane_span [list \
+  0 [list $south_rows $gap_west [expr {$gap_west - $register_width}]] \
+  1 [list $south_rows [expr {$gap_east + $register_width}] $gap_east] \
+  2 [list $north_rows $gap_west [expr {$gap_west - $register_width}]] \
+  3 [list $north_rows [expr {$gap_east + $register_width}] $gap_east]]
 set packed {}
 foreach k {0 1 2 3} {
   set registers {}
@@ -134,9 +144,9 @@ foreach k {0 1 2 3} {
       lappend packed $inst
     }
   }
-  set east [$lane_box(0) xMax]
-  pack_east $registers $lane_rows($k) $east [expr {$east - round($lane_register_width * $dbu)}]
-  puts "place: [llength $registers] registers of lane $k at the mouth of channel 0-1"
+  lassign $lane_span($k) rows east west
+  pack_east $registers $rows $east $west
+  puts "place: [llength $registers] registers of lane $k at the gap between the lane columns"
 }
 
 # Port registers of the fault code and the detections beside their pins. A
@@ -215,32 +225,60 @@ proc pin_span {pattern} {
   return [list $low $high $y]
 }
 
-set margin [expr {round($port_register_margin * $dbu)}]
-foreach pattern {fault_code* det_*} {
-  set registers [port_registers $pattern]
-  lassign [pin_span $pattern] low high y
-  pack_east $registers [rows_near $low $y 12] [expr {$high + $margin}] [expr {$low - $margin}]
-  lappend packed {*}$registers
-  puts "place: [llength $registers] port registers of $pattern beside their pins"
+proc pin_span_y {pattern} {
+  set low ""
+  set high ""
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      if {$low eq "" || [$box yMin] < $low} {
+        set low [$box yMin]
+      }
+      if {$high eq "" || [$box yMax] > $high} {
+        set high [$box yMax]
+      }
+      set x [$box xMin]
+    }
+  }
+  return [list $low $high $x]
 }
 
-# The ready registers would otherwise stay with the flow control in the foot.
-set core_west [[$db_block getCoreArea] xMin]
+set margin [expr {round($port_register_margin * $dbu)}]
+set registers [port_registers det_*]
+lassign [pin_span det_*] low high y
+pack_east $registers [rows_near $low $y 20] [expr {$high + $margin}] [expr {$low - $margin}]
+lappend packed {*}$registers
+puts "place: [llength $registers] port registers of det_* beside their pins"
+
+# The fault code's pins stand on the notch's west edge, so its registers go
+# into the rows just below the notch's corner.
+set registers [port_registers fault_code*]
+set core_box [$db_block getCoreArea]
+set notch_east [expr {[$lane_box(0) xMin] - round($core_margin * $dbu)}]
+set notch_y [expr {[$lane_box(2) yMax]}]
+pack_east $registers [rows_near [expr {$notch_east - $margin}] $notch_y 12] $notch_east [expr {$notch_east - round($port_register_reach * $dbu)}]
+lappend packed {*}$registers
+puts "place: [llength $registers] port registers of fault_code* below the notch's corner"
+
+# The ready registers would otherwise stay with the flow control.
+set core_west [$core_box xMin]
 for {set k 0} {$k < 4} {incr k} {
   set registers [port_registers cube${k}_ready]
-  lassign [pin_span cube${k}_ready] low high y
-  pack_east $registers [rows_near [expr {$core_west + $margin}] $y 2] [expr {$core_west + 4 * $margin}] $core_west
+  lassign [pin_span_y cube${k}_ready] low high x
+  pack_east $registers [rows_near [expr {$core_west + $margin}] $low 2] [expr {$core_west + 4 * $margin}] $core_west
   lappend packed {*}$registers
 }
 
-# Channel 2-3 takes only the cube port registers of lanes 2 and 3 at its
-# west end. Anything else there would sit 150 um from the foot. The blockage
-# is soft because the rows under it keep their taps.
-set lane_box(2) [[$db_block findInst u_lane2] getBBox]
-set lane_box(3) [[$db_block findInst u_lane3] getBBox]
-set blockage [odb::dbBlockage_create $db_block [expr {[$lane_box(2) xMin] + round($port_register_reach * $dbu)}] [$lane_box(2) yMax] \
-  [$lane_box(2) xMax] [$lane_box(3) yMin]]
-$blockage setSoft
+# The channel takes only repeaters between its mouth and the registers at
+# the column gap, and east of them. Anything else there would sit far from
+# the short leg. The blockages are soft, so that repair can still put its
+# buffers there.
+set reach [expr {round($port_register_reach * $dbu)}]
+set mouth_x [$lane_box(0) xMin]
+foreach {west east} [list [expr {$mouth_x + $reach}] [expr {$gap_west - $reach}] [expr {$gap_east + $reach}] [$lane_box(1) xMax]] {
+  set blockage [odb::dbBlockage_create $db_block $west $channel_low $east $channel_high]
+  $blockage setSoft
+}
 
 # Global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1

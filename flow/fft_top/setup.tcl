@@ -20,20 +20,31 @@ if {[info exists ::env(LANE_VIEWS)]} {
 
 # Floorplan
 set core_margin 1.08
+set leg_width 45.0
 set channel_limit 12.0
-set lane_gap 2.0
+set channel_height 11.88
+set column_gap 2.1
 set notch_share 0.30
 set bank_gap 3.0
-set fifo_offset 24.0
+set bank_edge_gap 1.08
+set fifo_offset 14.04
 set macro_halo 2.16
-# One row of halo at the lanes leaves rows in the gap between lanes 1 and 2,
-# where the repeaters of the nets that cross the lanes can stand.
 set lane_halo 0.27
 
 # Pins
 set cube_pin_layer M4
+set cube_pin_spacing 3
 set south_pin_layer M5
+set south_pin_start 2.0
+set south_pin_spacing 3
+set notch_pin_layer M4
+set notch_pin_spacing 12
 set pin_depth 0.2
+
+# Mouth of the channel, against the global router's grid
+set mouth_layers {M2 M4 M6}
+set long_run_layers {M4 M6}
+set global_route_adjustment 0.25
 
 # Power grid
 set strap_pitch 5.4

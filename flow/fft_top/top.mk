@@ -7,18 +7,18 @@ LANE_VIEWS ?= $(LANE)/views
 TOP_ENV = BLOCK=fft_top FLOW_SDC=$(TOP_SDC) LANE_VIEWS=$(LANE_VIEWS)
 TOP_LANE_VIEWS = $(LANE_VIEWS)/fft_lane.lef $(addprefix $(LANE_VIEWS)/fft_lane_,$(addsuffix .lib,$(CORNERS)))
 
-# The stages from synthesis to detailed routing may take interim lane views
-# (TOP_BUILD_VIEWS, the lane's clock-tree views say), so that the top starts
-# before the lane is routed. The timing ECO, the final database and the GDS
-# always take LANE_VIEWS, and their repair answers for the difference.
-TOP_BUILD_VIEWS ?= $(LANE_VIEWS)
+# The stages from synthesis to detailed routing take the lane's clock-tree
+# views (TOP_BUILD_VIEWS), so that the top starts before the lane is routed.
+# The timing ECO, the final database and the GDS take the routed lane's views
+# (LANE_VIEWS), and the ECO's repair answers for the difference.
+TOP_LANE_CTS_VIEWS := $(TOP)/lane_cts_views
+TOP_BUILD_VIEWS ?= $(TOP_LANE_CTS_VIEWS)
 TOP_BUILD_ENV = BLOCK=fft_top FLOW_SDC=$(TOP_SDC) LANE_VIEWS=$(TOP_BUILD_VIEWS)
 TOP_BUILD_LANE_VIEWS = $(TOP_BUILD_VIEWS)/fft_lane.lef $(addprefix $(TOP_BUILD_VIEWS)/fft_lane_,$(addsuffix .lib,$(CORNERS)))
 
-# The lane's views come from its own flow unless LANE_VIEWS points elsewhere,
-# from the routed lane once it has a final database and else from the placed one.
+# Each set of views comes from its own flow unless its variable points elsewhere.
 TOP_LANE_SOURCE = $(if $(wildcard $(LANE)/final.odb),fft_lane.routed_views,fft_lane.views)
-TOP_LANE_TARGET = $(if $(filter $(LANE)/views,$(TOP_BUILD_VIEWS)),$(TOP_LANE_SOURCE))
+TOP_LANE_TARGET = $(if $(filter $(TOP_LANE_CTS_VIEWS),$(TOP_BUILD_VIEWS)),fft_top.lane_cts_views,$(if $(filter $(LANE)/views,$(TOP_BUILD_VIEWS)),$(TOP_LANE_SOURCE)))
 
 .PHONY: fft_top.synth fft_top.floorplan fft_top.place fft_top.check
 
@@ -33,7 +33,7 @@ fft_top.synth: $(TOP_LANE_TARGET)
 fft_top.floorplan: fft_top.synth
 	$(TOP_BUILD_ENV) $(STAGE) --name $@ --outputs $(TOP)/floorplan.odb --log $(TOP)/logs/floorplan.log \
 	  --inputs $(TOP)/synth.v $(TOP_BUILD_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(COMMON_TCL) flow/common/scan.tcl \
-	    flow/fft_top/setup.tcl flow/fft_top/floorplan.tcl flow/fft_top/pdn.tcl \
+	    flow/fft_top/setup.tcl flow/fft_top/floorplan.tcl flow/fft_top/pdn.tcl flow/common/regfile_vias.tcl \
 	  -- $(OPENROAD) flow/fft_top/floorplan.tcl
 
 fft_top.place: fft_top.floorplan
@@ -89,7 +89,7 @@ fft_top.route: fft_top.groute
 	cat $(TOP)/reports/route_summary.txt
 
 # The last hold and setup misses are repaired on the routed database, judged on its extracted parasitics.
-fft_top.timing_eco: fft_top.route
+fft_top.timing_eco: fft_top.route fft_lane.final
 	$(TOP_ENV) EXTRACT_SOURCE=route $(STAGE) --name fft_top.route_spef --outputs $(TOP)/route.spef --log $(TOP)/logs/route_spef.log \
 	  --inputs $(TOP)/route.odb $(TOP_LANE_VIEWS) $(TOP_SESSION) flow/common/extract.tcl \
 	  -- $(OPENROAD) flow/common/extract.tcl
@@ -136,16 +136,16 @@ fft_top.final_picture:
 	  --inputs $(TOP)/final.odb flow/scripts/top_picture.py flow/scripts/layout_picture.py \
 	  -- $(OPENROAD_PYTHON) flow/scripts/top_picture.py $(TOP)/final.odb $(TOP)/reports/final.png
 
-# Lane views from the lane's clock tree, for a top run before the lane is
-# routed: make fft_top.lane_cts_views, then LANE_VIEWS=$(TOP_LANE_CTS_VIEWS).
-TOP_LANE_CTS_VIEWS := $(TOP)/lane_cts_views
-
-$(addprefix fft_top.lane_cts_view.,$(CORNERS)): fft_top.lane_cts_view.%:
+# Lane views from the lane's clock tree. The stages up to detailed routing
+# take these, so that the top starts once the lane has its tree. Their
+# abstract is the routed lane's, since it depends on the outline and pins
+# alone.
+$(addprefix fft_top.lane_cts_view.,$(CORNERS)): fft_top.lane_cts_view.%: fft_lane.cts
 	@mkdir -p $(TOP_LANE_CTS_VIEWS)
 	$(LANE_ENV) CORNER=$* LANE_CTS_VIEWS=$(TOP_LANE_CTS_VIEWS) $(STAGE) --name $@ --log $(TOP)/logs/lane_cts_view_$*.log \
-	  --outputs $(TOP_LANE_CTS_VIEWS)/fft_lane_$*.lib \
+	  --outputs $(TOP_LANE_CTS_VIEWS)/fft_lane_$*.lib $(if $(filter SS,$*),$(TOP_LANE_CTS_VIEWS)/fft_lane.lef) \
 	  --inputs $(LANE)/cts.odb $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/fft_lane/setup.tcl flow/fft_top/lane_cts_views.tcl \
+	    flow/common/abstract.tcl flow/fft_lane/abstract.tcl \
 	  -- $(OPENROAD) flow/fft_top/lane_cts_views.tcl
-	cp $(LANE)/views/fft_lane.lef $(TOP_LANE_CTS_VIEWS)/fft_lane.lef
 
 fft_top.lane_cts_views: $(addprefix fft_top.lane_cts_view.,$(CORNERS))

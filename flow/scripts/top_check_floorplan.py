@@ -13,9 +13,15 @@ import odb
 
 NOTCH_SHARE = (0.28, 0.32)
 CHANNEL_LIMIT = 12.0
+COLUMN_GAP_LIMIT = 2.2
+MOUTH_SHARE = 0.8
+CUBE_PIN_REACH = 15.0
 BANK_GAP_MIN = 2.0
 HALO_LIMIT = 4.0
-PORT_REACH = 20.0
+PORT_REACH = 30.0
+# The cube port registers may stand anywhere across the short leg's width.
+CUBE_REGISTER_REACH = 45.0
+LANE_REGISTER_REACH = 20.0
 TOP_LAYER = "M7"
 
 results = []
@@ -94,11 +100,11 @@ xs = sorted({x for x, _ in outline})
 ys = sorted({y for _, y in outline})
 check("outline", len(outline) == 6 and len(xs) == 3 and len(ys) == 3,
       f"{len(outline)} vertices, box {die_width:.3f} x {die_height:.3f} um")
-notch_x, foot_top = (xs[1], ys[1]) if len(xs) == 3 and len(ys) == 3 else (die_width, die_height)
+notch_x, leg_top = (xs[1], ys[1]) if len(xs) == 3 and len(ys) == 3 else (die_width, die_height)
 notch_corner = (die_width, die_height) not in outline
-share = (die_width - notch_x) * (die_height - foot_top) / (die_width * die_height)
+share = (die_width - notch_x) * (die_height - leg_top) / (die_width * die_height)
 check("notch", notch_corner and NOTCH_SHARE[0] <= share <= NOTCH_SHARE[1],
-      f"north-east, x {notch_x:.3f} to {die_width:.3f}, y {foot_top:.3f} to {die_height:.3f} um, {100 * share:.1f}% of the box")
+      f"north-east, x {notch_x:.3f} to {die_width:.3f}, y {leg_top:.3f} to {die_height:.3f} um, {100 * share:.1f}% of the box")
 
 # Lanes
 lanes = [block.findInst(f"u_lane{k}") for k in range(4)]
@@ -107,17 +113,43 @@ if None in lanes:
     sys.exit(1)
 orients = [lane.getOrient() for lane in lanes]
 boxes = [box(lane) for lane in lanes]
-check("lane orientation", orients == ["R0", "MX", "R0", "MX"], " ".join(orients))
-check("lane stack", all(boxes[k][1] < boxes[k + 1][1] for k in range(3)) and len({round(b[0], 3) for b in boxes}) == 1,
-      "west, " + ", ".join(f"u_lane{k} y {b[1]:.3f}" for k, b in enumerate(boxes)))
-for low, high, name in ((0, 1, "channel 0-1"), (2, 3, "channel 2-3")):
-    width = boxes[high][1] - boxes[low][3]
-    check(name, 0 < width <= CHANNEL_LIMIT, f"{width:.3f} um")
-gap = boxes[2][1] - boxes[1][3]
-check("gap 1-2", 0 <= gap <= CHANNEL_LIMIT, f"{gap:.3f} um")
+check("lane orientation", orients == ["R0", "MY", "MX", "R180"], " ".join(orients))
+columns_ok = abs(boxes[0][0] - boxes[2][0]) < 0.001 and abs(boxes[1][0] - boxes[3][0]) < 0.001
+rows_ok = abs(boxes[0][1] - boxes[1][1]) < 0.001 and abs(boxes[2][1] - boxes[3][1]) < 0.001
+check("lane block", columns_ok and rows_ok and boxes[0][0] < boxes[1][0] and boxes[0][1] < boxes[2][1],
+      ", ".join(f"u_lane{k} at {b[0]:.3f} {b[1]:.3f}" for k, b in enumerate(boxes)))
+channel_low, channel_high = boxes[0][3], boxes[2][1]
+check("channel", 0 < channel_high - channel_low <= CHANNEL_LIMIT, f"y {channel_low:.3f} to {channel_high:.3f} um, {channel_high - channel_low:.3f} um")
+gap_west, gap_east = boxes[0][2], boxes[1][0]
+check("column gap", 0 <= gap_east - gap_west <= COLUMN_GAP_LIMIT, f"{gap_east - gap_west:.3f} um")
+gap_rows = [row.getName() for row in block.getRows()
+            if row.getBBox().xMin() / dbu < gap_east and row.getBBox().xMax() / dbu > gap_west
+            and not (channel_low <= row.getBBox().yMin() / dbu and row.getBBox().yMax() / dbu <= channel_high)
+            and row.getBBox().yMin() / dbu < boxes[2][3]]
+check("column gap rows", not gap_rows, "none beside the lanes" if not gap_rows else f"{len(gap_rows)} rows, {gap_rows[0]}")
+check("long leg", abs(boxes[0][0] - notch_x) < 0.001 and leg_top >= boxes[2][3] and leg_top - boxes[2][3] < 1.2,
+      f"lanes from the notch's west edge x {notch_x:.3f} um, leg top {leg_top:.3f} um")
 check("lane status", all(lane.getPlacementStatus() in ("FIRM", "LOCKED", "COVER") for lane in lanes),
       " ".join(lane.getPlacementStatus() for lane in lanes))
-check("foot height", abs(foot_top - boxes[1][1]) < 0.01, f"foot top {foot_top:.3f} um at lane 1's edge")
+
+# Mouth of the channel, from the floorplan's report
+mouth_report = database.parent / "reports" / "floorplan_mouth.txt"
+if mouth_report.is_file():
+    figures = {}
+    for line in mouth_report.read_text().splitlines():
+        fields = line.split()
+        if fields and fields[0] in ("nets", "long_nets"):
+            figures[fields[0]] = (int(fields[1]), int(fields[-1]))
+    if set(figures) == {"nets", "long_nets"} and min(value[1] for value in figures.values()) > 0:
+        nets, free = figures["nets"]
+        long_nets, free_long = figures["long_nets"]
+        check("mouth", nets <= MOUTH_SHARE * free and long_nets <= MOUTH_SHARE * free_long,
+              f"{nets} nets on {free} free tracks ({100 * nets / free:.0f}%), {long_nets} long ones on {free_long} "
+              f"free M4 and M6 tracks ({100 * long_nets / free_long:.0f}%), limit {100 * MOUTH_SHARE:.0f}%")
+    else:
+        check("mouth", False, f"{mouth_report} lacks its nets or tracks")
+else:
+    check("mouth", False, f"{mouth_report} is missing")
 
 # Register files
 insts = list(block.getInsts())
@@ -125,7 +157,6 @@ banks = [inst for inst in insts if inst.getMaster().getName() == "fakeregfile_12
 fifos = [inst for inst in insts if inst.getMaster().getName() == "fakeregfile_64x64"]
 check("bank count", len(banks) == 4 and len(fifos) == 1, f"{len(banks)} banks, {len(fifos)} FIFO")
 core = block.getCoreArea()
-core_east = core.xMax() / dbu
 columns = sorted({round(box(bank)[0], 3) for bank in banks})
 if len(columns) == 2 and len(banks) == 4:
     west = [box(bank) for bank in banks if round(box(bank)[0], 3) == columns[0]]
@@ -133,8 +164,8 @@ if len(columns) == 2 and len(banks) == 4:
     column_gap = east[0][0] - west[0][2]
     check("bank columns", len(west) == 2 and len(east) == 2 and column_gap >= BANK_GAP_MIN,
           f"two columns at x {columns[0]:.3f} and {columns[1]:.3f} um, gap {column_gap:.3f} um")
-    check("bank east edge", core_east - east[0][2] < 0.06 and all(b[3] <= foot_top for b in west + east),
-          f"east column ends {core_east - east[0][2]:.3f} um from the core edge, inside the foot")
+    check("bank place", all(b[2] <= notch_x and b[3] <= channel_low for b in west + east),
+          f"in the short leg below the mouth, east column {notch_x - east[0][2]:.3f} um from the lanes")
 else:
     check("bank columns", False, f"columns at {columns}")
 sides = [pins_side(bank) for bank in banks]
@@ -147,7 +178,7 @@ if fifos:
     fifo = box(fifos[0])
     detections = pin_boxes(ports("det_*"))
     near = all(pin[3] == 0 and fifo[0] - 30 <= pin[2] <= fifo[2] for pin in detections)
-    check("FIFO", fifo[1] - core.yMin() / dbu < 1.2 and fifo[0] > notch_x - 1 and near,
+    check("FIFO", fifo[1] - core.yMin() / dbu < 1.2 and fifo[2] < notch_x and near,
           f"x {fifo[0]:.3f} y {fifo[1]:.3f} um, facing {pins_side(fifos[0])}, det_* pins beside it")
 
 # Pins by side
@@ -157,19 +188,14 @@ def side_check(name, pattern, test, where):
     check(name, found and not bad, f"{len(found)} pins {where}" + (f", misplaced: {' '.join(bad[:4])}" if bad else ""))
 
 
-channel = {0: (boxes[0][3], boxes[1][1]), 2: (boxes[2][3], boxes[3][1])}
+low, high = channel_low - CUBE_PIN_REACH, channel_high + CUBE_PIN_REACH
 for k in range(4):
-    low, high = channel[k - k % 2]
-    side_check(f"cube{k} pins", f"cube{k}_*", lambda p, low=low, high=high: p[2] == 0 and low <= p[3] and p[5] <= high,
+    side_check(f"cube{k} pins", f"cube{k}_*", lambda p: p[2] == 0 and low <= p[3] and p[5] <= high,
                f"on the west edge in y {low:.3f} to {high:.3f} um")
-foot_west = boxes[0][2]
 for pattern in ("det_*", "ring_*", "scan_*", "clk", "rst_n"):
-    side_check(f"{pattern} pins", pattern, lambda p: p[3] == 0 and p[2] >= foot_west, "on the foot's south edge")
-south = sorted(pin_boxes([bterm for bterm in block.getBTerms()]), key=lambda p: p[2])
-south = [pin for pin in south if pin[3] == 0]
-check("clock pins", {pin[0] for pin in south[:2]} == {"clk", "rst_n"}, "clk and rst_n at the foot's west end")
-side_check("fault_code pins", "fault_code*", lambda p: abs(p[5] - foot_top) < 0.001 and p[2] >= notch_x,
-           "on the notch's south edge")
+    side_check(f"{pattern} pins", pattern, lambda p: p[3] == 0 and p[4] <= notch_x, "on the short leg's south edge")
+side_check("fault_code pins", "fault_code*", lambda p: abs(p[4] - notch_x) < 0.001 and leg_top <= p[3] <= leg_top + 10,
+           "on the notch's west edge at its south end")
 
 # Layers
 layer_order = [layer.getName() for layer in db.getTech().getLayers() if layer.getType() == "ROUTING"]
@@ -230,16 +256,6 @@ def near(inst, x, y):
 
 
 if all(inst.isPlaced() for inst in insts):
-    for k in range(4):
-        low, high = channel[k - k % 2]
-        found = set()
-        for bterm in ports(f"cube{k}_*"):
-            found |= registers([bterm.getNet()], bterm.getIoType() == "OUTPUT")
-        outside = [inst.getName() for inst in found if not (low <= box(inst)[1] and box(inst)[3] <= high)]
-        check(f"cube{k} port registers", found and not outside,
-              f"{len(found)} in their channel" + (f", {len(outside)} outside" if outside else ""))
-
-    low, high = channel[0]
     for k, lane in enumerate(lanes):
         found = set()
         for iterm in lane.getITerms():
@@ -247,11 +263,14 @@ if all(inst.isPlaced() for inst in insts):
             if iterm.getNet() is None or iterm.getSigType() in ("POWER", "GROUND") or name.startswith(("clk", "scan_", "in_")):
                 continue
             found |= registers([iterm.getNet()], not iterm.isOutputSignal())
-        outside = [inst.getName() for inst in found if not (low <= box(inst)[1] and box(inst)[3] <= high)]
+        outside = [inst.getName() for inst in found
+                   if not (channel_low <= box(inst)[1] and box(inst)[3] <= channel_high
+                           and gap_west - LANE_REGISTER_REACH <= box(inst)[0] and box(inst)[2] <= gap_east + LANE_REGISTER_REACH)]
         check(f"lane {k} registers", found and not outside,
-              f"{len(found)} in channel 0-1" + (f", {len(outside)} outside" if outside else ""))
+              f"{len(found)} in the channel within {LANE_REGISTER_REACH:.0f} um of the column gap"
+              + (f", {len(outside)} outside" if outside else ""))
 
-    for pattern in ("fault_code*", "det_*", "cube*_ready"):
+    for pattern, reach in (("cube*", CUBE_REGISTER_REACH), ("fault_code*", PORT_REACH), ("det_*", PORT_REACH)):
         far = []
         count = 0
         for bterm in ports(pattern):
@@ -259,10 +278,10 @@ if all(inst.isPlaced() for inst in insts):
             x, y = (pin.xMin() + pin.xMax()) / 2 / dbu, (pin.yMin() + pin.yMax()) / 2 / dbu
             for inst in registers([bterm.getNet()], bterm.getIoType() == "OUTPUT"):
                 count += 1
-                if near(inst, x, y) > PORT_REACH:
+                if near(inst, x, y) > reach:
                     far.append(f"{inst.getName()} {near(inst, x, y):.0f} um")
         check(f"{pattern} port registers", count and not far,
-              f"{count} within {PORT_REACH:.0f} um of their pins" + (f", too far: {' '.join(far[:3])}" if far else ""))
+              f"{count} within {reach:.0f} um of their pins" + (f", too far: {' '.join(far[:3])}" if far else ""))
 
 # Utilization by region, from the rows' free sites
 def region_figures(x0, y0, x1, y1):
@@ -285,9 +304,8 @@ def region_figures(x0, y0, x1, y1):
 
 
 if all(inst.isPlaced() for inst in insts):
-    regions = {"foot": (foot_west, 0, die_width, foot_top),
-               "channel 0-1": (0, boxes[0][3], foot_west, boxes[1][1]),
-               "channel 2-3": (0, boxes[2][3], foot_west, boxes[3][1])}
+    regions = {"short leg": (0, 0, notch_x, die_height),
+               "channel": (notch_x, channel_low, die_width, channel_high)}
     for name, area in regions.items():
         cells, rows = region_figures(*area)
         print(f"INFO utilization {name}: {cells:.0f} of {rows:.0f} um2 of rows, {100 * cells / rows:.1f}%")

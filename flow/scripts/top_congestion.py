@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Routing demand across the mouth of channel 0-1, where it opens into the foot.
+"""Routing demand across the channel's mouth, where it opens into the short leg.
 
 Counts the global-route guides of each horizontal layer that cross the line
-x = notch edge between lane 0 and lane 1, against the tracks on that line.
+x = lanes' west edge between lane 0 and lane 2, against the tracks on that line.
 Run as: openroad -python -exit flow/scripts/top_congestion.py DATABASE GUIDES
 """
 
@@ -19,11 +19,9 @@ block = db.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 
 lane0 = block.findInst("u_lane0").getBBox()
-lane1 = block.findInst("u_lane1").getBBox()
-points = [(point.getX(), point.getY()) for point in block.getDieAreaPolygon().getPoints()]
-notch_x = sorted({x for x, _ in points})[1]
-cut_x = max(notch_x, lane0.xMax())
-low, high = lane0.yMax(), lane1.yMin()
+lane2 = block.findInst("u_lane2").getBBox()
+cut_x = lane0.xMin()
+low, high = lane0.yMax(), lane2.yMin()
 
 crossing = defaultdict(set)
 with open(sys.argv[2]) as guides:
@@ -37,7 +35,7 @@ with open(sys.argv[2]) as guides:
             if x0 < cut_x < x1 and y0 < high and y1 > low:
                 crossing[fields[4]].add(net)
 
-print(f"channel 0-1 mouth: x {cut_x / dbu:.3f} um, y {low / dbu:.3f} to {high / dbu:.3f} um")
+print(f"channel mouth: x {cut_x / dbu:.3f} um, y {low / dbu:.3f} to {high / dbu:.3f} um")
 total_nets = set()
 total_tracks = 0
 top_level = db.getTech().findLayer("M7").getRoutingLevel()
