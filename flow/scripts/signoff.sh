@@ -65,6 +65,7 @@ step check-vt make check-vt VT_STAGE=final
 step check-scan-shift make check-scan-shift SCAN_SHIFT_NETLIST=build/fft_lane/final.v
 step check-flat-timing make check-flat-timing
 step check-floorplan-final make check-floorplan-final
+step check-lane-crossing make check-lane-crossing
 
 if [ "$failed" -ne 0 ]; then
   echo "make signoff: FAIL, see $summary"

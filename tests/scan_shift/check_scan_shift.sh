@@ -1,55 +1,129 @@
 #!/usr/bin/env bash
-# Scan shift simulation of the stitched fft_lane. An optional argument names another netlist to shift through.
+# Scan shift simulation of fft_top with the four fft_lane netlists inside
 set -euo pipefail
 
-cd "$(dirname "$0")/../.."
-work=build/checks/scan_shift
-summary=build/fft_lane/reports/scan_summary.txt
+repo=$(cd "$(dirname "$0")/../.." && pwd)
+top_netlist=
+lane_netlist=
+top_summary=$repo/build/fft_top/reports/scan_summary.txt
+lane_summary=$repo/build/fft_lane/reports/scan_summary.txt
+work=$repo/build/checks/scan_shift
 models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+
+fail() {
+  echo "SCAN SHIFT FAIL: $*"
+  echo "scan_shift: FAIL"
+  exit 1
+}
+
+while [ $# -gt 0 ]; do
+  [ $# -ge 2 ] || fail "$1 needs a value"
+  case "$1" in
+    --top) top_netlist=$(realpath -m "$2") ;;
+    --lane) lane_netlist=$(realpath -m "$2") ;;
+    --top-summary) top_summary=$(realpath -m "$2") ;;
+    --lane-summary) lane_summary=$(realpath -m "$2") ;;
+    --work) work=$(realpath -m "$2") ;;
+    *) fail "usage: $0 [--top NETLIST] [--lane NETLIST] [--top-summary FILE] [--lane-summary FILE] [--work DIR]" ;;
+  esac
+  shift 2
+done
 mkdir -p "$work"
 
-if [ ! -f "$summary" ]; then
-  echo "SCAN SHIFT FAIL: $summary is missing"
-  exit 1
-fi
-
-# Stitched netlist
-netlist=${1:-}
-if [ -z "$netlist" ]; then
-  if [ ! -f build/fft_lane/scan.odb ]; then
-    echo "SCAN SHIFT FAIL: build/fft_lane/scan.odb is missing"
-    exit 1
+# Netlists
+# The routed netlist is taken when it exists, else the stitched database is written out.
+netlist_of() {
+  local level=$1
+  local netlist=$repo/build/$level/final.v
+  if [ -f "$netlist" ]; then
+    echo "$netlist"
+    return
   fi
-  netlist=$work/fft_lane_scan.v
-  echo "read_db build/fft_lane/scan.odb
-write_verilog $netlist" > "$work/write_netlist.tcl"
-  openroad -no_init -exit "$work/write_netlist.tcl" > "$work/write_netlist.log" 2>&1
+  [ -f "$repo/build/$level/scan.odb" ] || return 1
+  netlist=$work/${level}_scan.v
+  echo "read_db $repo/build/$level/scan.odb
+write_verilog $netlist" > "$work/write_$level.tcl"
+  openroad -no_init -exit "$work/write_$level.tcl" > "$work/write_$level.log" 2>&1 || return 1
+  echo "$netlist"
+}
+if [ -z "$top_netlist" ]; then
+  top_netlist=$(netlist_of fft_top) || fail "no netlist of fft_top in build/fft_top"
 fi
+if [ -z "$lane_netlist" ]; then
+  lane_netlist=$(netlist_of fft_lane) || fail "no netlist of fft_lane in build/fft_lane"
+fi
+for file in "$top_netlist" "$lane_netlist" "$top_summary" "$lane_summary"; do
+  [ -f "$file" ] || fail "$file is missing"
+done
+echo "scan_shift: top $top_netlist"
+echo "scan_shift: lane $lane_netlist"
 
 # The kit's models exist for RVT only, and every Vt flavour behaves the same.
-sed -E 's/_ASAP7_75t_(L|SL)([ (])/_ASAP7_75t_R\2/g' "$netlist" > "$work/fft_lane_rvt.v"
+sed -E 's/_ASAP7_75t_(L|SL)([ (])/_ASAP7_75t_R\2/g' "$top_netlist" > "$work/fft_top_rvt.v"
+sed -E 's/_ASAP7_75t_(L|SL)([ (])/_ASAP7_75t_R\2/g' "$lane_netlist" > "$work/fft_lane_rvt.v"
 
-# Lengths and polarity of the chains
+# Chain tables
+# Lane chain c sits on top chain 4k + c of lane k, so the top's table must repeat the lane's.
+declare -A lane_length top_length top_inversion
+read_summary() {
+  local file=$1
+  local -n lengths=$2
+  local chain flops inversion rest
+  while read -r chain flops inversion rest; do
+    [ "$chain" = "chain" ] && continue
+    [[ "$chain" =~ ^[0-9]+$ && "$flops" =~ ^[0-9]+$ && -z "$rest" ]] || fail "unreadable line in $file: $chain $flops $inversion"
+    [ -z "${lengths[$chain]:-}" ] || fail "chain $chain twice in $file"
+    case "$inversion" in
+      odd) [ $((flops % 2)) -eq 1 ] || fail "$file: chain $chain has $flops flops but says odd" ;;
+      even) [ $((flops % 2)) -eq 0 ] || fail "$file: chain $chain has $flops flops but says even" ;;
+      *) fail "unreadable line in $file: $chain $flops $inversion" ;;
+    esac
+    lengths[$chain]=$flops
+  done < "$file"
+}
+read_summary "$lane_summary" lane_length
+read_summary "$top_summary" top_length
+[ "${#lane_length[@]}" -eq 4 ] || fail "$lane_summary lists ${#lane_length[@]} chains, not 4"
+[ "${#top_length[@]}" -eq 24 ] || fail "$top_summary lists ${#top_length[@]} chains, not 24"
+for lane in 0 1 2 3; do
+  for chain in 0 1 2 3; do
+    [ -n "${lane_length[$chain]:-}" ] || fail "$lane_summary has no chain $chain"
+    [ "${top_length[$((4 * lane + chain))]:-}" = "${lane_length[$chain]}" ] ||
+      fail "top chain $((4 * lane + chain)) does not match lane chain $chain"
+  done
+done
+
+# Every scan flop is on a chain
+top_flops=0
+for chain in $(seq 16 23); do
+  [ -n "${top_length[$chain]:-}" ] || fail "$top_summary has no chain $chain"
+  top_flops=$((top_flops + top_length[$chain]))
+done
+lane_flops=$((lane_length[0] + lane_length[1] + lane_length[2] + lane_length[3]))
+found=$(grep -cE '^ *SDFH[A-Za-z0-9_]* ' "$work/fft_top_rvt.v" || true)
+[ "$found" -eq "$top_flops" ] || fail "fft_top has $found scan flops, its chains 16 to 23 hold $top_flops"
+found=$(grep -cE '^ *SDFH[A-Za-z0-9_]* ' "$work/fft_lane_rvt.v" || true)
+[ "$found" -eq "$lane_flops" ] || fail "fft_lane has $found scan flops, its chains hold $lane_flops"
+
+# SDFH drives QN only, so a chain of odd length delivers the complement.
 plusargs=()
-while read -r chain flops inversion; do
-  [ "$chain" = "chain" ] && continue
-  case "$inversion" in
-    odd) inverted=1 ;;
-    even) inverted=0 ;;
-    *) echo "SCAN SHIFT FAIL: unreadable line in $summary: $chain $flops $inversion"; exit 1 ;;
-  esac
-  plusargs+=("+length$chain=$flops" "+inverted$chain=$inverted")
-done < "$summary"
+for chain in $(seq 0 23); do
+  plusargs+=("+length$chain=${top_length[$chain]}" "+inverted$chain=$((top_length[$chain] % 2))")
+done
 
 # Compile and run
+start=$SECONDS
 if ! iverilog -g2012 -o "$work/scan_shift.vvp" -s scan_shift_tb \
-    "$models"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v "$models/empty.v" rtl/macros/*.v \
-    "$work/fft_lane_rvt.v" tests/scan_shift/scan_shift_tb.sv > "$work/compile.log" 2>&1; then
+    "$models"/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_RVT_TT_*.v "$models/empty.v" "$repo"/rtl/macros/*.v \
+    "$work/fft_lane_rvt.v" "$work/fft_top_rvt.v" "$repo/tests/scan_shift/scan_shift_tb.sv" > "$work/compile.log" 2>&1; then
   tail -n 20 "$work/compile.log"
-  echo "SCAN SHIFT FAIL: Icarus could not compile the netlist"
-  exit 1
+  fail "Icarus could not compile the netlists"
 fi
-vvp -n "$work/scan_shift.vvp" "${plusargs[@]}" 2>&1 | grep -v '\$finish called' | tee "$work/run.log"
+status=0
+timeout 1200 vvp -n "$work/scan_shift.vvp" "${plusargs[@]}" > "$work/run.log" 2>&1 || status=$?
+grep -v '\$finish called' "$work/run.log" || true
+echo "scan_shift: $((SECONDS - start)) s to compile and shift"
+[ "$status" -eq 0 ] || fail "vvp stopped with status $status"
 
 verdict=$(grep '^SCAN SHIFT PASS$\|^SCAN SHIFT FAIL' "$work/run.log" | tail -n 1 || true)
 if [ "$verdict" != "SCAN SHIFT PASS" ]; then
