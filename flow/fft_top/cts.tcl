@@ -110,8 +110,11 @@ foreach entry $detached {
 }
 
 # Lane clock branch
-# A root buffer at the clock pin drives a trunk to one buffer at each lane's
-# clock pin.
+# A root buffer at the clock pin drives a trunk to one buffer in the channel
+# at the gap between the lane columns, and that buffer drives one buffer at
+# each lane's clock pin. The lane pins stand 91 um either side of the gap, so
+# the four branches are alike. A trunk straight to all four pins clocked
+# lanes 1 and 3 78 ps after lanes 0 and 2 on global-route parasitics.
 set clock_net [[$db_block findBTerm $clock_port] getNet]
 set root_master [[ord::get_db] findMaster $clock_root_buffer]
 set port_box [[lindex [[$db_block findBTerm $clock_port] getBPins] 0] getBBox]
@@ -122,13 +125,24 @@ $lane_root setPlacementStatus PLACED
 set trunk [odb::dbNet_create $db_block lane_clock_trunk]
 $trunk setSigType CLOCK
 [$lane_root findITerm Y] connect $trunk
+
+set gap_x [expr {([[[$db_block findInst u_lane0] getBBox] xMax] + [[[$db_block findInst u_lane1] getBBox] xMin]) / 2}]
+set channel_y [expr {([[[$db_block findInst u_lane0] getBBox] yMax] + [[[$db_block findInst u_lane2] getBBox] yMin]) / 2}]
 set lane_master_cell [[ord::get_db] findMaster $lane_clock_buffer]
+set gap_buffer [odb::dbInst_create $db_block $lane_master_cell lane_clock_gap]
+$gap_buffer setLocation $gap_x $channel_y
+$gap_buffer setPlacementStatus PLACED
+[$gap_buffer findITerm A] connect $trunk
+set branches [odb::dbNet_create $db_block lane_clock_branches]
+$branches setSigType CLOCK
+[$gap_buffer findITerm Y] connect $branches
+
 dict for {lane iterm} $lane_pins {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set buffer [odb::dbInst_create $db_block $lane_master_cell lane_clock_buffer_$lane]
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation $pin_x $channel_y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $trunk
+  [$buffer findITerm A] connect $branches
   set branch [odb::dbNet_create $db_block lane_clock_$lane]
   $branch setSigType CLOCK
   [$buffer findITerm Y] connect $branch

@@ -23,10 +23,22 @@ tee -file $build_dir/reports/global_route.txt [list global_route -congestion_ite
 estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_before_repair.txt
 
-# No repair on global-route parasitics. With the routed lane's abstract, whose real wires leave gaps
-# that global routing uses, the route ends with overflow over the lanes, and repair_design then made
-# no progress on its first iteration in 20 minutes (twice). The timing ECO on the routed database,
-# with extracted parasitics, repairs instead.
+# Repair
+# With the lanes stacked up the west edge, the route ended in overflow over
+# the lanes and repair_design made no progress there. Around one channel the
+# route has no overflow, so the top repairs on its parasitics as the lane does.
+source flow/fft_top/routing.tcl
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $route_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_buffer_percent
+
+# Moved and added cells legalized, and their nets routed again
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+tee -file $build_dir/reports/global_route_incremental.txt [list global_route -end_incremental \
+  -congestion_report_file $build_dir/reports/congestion_incremental.rpt -verbose]
+global_connect
 
 estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_slack.txt

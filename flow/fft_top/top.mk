@@ -74,7 +74,7 @@ TOP_SESSION = flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/clock
 
 fft_top.groute: fft_top.cts
 	$(TOP_BUILD_ENV) $(STAGE) --name $@ --outputs $(TOP)/groute.odb --log $(TOP)/logs/groute.log \
-	  --inputs $(TOP)/cts.odb $(TOP_BUILD_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/global_route.tcl \
+	  --inputs $(TOP)/cts.odb $(TOP_BUILD_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/routing.tcl flow/fft_top/global_route.tcl \
 	  -- $(OPENROAD) flow/fft_top/global_route.tcl
 	head -4 $(TOP)/reports/global_route_slack.txt
 
