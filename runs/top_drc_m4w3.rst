@@ -133,24 +133,28 @@ Fix
 ---
 
 The new top floorplan, with no top signal inside a lane below M7, does not
-remove these markers. The lanes keep the same pads, and the top's drc will
-mark whichever register file a sampled window falls on. There are two ways
-out:
+remove these markers, because the lanes keep the same pads. We made the
+pads legal on their own. A pad whose M4 height is an odd multiple of 24 nm
+has no M4.W.3 edge even where no rail is drawn under it, and pdngen already
+made such a via, ``via4_5_216_72_1_1_250_58`` (one 216 x 24 nm cut, a
+0.216 x 0.072 um pad), at 22 short crossings of the top's lower banks.
+pdngen sizes each pad to its crossing, so ``-max_rows 1`` alone still gave a
+96 nm pad with 36 nm of enclosure. ``flow/common/regfile_vias.tcl`` runs
+after pdngen at both levels and swaps every two-row ``via4_5_*_96_2_1_*``
+for the one-row via of the same cut. Its 72 nm pad lies inside the 96 nm
+rail, so the merged shape on the lane's own run is unchanged, and a lone pad
+at the top has 72 nm edges. The lane's floorplan swapped 1,349 vias, all of
+them.
 
-- Pads that are legal on their own. A pad whose M4 height is an odd
-  multiple of 24 nm has no M4.W.3 edge even where no rail is drawn under it,
-  for example the single-cut 0.216 x 0.072 um ``via4_5_216_72_1_1_250_58``
-  that pdngen already made at 22 points on one rail of the top's lower
-  banks. pdngen sizes a pad to the crossing, so the register-file
-  grid would need to ask for such a via (``-max_rows 1`` of
-  ``add_pdn_connect`` alone may still fill the 96 nm rail). One cut instead
-  of two raises the register files' via resistance, so the static IR drop
-  has to be looked at again. This has not been tried.
-- A row in ``signoff/pending`` for the top's drc rule M4.W.3 whose reason
-  starts with ``tool:``, because the drc draws no pins for the register
-  files inside the lane. Its figure is the marker count, and it needs an own
-  check to stand in that every M4.W.3 marker lies on the edge of a pad that
-  sits wholly on a register-file supply pin.
+One cut instead of two halves the V4 area at each rail crossing. The drop
+probe on the rebuilt, placed lane read 1.55% on VDD and 1.75% on VSS, with
+the worst instance far from any register file; the same probe on the
+previous routed lane, with two-row vias, read 2.42% and 2.53%. The probe
+counts default activity and overstates the drop, so the lane's sign-off ir
+run judges it.
+
+The other way out, a ``tool:`` row for the top's drc with an own check that
+every marker is a pad on a register-file pin, was not taken.
 
 Top routing inside the lanes
 ----------------------------
@@ -270,7 +274,7 @@ inputs are not kept in the repository.
 Not done
 --------
 
-Sign-off drc was not run again, and neither fix of the M4.W.3 markers was
-tried. The figures come from copies of the ``5fbd8af`` top and lane views
-and from the reports of the top's sign-off run on them. The lane is being
-rebuilt, and a changed register-file grid would change the pad count.
+The figures of the first two sections come from copies of the ``5fbd8af``
+top and lane views and from the reports of the top's sign-off run on them.
+Sign-off drc on the rebuilt lane and top is recorded with their sign-off
+runs.

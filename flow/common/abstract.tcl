@@ -1,9 +1,9 @@
 # Abstract LEF of a block, written to lef_file
 #
 # The top routes none of its signals over a lane below M7, so the abstract
-# blocks M1 to M6 over the whole lane. On the pin layer a strip along the pin
-# edge stays open only in a slot around each pin, one spacing wide on either
-# side, so that the top reaches each pin straight from the channel. The
+# blocks M1 to M6 over the whole lane. On the pin layer a strip as deep as the
+# pins stays open only in a slot around each pin, so that the top reaches each
+# pin straight from the channel. The
 # abstract then depends on the lane's outline and pins alone, and the clock-tree
 # and routed lanes give the same one. The lane is placed mirrored at the top,
 # so its LEF declares the symmetry.
@@ -22,8 +22,6 @@ if {[file exists $abstract_settings]} {
   set width [expr {[$die dx] / double($dbu)}]
   set height [expr {[$die dy] / double($dbu)}]
   set strip_base [expr {$height - $abstract_pin_strip}]
-  set spacing [[[ord::get_db_tech] findLayer $abstract_pin_layer] getSpacing]
-  set spacing [expr {$spacing / double($dbu)}]
 
   # Pin slots on the pin layer, merged where they touch
   set slots {}
@@ -36,7 +34,7 @@ if {[file exists $abstract_settings]} {
         if {[$shape yMax] / double($dbu) < $height - 1e-6} {
           error "abstract: pin [$bterm getName] is not on the north edge"
         }
-        lappend slots [list [expr {[$shape xMin] / double($dbu) - $spacing}] [expr {[$shape xMax] / double($dbu) + $spacing}]]
+        lappend slots [list [expr {[$shape xMin] / double($dbu) - $abstract_slot_margin}] [expr {[$shape xMax] / double($dbu) + $abstract_slot_margin}]]
       }
     }
   }
