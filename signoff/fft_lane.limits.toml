@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.028]
 macro_mw.fakeregfile_128x64 = 4.0
 macro_mw.fakeregfile_64x64 = 4.0
 macro_mw.fakeregfile_32x46 = 3.0
+
+# Outline at 46% utilization, set at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 16840

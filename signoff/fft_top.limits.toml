@@ -70,3 +70,8 @@ macro_mw.fakeregfile_64x64 = 4.0
 [[goal]]
 figure = "bench_range_bin_cycles"
 max = 1024
+
+# Bounding box of the L at RTL freeze: lanes at 46% utilization, channels of at most 12 um, notch of 30%
+[[goal]]
+figure = "die_area_um2"
+max = 125000
