@@ -97,12 +97,11 @@ fft_top.timing_eco: fft_top.route fft_lane.final
 	  --inputs $(TOP)/route.odb $(TOP)/route.spef $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) \
 	    flow/common/timing_eco.tcl flow/fft_top/routing.tcl \
 	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/common/timing_eco.tcl
-	cat $(TOP)/reports/eco_after.txt
+	head -4 $(TOP)/reports/route_eco_after.txt
 
-# The final database comes from the detailed route until the timing ECO routes again: its incremental
-# global route stops with GRT-0232 on the top's routing through the lanes (runs/top_route.rst).
-# TOP_FINAL_SOURCE=route_eco takes the ECO's database once it does.
-TOP_FINAL_SOURCE ?= route
+# The final database comes from the timing ECO. TOP_FINAL_SOURCE=route takes
+# the detailed route's database instead, for a run that stops before the ECO.
+TOP_FINAL_SOURCE ?= route_eco
 TOP_FINAL_STAGE = $(if $(filter route_eco,$(TOP_FINAL_SOURCE)),fft_top.timing_eco,fft_top.route)
 
 fft_top.final: $(TOP_FINAL_STAGE)

@@ -19,8 +19,9 @@ CUBE_PIN_REACH = 15.0
 BANK_GAP_MIN = 2.0
 HALO_LIMIT = 4.0
 PORT_REACH = 30.0
-# The cube port registers may stand anywhere across the short leg's width.
-CUBE_REGISTER_REACH = 45.0
+# The cube pins span 42 um of the west edge around the channel, and their port
+# registers may stand anywhere between them and the mouth, 45.5 um east.
+CUBE_REGISTER_REACH = 60.0
 LANE_REGISTER_REACH = 20.0
 TOP_LAYER = "M7"
 
