@@ -6,7 +6,7 @@ LANE_LEF_FILES = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
   $(foreach master,fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46,$(FLOW_HOME)/platforms/asap7/lef/$(master).lef)
 
-.PHONY: fft_lane.scan fft_lane.cts fft_lane.groute fft_lane.route fft_lane.timing_eco fft_lane.timing_eco2 fft_lane.final fft_lane.gds fft_lane.routed_views \
+.PHONY: fft_lane.final_picture fft_lane.scan fft_lane.cts fft_lane.groute fft_lane.route fft_lane.timing_eco fft_lane.timing_eco2 fft_lane.final fft_lane.gds fft_lane.routed_views \
   $(addprefix fft_lane.routed_view.,$(CORNERS))
 
 fft_lane.scan: fft_lane.place
@@ -64,7 +64,7 @@ fft_lane.final: fft_lane.timing_eco2
 	  --inputs $(LANE)/route_eco2.odb $(LANE_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl flow/common/corners.tcl \
 	    flow/common/final.tcl flow/fft_lane/setup.tcl \
 	  -- $(OPENROAD) flow/common/final.tcl
-	$(MAKE) fft_lane.gds fft_lane.routed_views
+	$(MAKE) fft_lane.gds fft_lane.routed_views fft_lane.final_picture
 
 # The register files have no layout in the kit, so their cells stay empty in the stream.
 fft_lane.gds:
@@ -86,3 +86,8 @@ $(addprefix fft_lane.routed_view.,$(CORNERS)): fft_lane.routed_view.%:
 	  -- $(OPENROAD) flow/common/views.tcl
 
 fft_lane.routed_views: $(addprefix fft_lane.routed_view.,$(CORNERS))
+
+fft_lane.final_picture:
+	$(STAGE) --name $@ --outputs $(LANE)/reports/final.png --log $(LANE)/logs/final_picture.log \
+	  --inputs $(LANE)/final.odb flow/scripts/layout_picture.py \
+	  -- $(OPENROAD_PYTHON) flow/scripts/layout_picture.py $(LANE)/final.odb $(LANE)/reports/final.png
