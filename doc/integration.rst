@@ -28,7 +28,9 @@ is missing, or if a view is older than the database it is written from.
        top's
    * - ``fft_lane.lef``
      - ``fft_lane.routed_views``
-     - abstract of the routed lane with its real M6 shapes and ``SYMMETRY X Y``
+     - abstract of the lane with ``SYMMETRY X Y``: obstructions over the
+       whole lane on M1 to M6, except a slot 0.072 um either side of each M5
+       pin, as deep as the pins
    * - ``fft_lane_SS.lib``, ``fft_lane_TT.lib``, ``fft_lane_FF.lib``
      - ``fft_lane.routed_views``
      - timing model of the lane's ports at each corner
@@ -86,16 +88,22 @@ is held high.
 Placement in the chip
 ---------------------
 
-The block is L-shaped: the safety island fills its north-east notch. The
-cube streams arrive on the west edge, each in the channel of its lane, the
-detection and ring ports leave on the south edge, and ``fault_code`` leaves
-on the south edge of the notch, towards the safety island. Port budgets are
+The block is L-shaped, 413.42 x 299.97 um, and the safety island fills its
+north-east notch (x 45.50 to 413.42, y 198.72 to 299.97). Every port stands
+on the 45.5 um short leg along the west edge. The cube streams arrive on its
+west edge around the height of the lanes' channel (y 78 to 121), grouped by
+lane. Clock, resets, detections, ring and scan ports are on its south edge,
+and ``fault_code`` leaves on the notch's west edge at its south end, towards
+the safety island. The four lanes fill the long leg along the south edge,
+and no top signal crosses them below M7. Port budgets are
 counted from the mean clock arrival at the port registers. They assume that
 the memory subsystem launches the cube streams 470 ps before the capturing
 edge and that the point-cloud block and the safety island capture 425 ps and
 330 ps after the launching edge.
 
-The top uses metal up to M7. The chip's M8 straps are assumed at a 40 um
+The lane's abstract blocks M1 to M6 over the whole lane but the slots at its
+pins, so a top that places the lane elsewhere reaches its pins only from the
+pin edge, on M5. The top uses metal up to M7. The chip's M8 straps are assumed at a 40 um
 pitch for each rail, and the top's vertical M7 straps are fed where they
 cross them. Those straps are 0.544 um wide and stand 2.7 um apart (a pair
 every 2.7 um), across the lanes too, where they drop onto the lanes' M6

@@ -52,7 +52,7 @@ fft_top.check: fft_top.place
 
 # Placed top to GDS
 TOP_ROUTE_THREADS := 10
-.PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.timing_eco fft_top.final fft_top.gds fft_top.final_picture \
+.PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.timing_eco fft_top.supply_eco fft_top.setup_eco fft_top.hold_eco fft_top.final fft_top.gds fft_top.final_picture \
   fft_top.lane_cts_views $(addprefix fft_top.lane_cts_view.,$(CORNERS))
 
 fft_top.scan: fft_top.place
@@ -99,10 +99,39 @@ fft_top.timing_eco: fft_top.route fft_lane.final
 	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/common/timing_eco.tcl
 	head -4 $(TOP)/reports/route_eco_after.txt
 
-# The final database comes from the timing ECO. TOP_FINAL_SOURCE=route takes
-# the detailed route's database instead, for a run that stops before the ECO.
-TOP_FINAL_SOURCE ?= route_eco
-TOP_FINAL_STAGE = $(if $(filter route_eco,$(TOP_FINAL_SOURCE)),fft_top.timing_eco,fft_top.route)
+# The register-file clock buffers move beside the core's straps, and two
+# timing rounds repair what that and the first round moved.
+fft_top.supply_eco: fft_top.timing_eco
+	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP)/supply_eco.odb $(TOP)/supply_eco.spef \
+	  --log $(TOP)/logs/supply_eco.log \
+	  --inputs $(TOP)/route_eco.odb $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) \
+	    flow/fft_top/routing.tcl flow/fft_top/supply_eco.tcl \
+	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/supply_eco.tcl
+
+# Setup at SS, then hold at FF, each in a session with its one corner.
+fft_top.setup_eco: fft_top.supply_eco
+	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) CORNER=SS ECO_SOURCE=supply_eco ECO_OUTPUT=setup_eco $(STAGE) --name $@ \
+	  --outputs $(TOP)/setup_eco.odb $(TOP)/setup_eco.spef --log $(TOP)/logs/setup_eco.log \
+	  --inputs $(TOP)/supply_eco.odb $(TOP)/supply_eco.spef $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) \
+	    flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/routing.tcl flow/fft_top/corner_eco.tcl \
+	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/corner_eco.tcl
+	cat $(TOP)/reports/setup_eco_after.txt
+
+fft_top.hold_eco: fft_top.setup_eco
+	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) CORNER=FF ECO_SOURCE=setup_eco ECO_OUTPUT=hold_eco $(STAGE) --name $@ \
+	  --outputs $(TOP)/hold_eco.odb $(TOP)/hold_eco.spef --log $(TOP)/logs/hold_eco.log \
+	  --inputs $(TOP)/setup_eco.odb $(TOP)/setup_eco.spef $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) \
+	    flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/routing.tcl flow/fft_top/corner_eco.tcl \
+	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/corner_eco.tcl
+	cat $(TOP)/reports/hold_eco_after.txt
+
+# The final database comes from the hold round. TOP_FINAL_SOURCE takes an
+# earlier stage's database instead (route, route_eco).
+TOP_FINAL_SOURCE ?= hold_eco
+TOP_STAGE_OF_route := fft_top.route
+TOP_STAGE_OF_route_eco := fft_top.timing_eco
+TOP_STAGE_OF_hold_eco := fft_top.hold_eco
+TOP_FINAL_STAGE = $(TOP_STAGE_OF_$(TOP_FINAL_SOURCE))
 
 fft_top.final: $(TOP_FINAL_STAGE)
 	$(TOP_ENV) FINAL_SOURCE=$(TOP_FINAL_SOURCE) $(STAGE) --name $@ \

@@ -11,6 +11,7 @@ import odb
 
 UTILIZATION_TOLERANCE = 0.02
 MAX_CHANNEL_UM = 12.0
+MAX_COLUMN_GAP_UM = 2.2
 TOP_LAYER = {"fft_lane": "M6", "fft_top": "M7"}
 
 results = []
@@ -358,12 +359,21 @@ def chains(database):
 
 def channels(database):
     block = database.getChip().getBlock()
-    lanes = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "fft_lane"),
-                   key=lambda inst: rect(inst).y0)
+    lanes = [rect(inst) for inst in block.getInsts() if inst.getMaster().getName() == "fft_lane"]
     if len(lanes) != 4:
         return False, f"{len(lanes)} lanes placed"
-    gaps = [um(database, rect(upper).y0 - rect(lower).y1) for lower, upper in zip(lanes, lanes[1:])]
-    return max(gaps) <= MAX_CHANNEL_UM, "gaps between lanes " + ", ".join(f"{gap:.2f}" for gap in gaps) + f" um, at most {MAX_CHANNEL_UM:.0f}"
+    rows = sorted({lane.y0 for lane in lanes})
+    columns = sorted({lane.x0 for lane in lanes})
+    if len(rows) != 2 or len(columns) != 2:
+        return False, f"lanes in {len(rows)} rows and {len(columns)} columns, not two by two"
+    south = [lane for lane in lanes if lane.y0 == rows[0]]
+    north = [lane for lane in lanes if lane.y0 == rows[1]]
+    west = [lane for lane in lanes if lane.x0 == columns[0]]
+    east = [lane for lane in lanes if lane.x0 == columns[1]]
+    channel = um(database, min(lane.y0 for lane in north) - max(lane.y1 for lane in south))
+    gap = um(database, min(lane.x0 for lane in east) - max(lane.x1 for lane in west))
+    return 0 < channel <= MAX_CHANNEL_UM and 0 <= gap <= MAX_COLUMN_GAP_UM, \
+        f"channel {channel:.2f} um (at most {MAX_CHANNEL_UM:.0f}), column gap {gap:.2f} um (at most {MAX_COLUMN_GAP_UM})"
 
 
 def main():
@@ -401,10 +411,10 @@ def main():
     # CI runs before the top is placed, but a final check needs both levels.
     top = Path(f"build/fft_top/{stage}.odb")
     if top.is_file():
-        run("fft_top channels between lanes", channels, load(top))
+        run("fft_top lane channel", channels, load(top))
         run("fft_top routing layers", routing_layers, load(top), read_settings("fft_top"), "fft_top")
     else:
-        report("fft_top channels between lanes", False if args.final else None, f"{top} not built yet")
+        report("fft_top lane channel", False if args.final else None, f"{top} not built yet")
 
     failed = results.count("FAIL")
     print(f"check_floorplan: {results.count('PASS')} passed, {failed} failed, {results.count('N/A')} not applicable yet")
