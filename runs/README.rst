@@ -171,6 +171,27 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 0 router markers
      - 72,763 (59%)
      - top_route.rst
+   * - lane, one-row register-file vias, rebuilt from its floorplan
+     - ``7279650``
+     - final, GDS, routed views, whole sign-off run: SIGNOFF PASS
+     - +19.0 (FF +205.8)
+     - 0
+     - +25.2 (FF +6.5)
+     - 0
+     - 0 router markers
+     - 7,272 (45%)
+     - lane_route.rst
+   * - top on one lane channel, first final
+     - ``cea2abc``
+     - timing ECO, final, GDS, whole sign-off run: FAIL on ir, slack,
+       electrical (and two stale pending rows)
+     - -0.1 (FF +217.6)
+     - -0.1
+     - +11.8 (FF -5.8)
+     - 0
+     - 0 router markers
+     - 124,015 box, short leg 28.1%
+     - top_channel.rst
    * - sign-off, function and early
      - ``dcbb974`` to ``86ad1f2``
      - lock, design, bench, mutants, early

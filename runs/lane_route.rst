@@ -312,3 +312,44 @@ The lane's two ECO rounds of this routing ran before ``5fbd8af`` changed
 ``flow/common/timing_eco.tcl`` (a repair that spends its buffer budget no
 longer stops the round). The lane's rounds made no such stop, but their
 stamps no longer match, so a rebuild runs both rounds again.
+
+Rebuilt with one-row register-file vias
+---------------------------------------
+
+The top's drc flagged the grid's two-row M4-M5 vias over the lanes' register
+files (``top_drc_m4w3.rst``), so the lane was rebuilt from its floorplan with
+every such via swapped for a one-row via whose 72 nm pad stays inside the
+rail (1,349 vias, ``flow/common/regfile_vias.tcl``). This also runs both ECO
+rounds with the committed script, so ``make fft_lane.final`` from an empty
+build folder now reproduces the signed-off database. Nothing else changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - result
+   * - detailed route
+     - 26.1 minutes, 0 markers
+   * - ECO round 1
+     - SS setup +19.0 ps, FF hold -30.0 ps (the register files' clocks one
+       buffer later, as before)
+   * - ECO round 2
+     - SS setup +19.0 ps, SS hold +25.2 ps, FF hold +6.5 ps
+
+The routed lane again has 51,234 cells (599 SLVT, 1.2%) on 7,272 um2 (45%)
+and 251,510 um of signal wire. Its abstract for the top is now written from
+the outline and pins alone (obstructions on M1 to M6, slots at the pins), so
+the clock-tree and routed views give the same LEF.
+
+The whole sign-off run on this database (``signoff run signoff/fft_lane.toml``
+at ``85f45aa``, with the locked outline goals) reads::
+
+    PASS  drc          3 of 3 items passed, 642 s
+    PASS  ir           2 of 2 items passed, 729 s
+        drop/VDD: 0.45914 % (at most 0.8), 3.21 mV at u_bf3.g_memory.u_delay.g_32x46.u_regfile.u_macro (37.04, 9.624)
+        drop/VSS: 0.67786 % (at most 0.8), 4.75 mV at regfile_clock_buffer_0 (7.722, 36.72)
+    SIGNOFF PASS fft_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The one-row vias raised VDD's worst drop from 0.43% to 0.46%; VSS is
+unchanged. Power is 50.8 mW at TT, setup +19.0 ps and hold +6.4 ps at
+sign-off, all within 2% of ``runs/signoff.csv``.

@@ -147,3 +147,77 @@ channel was left. A small test of one lane against three ports gave the same
 error with 0.024 and 0.048 um, and found access with 0.072 um in every
 orientation, with the open strip as deep as the pins (0.384 um) or less. The
 abstract now opens 0.072 um either side of each pin, as deep as the pins.
+
+Detailed route and the first timing round
+-----------------------------------------
+
+With the slots at 0.072 um the detailed route ended with 0 markers in 31
+minutes on 10 threads. On its extracted parasitics setup was -1.6 ps (TNS
+-2.3 ps) and hold 0.0 ps. The timing round on the routed database
+(``flow/common/timing_eco.tcl``, both corners in one session) completed this
+time: 127 hold buffers, setup repair, and a detailed route of the touched
+nets to 0 markers in 19 minutes. Its own reading after extraction was setup
+-0.1 ps and hold +9.1 ps. No top wire lies inside a lane on M1 to M6
+(``make check-lane-crossing`` on the routed DEF: 0.00 um in all four lanes).
+
+Sign-off by class
+-----------------
+
+The whole sign-off run on that first final database (``signoff run
+signoff/fft_top.toml --record`` at ``cea2abc``) read::
+
+    FAIL  clocks       16 of 17 items passed
+        fail pending/port_skew/*: nothing fails under the pending row fft_top:clocks:port_skew/*: remove the row
+    FAIL  ir           1 of 2 items passed
+        fail drop/VDD: 1.8286 % (at most 1.2), 12.8 mV at regfile_clock_buffer_1 (22.032, 33.75)
+    OPEN  electrical   11 of 13 items passed
+        fail slew/func/SS: 10 pins over; worst place4731/Y 0.3568 ns (at most 0.32), place4798/Y 0.3502 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+        fail setup/func/SS: -9.6e-05 ns (at least 0), u_power_sum.u_check_pair_high...g_node[0].high$_DFF_P_/QN to u_power_sum.u_check_total...g_node[17].low$_DFF_P_/D; 1 of 9625 endpoints miss
+        fail hold/func/FF: -0.005844 ns (at least 0), cube0_i[6] to in_i[6]$_DFF_P_/D; 12 of 9497 endpoints miss
+    FAIL  drc          3 of 4 items passed
+        fail pending/rule/M4.W.3: nothing fails under the pending row fft_top:drc:rule/M4.W.3: remove the row
+    SIGNOFF FAIL fft_top (not signed off): 24 passed; failed: ir, drc, clocks; open: slack, electrical
+
+Flat timing (``make check-flat-timing``) on the same databases read setup
+-0.1 ps at SS and hold -5.8 ps at FF (TNS -31.4 ps) in mode ``func``, and
+passed in mode ``shift``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - ``5fbd8af``
+     - first final on one channel
+     - cause
+     - fix
+   * - slack
+     - setup -435.3 ps, hold -207.7 ps at FF
+     - setup -0.1 ps at SS, hold -5.8 ps at FF (12 endpoints, cube inputs)
+     - the ECO round loads both corners, so the SDC's reference register
+       for the port budgets is the one nearest the mean at both corners;
+       sign-off and flat timing take one corner at a time
+     - a round of slew and setup repair at SS and one of hold repair at FF,
+       each in a one-corner session (``flow/fft_top/corner_eco.tcl``)
+   * - electrical
+     - 21 slew pins, worst 897 ps
+     - 10 slew pins at SS, worst 357 ps
+     - repair_design in the two-corner round
+     - repair_design in the SS round
+   * - clocks
+     - port registers 116.5 ps from their mean
+     - pass
+     - the clock trunk ran through lanes 1 and 2
+     - the floorplan; the pending row goes
+   * - ir
+     - pass (0.80% VDD, 0.88% VSS)
+     - VDD 1.83% at the lower banks' clock buffers
+     - the buffers stand in a pocket between the FIFO's and the banks'
+       halos, whose rails reach a core strap 4 um away
+     - ``flow/fft_top/supply_eco.tcl`` moves each register-file clock
+       buffer beside the nearest core VDD strap of its row
+   * - drc
+     - 1,478 ``M4.W.3``
+     - pass
+     - lone 96 nm pads of two-row vias (``top_drc_m4w3.rst``)
+     - one-row vias; the pending row goes

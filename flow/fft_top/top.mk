@@ -108,7 +108,9 @@ fft_top.supply_eco: fft_top.timing_eco
 	    flow/fft_top/routing.tcl flow/fft_top/supply_eco.tcl \
 	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/supply_eco.tcl
 
-# Setup at SS, then hold at FF, each in a session with its one corner.
+# Slew and setup at SS, then hold at FF in mode func, each in a session with
+# its one corner (flow/fft_top/hold_eco.tcl says why the hold round has a
+# script of its own).
 fft_top.setup_eco: fft_top.supply_eco
 	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) CORNER=SS ECO_SOURCE=supply_eco ECO_OUTPUT=setup_eco $(STAGE) --name $@ \
 	  --outputs $(TOP)/setup_eco.odb $(TOP)/setup_eco.spef --log $(TOP)/logs/setup_eco.log \
@@ -118,11 +120,11 @@ fft_top.setup_eco: fft_top.supply_eco
 	cat $(TOP)/reports/setup_eco_after.txt
 
 fft_top.hold_eco: fft_top.setup_eco
-	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) CORNER=FF ECO_SOURCE=setup_eco ECO_OUTPUT=hold_eco $(STAGE) --name $@ \
+	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=setup_eco ECO_OUTPUT=hold_eco $(STAGE) --name $@ \
 	  --outputs $(TOP)/hold_eco.odb $(TOP)/hold_eco.spef --log $(TOP)/logs/hold_eco.log \
 	  --inputs $(TOP)/setup_eco.odb $(TOP)/setup_eco.spef $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) \
-	    flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/routing.tcl flow/fft_top/corner_eco.tcl \
-	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/corner_eco.tcl
+	    flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/routing.tcl flow/fft_top/hold_eco.tcl \
+	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/hold_eco.tcl
 	cat $(TOP)/reports/hold_eco_after.txt
 
 # The final database comes from the hold round. TOP_FINAL_SOURCE takes an
