@@ -4,9 +4,8 @@
 TOP_FINAL_TARGET ?= fft_top.final
 
 # ECO revisions join the run through these two lists: the make targets that script each ECO on the
-# base routed databases, and the B0 sign-off configurations. No ECO target exists yet, so the run
-# fails on the missing B0 configurations until they land.
-ECO_TARGETS ?=
+# base routed databases, and the B0 sign-off configurations.
+ECO_TARGETS ?= fft_lane_b0.synth fft_top_b0.synth fft_lane_b0.final fft_top_b0.final
 ECO_CONFIGS ?= signoff/fft_lane_b0.toml signoff/fft_top_b0.toml
 
 CHECKS := build/checks

@@ -221,3 +221,42 @@ passed in mode ``shift``.
      - pass
      - lone 96 nm pads of two-row vias (``top_drc_m4w3.rst``)
      - one-row vias; the pending row goes
+
+The rounds after the first final
+--------------------------------
+
+``flow/fft_top/supply_eco.tcl`` moved the four register-file clock buffers
+that stood farther than 1 um from a core VDD strap (4.3 and 4.5 um) beside
+the nearest one, and routed their nets again to 0 markers. The round of
+slew and setup at SS then repaired setup (-0.13 to +2.25 ps in its own
+session), but its ``repair_design`` judged slew on estimated parasitics and
+left the 10 pins over the limit.
+
+The first hold round at FF, on the flow's constraints, read +8.8 ps and
+found nothing to repair. On mode func's constraints it read the same. Our
+FF session, on sign-off's own database and parasitics, took
+``u_bank_memory.read_register[0]`` (318.7 ps) as the register nearest the
+mean clock arrival, while sign-off took ``u_cfar_threshold.partial[45]``
+(287.4 ps), so our session read +25.5 ps of hold on the cube inputs where
+sign-off read -5.8 ps. Why the two sessions find different means is not
+found; both source the same SDC and helper. The hold round
+(``flow/fft_top/hold_eco.tcl``) therefore gives the 721 input port registers
+45 ps of hold uncertainty and repairs hold with a 5 ps margin: 190 hold
+buffers, 0 markers after routing.
+
+The whole sign-off run on that database (at ``cb3bd64``, stopped after the
+groups below to start the next round) read::
+
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 10 pins over; worst place4731/Y 0.3569 ns (at most 0.32), place4798/Y 0.3502 ns (at most 0.32)
+    FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.000658 ns (at least 0), u_power_sum.u_check_pair_high...g_node[14].low$_DFF_P_/QN to u_power_sum.u_check_pair_high.mismatch$_SDFF_PN0_/D; 1 of 9625 endpoints miss
+
+Hold passed in every mode and corner. The static drop was 0.88% on VDD and
+0.94% on VSS, both at the lane clock root by the clock pin, against 1.2%.
+
+The slew round (``flow/fft_top/slew_eco.tcl``) reads the extracted
+parasitics at SS, sizes up each buffer whose output slew is over the limit,
+one size a pass, and repairs setup with a 3 ps margin.

@@ -52,7 +52,7 @@ fft_top.check: fft_top.place
 
 # Placed top to GDS
 TOP_ROUTE_THREADS := 10
-.PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.timing_eco fft_top.supply_eco fft_top.setup_eco fft_top.hold_eco fft_top.final fft_top.gds fft_top.final_picture \
+.PHONY: fft_top.scan fft_top.cts fft_top.groute fft_top.route fft_top.timing_eco fft_top.supply_eco fft_top.setup_eco fft_top.hold_eco fft_top.slew_eco fft_top.final fft_top.gds fft_top.final_picture \
   fft_top.lane_cts_views $(addprefix fft_top.lane_cts_view.,$(CORNERS))
 
 fft_top.scan: fft_top.place
@@ -127,12 +127,23 @@ fft_top.hold_eco: fft_top.setup_eco
 	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/hold_eco.tcl
 	cat $(TOP)/reports/hold_eco_after.txt
 
-# The final database comes from the hold round. TOP_FINAL_SOURCE takes an
+# Drivers over the slew limit on the extracted parasitics, sized up at SS,
+# and the last setup repair there.
+fft_top.slew_eco: fft_top.hold_eco
+	$(TOP_ENV) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_SOURCE=hold_eco ECO_OUTPUT=slew_eco $(STAGE) --name $@ \
+	  --outputs $(TOP)/slew_eco.odb $(TOP)/slew_eco.spef --log $(TOP)/logs/slew_eco.log \
+	  --inputs $(TOP)/hold_eco.odb $(TOP)/hold_eco.spef $(TOP_LANE_VIEWS) $(TOP_SDC) $(TOP_CONSTRAINTS) \
+	    flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/clock.tcl flow/fft_top/routing.tcl flow/fft_top/slew_eco.tcl \
+	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/slew_eco.tcl
+	cat $(TOP)/reports/slew_eco_after.txt
+
+# The final database comes from the slew round. TOP_FINAL_SOURCE takes an
 # earlier stage's database instead (route, route_eco).
-TOP_FINAL_SOURCE ?= hold_eco
+TOP_FINAL_SOURCE ?= slew_eco
 TOP_STAGE_OF_route := fft_top.route
 TOP_STAGE_OF_route_eco := fft_top.timing_eco
 TOP_STAGE_OF_hold_eco := fft_top.hold_eco
+TOP_STAGE_OF_slew_eco := fft_top.slew_eco
 TOP_FINAL_STAGE = $(TOP_STAGE_OF_$(TOP_FINAL_SOURCE))
 
 fft_top.final: $(TOP_FINAL_STAGE)

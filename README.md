@@ -12,10 +12,12 @@ and any mismatch reaches the 8-bit fault code within 6 core cycles.
 
 ![routed fft_top](runs/fft_top_final.png)
 
-The picture is the routed top on the frozen RTL (`make fft_top.final` at
-`5fbd8af`): four lanes in mirrored pairs on the west, the foot with its
-logic and five register files in the south-east, and the notch left empty
-for the safety island. The routed lane is in [runs/](runs/README.rst).
+The picture is the routed top (`make fft_top.final` at `cb3bd64`): the four
+lanes two by two in the long leg along the south edge, the channel between
+them with the lane registers and power sum at the column gap, the short leg
+on the west with the top's logic, its banks and FIFO and every port, and the
+notch left empty for the safety island. The routed lane is in
+[runs/](runs/README.rst).
 
 ## RTL freeze
 
@@ -29,82 +31,64 @@ once the lanes are out of reset.
 
 ## Targets and results
 
-The lane is signed off: its whole sign-off run on its routed database reads
-SIGNOFF PASS (at `50e5cf8`, on the lane built from `6cced7b`). The top is
-routed to GDS on the frozen RTL and has a whole sign-off run, which fails on
-timing and on one drc rule: the top's nets cross the lanes through the gaps
-of the lanes' own wiring instead of on M7 (`runs/top_route.rst`). Figures
-come from the commits and runs named beside them.
+The lane is signed off: its whole sign-off run on its rebuilt routed database
+reads SIGNOFF PASS (at `85f45aa`). The top is rebuilt on the floorplan of
+the specification's Floorplan section, with the four lanes two by two around
+one channel; its last whole sign-off run is recorded in `runs/top_channel.rst`
+and its verdict below. Figures come from the commits and runs named beside
+them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane routed and extracted, after two timing ECO rounds: +19.0 ps; top routed: -435.3 ps | runs/lane_route.rst, runs/top_route.rst |
-| hold at SS and FF | >= 0 | lane: +25.2 ps SS, +6.5 ps FF; top routed: -158.7 ps SS, -207.7 ps FF | runs/lane_route.rst, runs/top_route.rst |
-| flat timing across the levels | WNS >= 0 at every corner and mode | setup -435.2 ps at SS; hold -175.4 ps at SS and -207.7 ps at FF, -200.6 ps through a lane's pins | `make check-flat-timing`, runs/top_route.rst |
-| sign-off | SIGNOFF PASS at every level | lane: PASS; top: SIGNOFF FAIL on slack, electrical, clocks and drc; ir, routing, lvs, power, levels, mutants and coverage pass (`5fbd8af`) | runs/lane_route.rst, runs/top_route.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps; top @TOP_SETUP@ | runs/lane_route.rst, runs/top_channel.rst |
+| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top @TOP_HOLD@ | runs/lane_route.rst, runs/top_channel.rst |
+| flat timing across the levels | WNS >= 0 at every corner and mode | @FLAT@ | `make check-flat-timing`, runs/top_channel.rst |
+| sign-off | SIGNOFF PASS at every level | lane: PASS (29 groups); top: @TOP_VERDICT@ | runs/lane_route.rst, runs/top_channel.rst |
+| outline | lane 16,840 um2, top box 125,000 um2 (locked goals) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | runs/top_channel.rst |
+| channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | runs/top_channel.rst |
+| notch of the L | about 30% of the box | 30.0% | runs/top_channel.rst |
+| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | runs/top_channel.rst |
+| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes (`make check-lane-crossing`) | runs/top_channel.rst |
 | throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | bench `workload`, `cubes` |
 | fault reaction | within 6 cycles | worst 4 register stages from a lane checker, 3 from a top checker | `make check-fault-path` |
-| SLVT share | at most 25% of cells | lane routed 1.2%; top routed 0.1% | runs/lane_route.rst, runs/top_route.rst |
-| lane utilization | 46% at RTL freeze | 45% routed (taps and macros counted) | runs/lane_route.rst |
-| channels between lanes | at most 12 um | 11.88 um (0-1 and 2-3), gap 1-2 2.16 um | runs/top_placement.rst |
-| notch of the L | about 30% of the box | 30.0% | runs/top_placement.rst |
-| routing layers | lane M1-M6, top M1-M7 | lane on M2-M6 and top on M2-M7, no router marker at either level | runs/lane_route.rst, runs/top_route.rst |
-| static IR drop | 0.8% lane, 1.2% top | lane 0.43% VDD, 0.68% VSS; top 0.80% VDD, 0.88% VSS (sign-off ir, both pass) | runs/lane_route.rst, runs/top_route.rst |
+| SLVT share | at most 25% of cells | lane routed 1.2% | runs/lane_route.rst |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (at `cb3bd64`) | runs/lane_route.rst, runs/top_channel.rst |
 | power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262 mW with its four lanes | runs/signoff.csv |
-| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis; lane 51,234 and top 30,445 routed | runs/lane_route.rst, runs/top_route.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | the whole sign-off runs of both levels |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20 (at `2b599d0`); top 29 and 20 | whole sign-off runs |
+| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | doc/specification.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | the whole sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 (the survivor cannot be isolated at the ports, `tb/README.rst`) | whole sign-off runs |
+| ECO A and B (revision B0) | about 120 gates; about 100 gates and up to 4 flops | RTL patches, model and bench done; ECO A scripted: 160 cells, 0 moved, frozen and equiv pass on the previous A0 lane; ECO B scripted, not yet signed off | eco/README.rst, tb/README.rst |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and design review
-(`doc/`), the bit-exact model (`model/`), the full RTL at `BF_WIDTH` 17
-(`rtl/`), the testbench with its ten runs and cases (`tb/`, `tests/cases/`),
-constraints for both levels and modes (`constraints/`), and the flow of both
-levels to GDS (`flow/`, `Makefile`). The lane is routed with no router
-marker, repaired by two scripted timing ECO rounds, streamed to GDS, has its
-routed LEF and a Liberty view for each corner, each written in a session of
-its own, and is signed off. The power grids of both levels pass sign-off's
-static drop: the register files have their own dense M5 straps, the top's M7
-straps stand 2.7 um apart, and no top cell or row lies within a register
-file's halo.
+(`doc/`, with the rows F1 to F3 of the floorplan review), the bit-exact model
+(`model/`, with revision B0), the full RTL at `BF_WIDTH` 17 (`rtl/`), the
+ECO patches (`eco/`), the testbench with its runs and cases (`tb/`,
+`tests/cases/`), constraints for both levels and modes (`constraints/`), and
+the flow of both levels to GDS (`flow/`, `Makefile`). The lane is rebuilt
+from committed scripts with one-row register-file vias, and `make
+fft_lane.final` from an empty build folder reproduces the database that
+reads SIGNOFF PASS. The top stands on the new floorplan: the lanes' abstract
+blocks M1 to M6, no top wire runs inside a lane, global routing has no
+overflow, the timing ECO completes as scripted stages, and `M4.W.3`, the
+port-register skew and the static drop pass.
 
 The project's own checks, each seen to fail on a bad input, are the
 four-state outputs after reset (`make check-x`), the fault-path stages
 (`make check-fault-path`), the SLVT share (`make check-vt`), the scan shift
-through every lane chain (`make check-scan-shift`), the floorplan targets
-(`flow/scripts/check_floorplan.py`) and flat timing across the levels
+through all 24 chains in both clocks (`make check-scan-shift`), the floorplan
+targets (`flow/scripts/check_floorplan.py`, `flow/scripts/top_check_floorplan.py`,
+with the mouth's nets against the router's tracks), the top's wire inside
+the lanes (`make check-lane-crossing`) and flat timing across the levels
 (`make check-flat-timing`). Static IR drop is judged by the sign-off command
-itself, at each level against its share in that level's limits file;
-`flow/scripts/drop_probe.tcl` is only the estimate that chose the grids.
+itself; `flow/scripts/drop_probe.tcl` is only an estimate.
 
 Open:
 
-- The top's timing. Its global route uses the gaps in the routed lane's
-  abstract, so the crossing nets and the clock trunk run on M3 and M5
-  through the lanes instead of on M7: setup -435.3 ps, hold -207.7 ps, 21
-  pins over the slew limit, and port registers up to 116 ps from their mean
-  against 47 ps. Taking M2 to M6 away from the global router over the lanes
-  gave 3,400 to 4,800 overflows on M7 whatever the strap pitch, falling to
-  604 as the blocked regions pulled back from the lanes' edges; the cause at
-  those edges is not found. These misses are the `fft_top` rows of `signoff/pending`.
-- The top's timing ECO: its incremental global route stops on the same
-  congestion (GRT-0232), so the final database is the detailed route's.
-- The lane's VSS drop of 0.68% sits in the halo of its 128x64 register file,
-  0.12 points under its share; the top blocks and cuts the rows in its
-  register files' halos, and the lane does not yet.
-- One mutant at the top survives (29 of 30 caught): a lane checker that no
-  test at the ports can isolate, because an injection inverts every checker
-  of its class that compares in the same cycle (`tb/README.rst`).
-- 1,478 `M4.W.3` markers in the top's GDS over the lanes' register files,
-  which the lane's own run on the same GDS does not have. Their size is
-  that of the M4 pads of the register-file grid's bar vias (0.216 by
-  0.096 um, four times M4's width), so the grid of `6cced7b` needs vias
-  with legal pads.
-- The lane is about twice the planned size (`runs/lane_synthesis.rst`), and
-  its combining stages still rely on repair at placement.
-- The ECO revisions (B0) are not built, so `make signoff` fails on their
-  missing configurations.
+@OPEN@
+
+## Building and testing
 
 ## Building and testing
 
@@ -116,9 +100,10 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 placement and scan stitching with its gates, the early sign-off runs of both
 levels, the four-state check, the fault-path count and the floorplan checks.
-`.ci/run` from a clean clone of commit `5fbd8af` passed in 24 minutes
-with an empty home folder; the commits after it change only records,
-documents and `signoff/pending`.
+`.ci/run` from a clean clone of commit `cea2abc` passed in 57 minutes with
+an empty home folder, on a machine busy with routing runs; the commits after
+it change records, documents, the top's ECO stages after detailed routing
+and `signoff/pending`, none of which `make ci` runs.
 
 `make signoff` rebuilds every level to GDS, runs `signoff` on each and every
 own check, and passes only when each level reads SIGNOFF PASS. `make handoff`
@@ -126,11 +111,14 @@ copies the GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest into
 `build/handoff/`. Single stages are `make fft_lane.synth` to
 `fft_lane.final` (through `fft_lane.groute`, `fft_lane.route`,
 `fft_lane.timing_eco` and `fft_lane.timing_eco2`) and `fft_top.synth` to
-`fft_top.final`; results go to `build/`, and a stage is redone only when the
-content of its inputs changes. `fft_top.final` takes the detailed route's
-database for now (`TOP_FINAL_SOURCE=route`), since the top's timing ECO
-stops in its incremental global route; `TOP_BUILD_VIEWS` lets the top's
-stages up to detailed routing take interim lane views.
+`fft_top.final` (through `fft_top.route`, the timing ECO `fft_top.timing_eco`,
+`fft_top.supply_eco`, `fft_top.setup_eco`, `fft_top.hold_eco` and
+`fft_top.slew_eco`); results go to `build/`, and a stage is redone only when
+the content of its inputs changes. The top's stages up to detailed routing
+take the lane's clock-tree views (`TOP_BUILD_VIEWS`), and its ECO and final
+stages the routed lane's. Revision B0 is built by `make eco-rtl`,
+`fft_lane_b0.synth`, `fft_top_b0.synth`, `fft_lane_b0.final` and
+`fft_top_b0.final` (`eco/eco.mk`).
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD with OpenSTA, KLayout, Verilator, Icarus Verilog,
