@@ -268,7 +268,7 @@ in the specification's Floorplan section.
        above 80% of them.
      - Floorplan check ``mouth`` (328 nets on 529 free tracks, 226 long
        ones on 310 free M4 and M6 tracks), and global routing of the placed
-       top without overflow
+       top without overflow (``runs/top_channel.rst``)
    * - F2
      - The bank columns' supply. The register files take their supply on M4
        under their own obstruction, so a column of two 128x64 files (8 mW)
@@ -279,7 +279,9 @@ in the specification's Floorplan section.
        every M7 strap there, and the register files have their own dense M5
        straps. The drop over the bank columns is estimated on the placed top
        with the banks at 4 mW each.
-     - Drop probe on the placed top, sign-off ``ir`` on the routed top
+     - Drop probe on the placed top (banks 0.33% to 0.34%, FIFO 0.56%,
+       worst 0.86% at the lanes' own 50.8 mW), sign-off ``ir`` on the
+       routed top
    * - F3
      - The size table gives 12,000 cells for the top, while synthesis gives
        about 22,000, with 4,576 scan flops and about 400 channel registers

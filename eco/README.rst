@@ -107,3 +107,30 @@ adds the parameter, unset, maps to exactly the A0 netlist. The top is
 flattened whole, so its count carries the same kind of remapping. The
 whole-level differences are therefore no measure of the ECOs, and the size of
 a physical ECO is better judged on the A0 netlists.
+
+Physical ECO A
+--------------
+
+``make fft_lane_b0.final`` takes the A0 lane's final database and runs
+``flow/fft_lane/eco_a.tcl`` on it. Synthesis folded the increment into the
+low residue bits, so the A0 netlist has no net that carries the increment
+alone, and replacing ``s[0]`` there by ``s[0] & s[1]`` would give a wrong
+residue when ``s[0] = 1`` and ``s[1] = 0``. That case, a tie whose kept part
+is even, is also the only one in which A0 and B0 differ: A0 sets result bit 0
+with no carry, and B0 does not. The script therefore corrects the A0 result
+there. In each rounding a NAND2 detects the tie, an AND2 clears result bit 0,
+and a NOR2 and two AO32 subtract one from the residue (mod 3). That is 160
+cells for the 32 roundings, against the requirements' estimate of about 120,
+and a search over the usable cells found no four-cell version. The script
+finds each rounding by its instance path, checks that there are exactly 32
+and that each has the expected structure, places the new cells with every
+other cell locked, and routes the 128 changed nets again.
+
+On the previous A0 lane (before the one-row register-file vias) the ECO
+added 160 cells, moved none and added no flop, routed to 0 markers, and
+kept setup at +19.1 ps and hold at +25.0 ps at SS and +6.0 ps at FF. Sign-off
+``frozen``, ``equiv`` (all 4,785 registers equal to the B0 synthesis),
+``rtl``, ``routing``, ``slack``, ``drc`` and ``lvs`` passed there; the A0
+netlist against the same B0 synthesis fails ``equiv`` on exactly 96
+registers. On the rebuilt A0 lane the script found the same 32 roundings and
+160 cells; its run there to a signed-off B0 database is open.

@@ -59,6 +59,12 @@ Soft blockages keep other logic out of the rest of the channel.
     INFO utilization channel: 423 of 4160 um2 of rows, 10.2%
     channel mouth: all: 318 nets on 743 tracks, 43%   (place.guide)
 
+A drop probe on the placed top (``flow/scripts/drop_probe.tcl``, TT, banks
+and FIFO at 4 mW each, lanes at 50.8 mW) read 0.33% to 0.34% at the four
+banks, 0.56% at the FIFO and 0.86% at the lanes' own supply points, against
+the top's 1.2%; the core's M6 straps cross the whole short leg and tie every
+M7 strap there.
+
 Placement with ideal clocks read WNS -58.9 ps, on the power sum's residue
 checks, whose logic runs from the capture registers at the gap to the
 mismatch registers. Global routing of the placed top had no overflow.
