@@ -172,7 +172,7 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 72,763 (59%)
      - top_route.rst
    * - lane, one-row register-file vias, rebuilt from its floorplan
-     - ``7279650``
+     - ``85f45aa``
      - final, GDS, routed views, whole sign-off run: SIGNOFF PASS
      - +19.0 (FF +205.8)
      - 0
@@ -191,6 +191,17 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 0
      - 0 router markers
      - 124,015 box, short leg 28.1%
+     - top_channel.rst
+   * - top on one lane channel, final
+     - ``a607ef8``
+     - supply, setup, hold and slew rounds, final, GDS, whole sign-off run:
+       SIGNOFF PASS
+     - +8.6 (FF +204.8)
+     - 0
+     - +10.3 (FF +6.3)
+     - 0
+     - 0 router markers
+     - 124,015 box, 28,903 cells
      - top_channel.rst
    * - sign-off, function and early
      - ``dcbb974`` to ``86ad1f2``

@@ -21,16 +21,16 @@ fft_top,bench_cube_range_bin_cycles,1024
 fft_top,bench_drain_cycles,536
 fft_top,bench_dummy_frames,1
 fft_top,bench_range_bin_cycles,1024
-fft_top,cell_area_um2,3986.7
-fft_top,core_area_um2,122457
-fft_top,die_area_um2,123985
+fft_top,cell_area_um2,3886.09
+fft_top,core_area_um2,122479
+fft_top,die_area_um2,124015
 fft_top,excepted_endpoints,672
 fft_top,exceptions,10
-fft_top,hold_slack_ns,-0.207706
+fft_top,hold_slack_ns,0.001315
 fft_top,max_delays_ns,0.943
 fft_top,period_ns,0.943
-fft_top,power_mw,262.038
-fft_top,setup_slack_ns,-0.435248
+fft_top,power_mw,262.441
+fft_top,setup_slack_ns,0.008644
 fft_top,synth_cells,22189
 fft_top,timed_endpoints,19518
-fft_top,wire_length_um,197232
+fft_top,wire_length_um,232214

@@ -266,3 +266,57 @@ Hold passed in every mode and corner. The static drop was 0.88% on VDD and
 The slew round (``flow/fft_top/slew_eco.tcl``) reads the extracted
 parasitics at SS, sizes up each buffer whose output slew is over the limit,
 one size a pass, and repairs setup with a 3 ps margin.
+
+The final database
+------------------
+
+The slew round sized up 10 buffers (BUFx2 to BUFx3 and BUFx3 to BUFx4f),
+after which no output was over the limit, and routed the 40 touched nets to
+0 markers. ``fft_top.final`` takes its database: 28,903 cells (0.7% SLVT) and
+232,214 um of signal wire.
+
+The whole sign-off run on it (``signoff run signoff/fft_top.toml --record``
+at ``a607ef8``) reads::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed, 2142 s
+    figures: ... die_area_um2=1.2401e+05 ... power_mw=262.44 period_ns=0.943 setup_slack_ns=0.008644 hold_slack_ns=0.001315 ...
+    SIGNOFF PASS fft_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The static drop is 0.88% on VDD and 0.94% on VSS, both at the lane clock root
+by the clock pin. Flat timing (``make check-flat-timing``) on the final
+databases of both levels passes::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS lane setup  lane hold  verdict
+    func   SS            8.6          0.0       10.3          0.0      102.0       21.1  PASS
+    shift  SS          512.6          0.0        8.0          0.0     5410.0       67.4  PASS
+    func   FF          204.8          0.0        6.3          0.0      403.5        6.3  PASS
+    shift  FF          705.4          0.0        8.8          0.0     5589.5       11.2  PASS
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - first final on one channel
+     - final
+   * - slack
+     - setup -0.1 ps, hold -5.8 ps at FF
+     - setup +8.6 ps, hold +1.3 ps
+   * - electrical
+     - 10 slew pins at SS, worst 357 ps
+     - none
+   * - clocks
+     - pass (stale pending row)
+     - pass
+   * - ir
+     - VDD 1.83%
+     - VDD 0.88%, VSS 0.94%
+   * - drc
+     - pass (stale pending row)
+     - pass
+
+Not checked here: the sign-off run samples 252 of the die's 1,260 windows
+for drc, and the lane's own drc 38 of 190.

@@ -31,19 +31,19 @@ once the lanes are out of reset.
 
 ## Targets and results
 
-The lane is signed off: its whole sign-off run on its rebuilt routed database
-reads SIGNOFF PASS (at `85f45aa`). The top is rebuilt on the floorplan of
-the specification's Floorplan section, with the four lanes two by two around
-one channel; its last whole sign-off run is recorded in `runs/top_channel.rst`
-and its verdict below. Figures come from the commits and runs named beside
-them.
+Revision A0 is signed off at both levels. The lane's whole sign-off run on
+its rebuilt routed database reads SIGNOFF PASS (at `85f45aa`), and so does the
+top's on the floorplan of the specification's Floorplan section, with the
+four lanes two by two around one channel (at `a607ef8`, `runs/top_channel.rst`).
+Flat timing across the levels passes. Revision B0 is not signed off.
+Figures come from the commits and runs named beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps; top @TOP_SETUP@ | runs/lane_route.rst, runs/top_channel.rst |
-| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top @TOP_HOLD@ | runs/lane_route.rst, runs/top_channel.rst |
-| flat timing across the levels | WNS >= 0 at every corner and mode | @FLAT@ | `make check-flat-timing`, runs/top_channel.rst |
-| sign-off | SIGNOFF PASS at every level | lane: PASS (29 groups); top: @TOP_VERDICT@ | runs/lane_route.rst, runs/top_channel.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps; top +8.6 ps | runs/lane_route.rst, runs/top_channel.rst |
+| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (flat: +10.3 ps SS, +6.3 ps FF) | runs/lane_route.rst, runs/top_channel.rst |
+| flat timing across the levels | WNS >= 0 at every corner and mode | passes in both modes at SS and FF: func setup +8.6 ps at SS, hold +10.3 ps at SS and +6.3 ps at FF; +6.3 ps through a lane's pins (at `a607ef8`) | `make check-flat-timing`, runs/top_channel.rst |
+| sign-off | SIGNOFF PASS at every level | lane: PASS (29 groups); top: PASS (29 groups, at `a607ef8`) | runs/lane_route.rst, runs/top_channel.rst |
 | outline | lane 16,840 um2, top box 125,000 um2 (locked goals) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | runs/top_channel.rst |
 | channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | runs/top_channel.rst |
 | notch of the L | about 30% of the box | 30.0% | runs/top_channel.rst |
@@ -51,8 +51,8 @@ them.
 | top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes (`make check-lane-crossing`) | runs/top_channel.rst |
 | throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | bench `workload`, `cubes` |
 | fault reaction | within 6 cycles | worst 4 register stages from a lane checker, 3 from a top checker | `make check-fault-path` |
-| SLVT share | at most 25% of cells | lane routed 1.2% | runs/lane_route.rst |
-| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (at `cb3bd64`) | runs/lane_route.rst, runs/top_channel.rst |
+| SLVT share | at most 25% of cells | lane routed 1.2%; top routed 0.7% (28,903 cells) | runs/lane_route.rst |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (at `a607ef8`) | runs/lane_route.rst, runs/top_channel.rst |
 | power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262 mW with its four lanes | runs/signoff.csv |
 | size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | doc/specification.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | the whole sign-off runs |
@@ -86,7 +86,28 @@ itself; `flow/scripts/drop_probe.tcl` is only an estimate.
 
 Open:
 
-@OPEN@
+- Revision B0 (issue 10). The ECO patches, model, bench and directed tests
+  are done, and both physical ECO scripts and B0 sign-off configurations
+  exist. ECO A passed frozen, equiv and the layout checks on the previous A0
+  lane, at 160 cells against the estimate of 120. ECO B is still being tried
+  on the previous A0 top. Neither has been run on the final A0 databases, so
+  there is no B0 sign-off run, and `make signoff` cannot pass yet. The
+  fault-reaction runs on both revisions' netlists, the B0 hand-off views and
+  release 1.0 are open too.
+- ECO B's comparator is covered by no residue check: a wrong comparison
+  selects a value and residue that agree (`eco/README.rst`).
+- The port budgets' reference register. On the same database and parasitics
+  our one-corner timing sessions take a register 31 ps later at FF than
+  sign-off's own session does, for a reason not found. The top's hold round
+  covers the difference with 45 ps of extra hold uncertainty on the 721 input
+  port registers (190 hold buffers), and its setup rounds read the
+  `det_ready` paths some 30 ps worse than sign-off does.
+- One mutant at the top survives (29 of 30 caught): a lane rounding check
+  whose twin on the same injection bit always fires with it, so no test at
+  the ports can isolate it (`tb/README.rst`).
+- The lane is about twice the planned size (`runs/lane_synthesis.rst`).
+- The three one-corner ECO scripts of the top (`corner_eco.tcl`,
+  `hold_eco.tcl`, `slew_eco.tcl`) repeat the same session set-up.
 
 ## Building and testing
 
