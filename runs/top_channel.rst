@@ -320,3 +320,7 @@ databases of both levels passes::
 
 Not checked here: the sign-off run samples 252 of the die's 1,260 windows
 for drc, and the lane's own drc 38 of 190.
+
+``make check-scan-shift`` on the final netlists of both levels passes: all
+24 chains shift their pattern with the expected lengths and polarities, 23
+on ``clk`` and chain 23 on ``ring_clk`` (247 s).
