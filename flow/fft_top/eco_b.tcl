@@ -39,8 +39,8 @@ set port_patterns [dict create \
   noise_res_next     {^u_cfar_threshold\.noise_res\[(\d+)\]()\$}]
 
 # Patch netlist
-# The noise select synthesized alone (eco_b_synth.tcl). Its inputs are the QN nets of the source
-# registers, its outputs go to the D pins of the noise registers.
+# The noise select synthesized alone (eco_b_synth.tcl). It takes the source registers' QN values and
+# drives the D pins of the noise registers.
 set handle [open $build_dir/eco_b_logic.blif]
 set blif [read $handle]
 close $handle
@@ -51,7 +51,9 @@ foreach line [split $blif "\n"] {
   switch -- [lindex $words 0] {
     .inputs - .outputs {
       foreach bit [lrange $words 1 end] {
-        regexp {^(\w+)\[(\d+)\]$} $bit -> port index
+        if {![regexp {^(\w+)\[\d+\]$} $bit -> port]} {
+          error "eco_b: patch port $bit is not a vector bit"
+        }
         dict incr port_widths $port
       }
     }
@@ -164,6 +166,35 @@ if {[llength $strangers] || [llength $missing]} {
 }
 puts $report_handle "A0 noise cone: [dict size $cone] cells from [dict size $leaves] source flops"
 
+# Nets that fed the A0 adder
+# Some sum bits reached the adder behind a buffer of the cone, which also serves other logic. The patch
+# takes each bit from the net of its QN buffer chain that carried most adder inputs, so that the QN
+# net, which also feeds the window's own running sum, keeps its load.
+proc adder_net {net} {
+  set loads 0
+  set best $net
+  set best_loads 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![dict exists $::cone [$inst getName]]} {
+      continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lassign [adder_net [[$inst findITerm Y] getNet]] deeper deeper_loads
+      if {$deeper_loads > $best_loads} {
+        set best $deeper
+        set best_loads $deeper_loads
+      }
+    } else {
+      incr loads
+    }
+  }
+  if {$loads >= $best_loads} {
+    return [list $net $loads]
+  }
+  return [list $best $best_loads]
+}
+
 # Places and masters before the patch
 set before [dict create]
 set flop_count 0
@@ -180,13 +211,18 @@ set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $globa
 global_route -start_incremental
 
 # New cells and nets
-# Patch nets map to database nets: source QN nets for the inputs, new nets elsewhere.
+# Patch nets map to database nets: the nets that fed the A0 adder for the inputs, new nets elsewhere.
 set patch_nets [dict create]
+set buffered 0
 foreach port {lead_inverted trail_inverted lead_res_inverted trail_res_inverted} {
   dict for {bit inst} [dict get $registers $port] {
-    dict set patch_nets "$port\[$bit\]" [[$inst findITerm QN] getNet]
+    set qn_net [[$inst findITerm QN] getNet]
+    set net [lindex [adder_net $qn_net] 0]
+    incr buffered [expr {$net ne $qn_net}]
+    dict set patch_nets "$port\[$bit\]" $net
   }
 }
+puts $report_handle "patch inputs: [expr {[dict size $sources] - $buffered}] on source QN nets, $buffered behind buffers of the cone"
 set touched [lmap net [dict values $patch_nets] {$net getName}]
 set new_nets 0
 set new_cells {}
@@ -474,9 +510,10 @@ puts $report_handle "nets routed again: $rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_b_congestion.rpt
 
 # Detailed route
-# On the routed top the router can stop with DRT-1231 (a pin without access point) on a net far from
-# the patch. That net loses its wires too, and the router starts again. The router keeps the markers
-# of the stopped attempt and reports them again at the end, so they are counted apart.
+# On the routed top the router can stop with DRT-1231 (a pin without access point) on a net that the
+# ECO did not touch, in the A0 trials the scan enable of a flop. That net loses its wires too, and the
+# router starts again. It keeps the markers of the stopped attempt and reports them again at the end,
+# so they are counted apart.
 set_thread_count 4
 set route_log $build_dir/reports/eco_b_route.log
 set attempt 1

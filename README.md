@@ -89,8 +89,11 @@ Open:
 - Revision B0 (issue 10). The ECO patches, model, bench and directed tests
   are done, and both physical ECO scripts and B0 sign-off configurations
   exist. ECO A passed frozen, equiv and the layout checks on the previous A0
-  lane, at 160 cells against the estimate of 120. ECO B is still being tried
-  on the previous A0 top. Neither has been run on the final A0 databases, so
+  lane, at 160 cells against the estimate of 120. ECO B (274 patch cells plus
+  hold buffers, 310 added against about 100) passed frozen, equiv and
+  routing on the previous A0 top, but slowed seven lead/trail sum registers
+  there (worst -19.8 ps); its script now takes each input behind the
+  existing buffer, which is checked only through placement. Neither has been run on the final A0 databases, so
   there is no B0 sign-off run, and `make signoff` cannot pass yet. The
   fault-reaction runs on both revisions' netlists, the B0 hand-off views and
   release 1.0 are open too.
