@@ -99,7 +99,8 @@ $(addprefix fft_lane_b0.routed_view.,$(CORNERS)): fft_lane_b0.routed_view.%:
 fft_lane_b0.routed_views: $(addprefix fft_lane_b0.routed_view.,$(CORNERS))
 
 # Revision B0 of the top: ECO B on the routed A0 top with the B0 lane's views, then its final
-# database and GDS. The ECO runs with four threads, detailed routing too.
+# database and GDS. The ECO runs with four threads, its detailed route with the thread count and cores
+# of the top's other ECO rounds.
 TOP_ECO := build/fft_top_b0
 LANE_B0_VIEWS ?= build/fft_lane_b0/views
 LANE_B0_GDS ?= build/fft_lane_b0/final.gds
@@ -113,10 +114,10 @@ fft_top_b0.eco: fft_top.final fft_lane_b0.final
 	  --log $(TOP_ECO)/logs/eco_b_logic.log \
 	  --inputs eco/eco_b_logic.sv flow/common/platform.tcl flow/fft_top/setup.tcl flow/fft_top/eco_b_synth.tcl \
 	  -- yosys -c flow/fft_top/eco_b_synth.tcl
-	$(TOP_B0_ENV) ECO_BASE_DIR=$(TOP) $(STAGE) --name $@ --outputs $(TOP_ECO)/eco.odb --log $(TOP_ECO)/logs/eco.log \
+	$(TOP_B0_ENV) ECO_BASE_DIR=$(TOP) ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP_ECO)/eco.odb --log $(TOP_ECO)/logs/eco.log \
 	  --inputs $(TOP)/final.odb $(TOP)/final.SS.spef $(TOP)/final.FF.spef $(TOP_B0_LANE_VIEWS) $(TOP_ECO)/eco_b_logic.blif \
 	    $(TOP_SDC) $(TOP_CONSTRAINTS) $(TOP_SESSION) flow/fft_top/routing.tcl flow/fft_top/eco_b.tcl \
-	  -- $(OPENROAD) flow/fft_top/eco_b.tcl
+	  -- taskset -c $(TOP_ROUTE_CORES) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit flow/fft_top/eco_b.tcl
 	cat $(TOP_ECO)/reports/eco_b.txt
 
 fft_top_b0.final: fft_top_b0.eco

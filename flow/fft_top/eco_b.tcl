@@ -495,6 +495,23 @@ foreach inst $new_cells {
     }
   }
 }
+# The scan enable nets go as well. In the trials on the A0 top the router stopped with DRT-1231 (a pin
+# without access point) on scan enable pins of flops far from the patch, and each stop costs a whole
+# restart; routed again from scratch, those pins gave no stop.
+set scan_enable_nets 0
+foreach net [$db_block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE" && [$iterm isInputSignal]} {
+      lappend touched [$net getName]
+      incr scan_enable_nets
+      break
+    }
+  }
+}
+puts $report_handle "scan enable nets routed again: $scan_enable_nets"
 set rerouted 0
 foreach name [lsort -unique $touched] {
   set net [$db_block findNet $name]
@@ -510,11 +527,11 @@ puts $report_handle "nets routed again: $rerouted"
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/reports/eco_b_congestion.rpt
 
 # Detailed route
-# On the routed top the router can stop with DRT-1231 (a pin without access point) on a net that the
-# ECO did not touch, in the A0 trials the scan enable of a flop. That net loses its wires too, and the
-# router starts again. It keeps the markers of the stopped attempt and reports them again at the end,
-# so they are counted apart.
-set_thread_count 4
+# On the routed top the router can still stop with DRT-1231 (a pin without access point) on a net that
+# the ECO did not touch. Every such net loses its wires too, and the router starts again. It keeps the
+# markers of the stopped attempt and reports them again at the end, so they are counted apart. The
+# router runs with the thread count of the top's other ECO rounds, fixed, so that its result repeats.
+set_thread_count $::env(ROUTE_THREADS)
 set route_log $build_dir/reports/eco_b_route.log
 set attempt 1
 set carried 0
@@ -523,21 +540,28 @@ while {[catch {tee -file $route_log [list detailed_route -output_drc $build_dir/
   set handle [open $route_log]
   set log [read $handle]
   close $handle
-  if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin]
-      || [$db_block findInst $inst_name] eq "NULL"} {
+  set stops [regexp -all -inline {DRT-1231\] Pin (\S+)/(\w+) does not have access point} $log]
+  if {$attempt == 5 || ![llength $stops]} {
     error "eco_b: detailed route stopped in attempt $attempt: $message"
   }
   set counts [regexp -all -inline {with (\d+) violations} $log]
   if {[llength $counts]} {
     set carried [lindex $counts end]
   }
-  set net [[[$db_block findInst $inst_name] findITerm $pin] getNet]
-  puts $report_handle "detailed route attempt $attempt: no access point at $inst_name/$pin, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  foreach {match inst_name pin} $stops {
+    set inst [$db_block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco_b: detailed route stopped in attempt $attempt at $inst_name/$pin, which is not in the database"
+    }
+    set net [[$inst findITerm $pin] getNet]
+    puts $report_handle "detailed route attempt $attempt: no access point at $inst_name/$pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   incr attempt
 }
+set_thread_count 4
 if {![design_is_routed]} {
   error "eco_b: the top has unrouted nets"
 }
