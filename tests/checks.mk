@@ -1,6 +1,6 @@
 # Project checks that sign-off does not make
 
-.PHONY: check-x check-fault-path check-vt check-scan-shift check-lane-crossing
+.PHONY: check-x check-fault-path check-vt check-scan-shift check-lane-crossing check-fault-reaction
 
 # These read the synthesized and placed databases unless the sign-off run points them at the final ones.
 FAULT_PATH_STAGE ?= synth
@@ -24,3 +24,26 @@ TOP_DEF ?= build/fft_top/final.def
 check-lane-crossing:
 	python3 flow/scripts/top_wire_over_lanes.py $(TOP_DEF) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(LANE_VIEWS)/fft_lane.lef
+
+# Injected faults through the ring, on any of rtl-a0, rtl-b0, netlist-a0 and netlist-b0
+FAULT_REACTION_RUNS ?= rtl-a0 rtl-b0 netlist-a0 netlist-b0
+
+check-fault-reaction:
+	python3 tests/fault_reaction/run_fault_reaction.py $(FAULT_REACTION_RUNS)
+
+# The same checks on the final databases of revision B0
+# The ECOs add no flop and move no chain, so the A0 stitch summaries describe the B0 chains too.
+check-fault-path-b0:
+	python3 flow/scripts/fault_path_stages.py --lane build/fft_lane_b0/final.v --top build/fft_top_b0/final.v \
+	  --work build/checks/fault_path_b0
+
+check-vt-b0:
+	openroad -python -exit flow/scripts/vt_share.py build/fft_lane_b0/final.odb build/fft_top_b0/final.odb
+
+check-scan-shift-b0:
+	bash tests/scan_shift/check_scan_shift.sh --lane build/fft_lane_b0/final.v --top build/fft_top_b0/final.v \
+	  --work build/checks/scan_shift_b0
+
+check-lane-crossing-b0:
+	python3 flow/scripts/top_wire_over_lanes.py build/fft_top_b0/final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef build/fft_lane_b0/views/fft_lane.lef

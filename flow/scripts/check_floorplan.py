@@ -1,4 +1,4 @@
-"""Floorplan and scan targets of the placed databases, run as openroad -python -exit check_floorplan.py [--final]."""
+"""Floorplan and scan targets of the placed databases, run as openroad -python -exit check_floorplan.py [--final [--revision B0]]."""
 
 import argparse
 import fnmatch
@@ -379,14 +379,19 @@ def channels(database):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--final", action="store_true", help="check the routed final databases in place of the placed ones")
+    parser.add_argument("--revision", choices=["A0", "B0"], default="A0",
+                        help="B0 reads the ECO revision's final databases, and the A0 floorplan that it keeps")
     args = parser.parse_args()
     stage = "final" if args.final else "place"
+    if args.revision == "B0" and not args.final:
+        parser.error("revision B0 has final databases only")
+    suffix = "_b0" if args.revision == "B0" else ""
 
     lane = read_settings("fft_lane")
-    build = Path("build/fft_lane")
+    build = Path(f"build/fft_lane{suffix}")
     floorplan = place = None
     try:
-        floorplan = load(build / "floorplan.odb")
+        floorplan = load(Path("build/fft_lane") / "floorplan.odb")
     except Exception as error:
         report("fft_lane floorplan database", False, f"could not read ({error})")
     try:
@@ -409,7 +414,7 @@ def main():
         run("fft_lane scan chains", chains, place)
 
     # CI runs before the top is placed, but a final check needs both levels.
-    top = Path(f"build/fft_top/{stage}.odb")
+    top = Path(f"build/fft_top{suffix}/{stage}.odb")
     if top.is_file():
         run("fft_top lane channel", channels, load(top))
         run("fft_top routing layers", routing_layers, load(top), read_settings("fft_top"), "fft_top")

@@ -78,8 +78,8 @@ def pin_boxes(bterms):
     return found
 
 
-if len(sys.argv) != 2:
-    sys.exit("usage: top_check_floorplan.py DATABASE")
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: top_check_floorplan.py DATABASE [MOUTH_REPORT]")
 database = Path(sys.argv[1])
 if not database.is_file():
     sys.exit(f"FAIL read: {database} is missing")
@@ -134,7 +134,8 @@ check("lane status", all(lane.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"
       " ".join(lane.getPlacementStatus() for lane in lanes))
 
 # Mouth of the channel, from the floorplan's report
-mouth_report = database.parent / "reports" / "floorplan_mouth.txt"
+# Revision B0 keeps the A0 floorplan, so its check names the A0 report.
+mouth_report = Path(sys.argv[2]) if len(sys.argv) == 3 else database.parent / "reports" / "floorplan_mouth.txt"
 if mouth_report.is_file():
     figures = {}
     for line in mouth_report.read_text().splitlines():
