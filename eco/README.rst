@@ -132,5 +132,32 @@ kept setup at +19.1 ps and hold at +25.0 ps at SS and +6.0 ps at FF. Sign-off
 ``frozen``, ``equiv`` (all 4,785 registers equal to the B0 synthesis),
 ``rtl``, ``routing``, ``slack``, ``drc`` and ``lvs`` passed there; the A0
 netlist against the same B0 synthesis fails ``equiv`` on exactly 96
-registers. On the rebuilt A0 lane the script found the same 32 roundings and
-160 cells; its run there to a signed-off B0 database is open.
+registers. On the final A0 lane (signed off at ``85f45aa``) it found the same
+32 roundings, added the same 160 cells, moved none and routed to 0 markers in
+42 minutes at four threads, and the B0 lane reads SIGNOFF PASS
+(``runs/eco_b0.rst``).
+
+Physical ECO B
+--------------
+
+``make fft_top_b0.final`` takes the A0 top's final database and the B0 lane's
+views. No tool computes a functional patch, so ``eco/eco_b_logic.sv`` states
+the new noise select alone, between the training-sum registers and the noise
+registers, and ``flow/fft_top/eco_b_synth.tcl`` maps it with the flow's
+synthesis settings. ``flow/fft_top/eco_b.tcl`` then finds the 88 source
+registers and the 45 noise registers by name, checks that the A0 noise
+register's fan-in cone starts on exactly those sources, connects the mapped
+patch in the cone's place and removes the A0 cells that drive nothing
+afterwards. Each patch input is taken from the net of its source that fed
+most of the A0 adder, behind an existing buffer where there is one, so that
+the QN nets that also feed the window's running sums keep their loads. New
+cells are placed at the centre of their nets with every A0 cell locked, and
+the changed nets and the scan enable nets are routed again.
+
+On the final A0 top (``a607ef8``) the patch is 274 cells, and 248 cells of
+the A0 adder go, so the top gains 26 cells net. Against the requirements'
+estimate of about 100 gates the patch is large, because the select is a
+42-bit comparator and a 42-bit multiplexer, with a two-bit one for the
+residue, at the full width of the training sums. It adds no flop.
+The ECO routed to 0 markers in 25 minutes, needed no hold buffer, and the
+B0 top reads SIGNOFF PASS (``runs/eco_b0.rst``).

@@ -41,8 +41,8 @@ fft_lane_b0.synth: $(ECO_TREE)/ready
 	  -- yosys -c flow/common/synth.tcl
 	python3 flow/scripts/cell_count.py $(LANE_B0)/synth.v | tee $(LANE_B0)/reports/synth_cells.txt
 
-# The top takes the A0 lane's views, because ECO A changes no lane pin.
-fft_top_b0.synth: $(ECO_TREE)/ready
+# The top takes the A0 lane's routed views, because ECO A changes no lane pin.
+fft_top_b0.synth: $(ECO_TREE)/ready fft_lane.final
 	@mkdir -p $(TOP_B0)/logs
 	cd $(ECO_TREE) && BLOCK=fft_top BUILD_DIR=$(TOP_B0) LANE_VIEWS=$(CURDIR)/$(LANE_VIEWS) $(STAGE) --name $@ \
 	  --outputs $(TOP_B0)/synth.v --log $(TOP_B0)/logs/synth.log \

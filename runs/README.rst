@@ -203,6 +203,26 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 0 router markers
      - 124,015 box, 28,903 cells
      - top_channel.rst
+   * - lane B0, ECO A on the final A0 lane
+     - ``4e545e5``
+     - ECO, final, GDS, routed views, whole sign-off run: SIGNOFF PASS
+     - +19.1 (FF +211.4)
+     - 0
+     - +25.0 (FF +6.0)
+     - 0
+     - 0 router markers
+     - 160 cells added, 0 moved
+     - eco_b0.rst
+   * - top B0, ECO B on the final A0 top
+     - ``4e545e5``
+     - ECO, final, GDS, whole sign-off run: SIGNOFF PASS
+     - +8.8 (FF +205.1)
+     - 0
+     - +10.3 (FF +8.0)
+     - 0
+     - 0 router markers
+     - 274 cells added, 248 removed, 0 moved
+     - eco_b0.rst
    * - sign-off, function and early
      - ``dcbb974`` to ``86ad1f2``
      - lock, design, bench, mutants, early

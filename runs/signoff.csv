@@ -16,6 +16,24 @@ fft_lane,setup_slack_ns,0.019012
 fft_lane,synth_cells,48493
 fft_lane,timed_endpoints,19560
 fft_lane,wire_length_um,251514
+fft_lane_b0,bench_cube_gap_cycles,1279
+fft_lane_b0,bench_cube_range_bin_cycles,1024
+fft_lane_b0,bench_drain_cycles,536
+fft_lane_b0,bench_dummy_frames,1
+fft_lane_b0,bench_range_bin_cycles,1024
+fft_lane_b0,cell_area_um2,6613.4
+fft_lane_b0,core_area_um2,16250.3
+fft_lane_b0,die_area_um2,16838.9
+fft_lane_b0,excepted_endpoints,8
+fft_lane_b0,exceptions,4
+fft_lane_b0,hold_slack_ns,0.005957
+fft_lane_b0,moved_fraction,0
+fft_lane_b0,period_ns,0.943
+fft_lane_b0,power_mw,50.7705
+fft_lane_b0,setup_slack_ns,0.019131
+fft_lane_b0,synth_cells,48897
+fft_lane_b0,timed_endpoints,19560
+fft_lane_b0,wire_length_um,252415
 fft_top,bench_cube_gap_cycles,1279
 fft_top,bench_cube_range_bin_cycles,1024
 fft_top,bench_drain_cycles,536
@@ -34,3 +52,22 @@ fft_top,setup_slack_ns,0.008644
 fft_top,synth_cells,22189
 fft_top,timed_endpoints,19518
 fft_top,wire_length_um,232214
+fft_top_b0,bench_cube_gap_cycles,1279
+fft_top_b0,bench_cube_range_bin_cycles,1024
+fft_top_b0,bench_drain_cycles,536
+fft_top_b0,bench_dummy_frames,1
+fft_top_b0,bench_range_bin_cycles,1024
+fft_top_b0,cell_area_um2,3881.81
+fft_top_b0,core_area_um2,122479
+fft_top_b0,die_area_um2,124015
+fft_top_b0,excepted_endpoints,672
+fft_top_b0,exceptions,10
+fft_top_b0,hold_slack_ns,0.000934
+fft_top_b0,max_delays_ns,0.943
+fft_top_b0,moved_share,0
+fft_top_b0,period_ns,0.943
+fft_top_b0,power_mw,262.173
+fft_top_b0,setup_slack_ns,0.008786
+fft_top_b0,synth_cells,22470
+fft_top_b0,timed_endpoints,19516
+fft_top_b0,wire_length_um,233397

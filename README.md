@@ -31,48 +31,51 @@ once the lanes are out of reset.
 
 ## Targets and results
 
-Revision A0 is signed off at both levels. The lane's whole sign-off run on
-its rebuilt routed database reads SIGNOFF PASS (at `85f45aa`), and so does the
-top's on the floorplan of the specification's Floorplan section, with the
-four lanes two by two around one channel (at `a607ef8`, `runs/top_channel.rst`).
-Flat timing across the levels passes. Revision B0 is not signed off.
-Figures come from the commits and runs named beside them.
+Both revisions are signed off at both levels. Revision A0 is the frozen
+design: the lane's whole sign-off run reads SIGNOFF PASS at `85f45aa`, and
+the top's at `a607ef8`, on the floorplan of the specification's Floorplan
+section (`runs/top_channel.rst`). Revision B0 adds ECO A to the lane and
+ECO B to the top, each as a script on the final A0 database of its level,
+and both B0 runs read SIGNOFF PASS at `4e545e5` (`runs/eco_b0.rst`). Flat
+timing across the levels passes for both. Release 1.0, a whole `make
+signoff` from a clean checkout, has not been run yet, so these databases
+come from the build folder (see below). Figures come from the commits and
+runs named beside them.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps; top +8.6 ps | runs/lane_route.rst, runs/top_channel.rst |
-| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (flat: +10.3 ps SS, +6.3 ps FF) | runs/lane_route.rst, runs/top_channel.rst |
-| flat timing across the levels | WNS >= 0 at every corner and mode | passes in both modes at SS and FF: func setup +8.6 ps at SS, hold +10.3 ps at SS and +6.3 ps at FF; +6.3 ps through a lane's pins (at `a607ef8`) | `make check-flat-timing`, runs/top_channel.rst |
-| sign-off | SIGNOFF PASS at every level | lane: PASS (29 groups); top: PASS (29 groups, at `a607ef8`) | runs/lane_route.rst, runs/top_channel.rst |
-| outline | lane 16,840 um2, top box 125,000 um2 (locked goals) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | runs/top_channel.rst |
-| channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | runs/top_channel.rst |
-| notch of the L | about 30% of the box | 30.0% | runs/top_channel.rst |
-| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | runs/top_channel.rst |
-| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes (`make check-lane-crossing`) | runs/top_channel.rst |
-| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | bench `workload`, `cubes` |
-| fault reaction | within 6 cycles | worst 4 register stages from a lane checker, 3 from a top checker | `make check-fault-path` |
-| SLVT share | at most 25% of cells | lane routed 1.2%; top routed 0.7% (28,903 cells) | runs/lane_route.rst |
-| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (at `a607ef8`) | runs/lane_route.rst, runs/top_channel.rst |
-| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262 mW with its four lanes | runs/signoff.csv |
-| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | doc/specification.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | the whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 (the survivor cannot be isolated at the ports, `tb/README.rst`) | whole sign-off runs |
-| ECO A and B (revision B0) | about 120 gates; about 100 gates and up to 4 flops | RTL patches, model and bench done; ECO A scripted: 160 cells, 0 moved, frozen and equiv pass on the previous A0 lane; ECO B scripted, not yet signed off | eco/README.rst, tb/README.rst |
+| target | specification | A0 | B0 | run |
+|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups) | lane PASS (29 groups), top PASS (30 groups) | runs/signoff.csv |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps | lane +19.1 ps, top +8.8 ps | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst |
+| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner | as above |
+| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF | `make check-flat-timing`, `make check-flat-timing-b0` |
+| ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop | eco/README.rst |
+| ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) | runs/eco_b0.rst |
+| equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | runs/eco_b0.rst |
+| fault reaction | within 6 cycles of the checked result's register | worst 4 register stages from a lane checker, 3 from a top checker | the same | `make check-fault-path`, `make check-fault-path-b0` |
+| outline | lane 16,840 um2, top box 125,000 um2 (locked goals) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | runs/top_channel.rst |
+| channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | runs/top_channel.rst |
+| notch of the L | about 30% of the box | 30.0% | the same | runs/top_channel.rst |
+| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | runs/top_channel.rst |
+| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | `make check-lane-crossing`, `make check-lane-crossing-b0` |
+| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | bench `workload`, `cubes` |
+| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | `make check-vt`, `make check-vt-b0` |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS | runs/signoff.csv |
+| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes | lane 50.8 mW; top 262.2 mW | runs/signoff.csv |
+| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | doc/specification.rst, eco/README.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | the whole sign-off runs |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | whole sign-off runs; the survivor is in `tb/README.rst` |
 
 ## What is closed and what is open
 
 Closed: the specification, interface, integration notes and design review
 (`doc/`, with the rows F1 to F3 of the floorplan review), the bit-exact model
 (`model/`, with revision B0), the full RTL at `BF_WIDTH` 17 (`rtl/`), the
-ECO patches (`eco/`), the testbench with its runs and cases (`tb/`,
+ECO patches and scripts (`eco/`, `flow/fft_lane/eco_a.tcl`,
+`flow/fft_top/eco_b.tcl`), the testbench with its runs and cases (`tb/`,
 `tests/cases/`), constraints for both levels and modes (`constraints/`), and
-the flow of both levels to GDS (`flow/`, `Makefile`). The lane is rebuilt
-from committed scripts with one-row register-file vias, and `make
-fft_lane.final` from an empty build folder reproduces the database that
-reads SIGNOFF PASS. The top stands on the new floorplan: the lanes' abstract
-blocks M1 to M6, no top wire runs inside a lane, global routing has no
-overflow, the timing ECO completes as scripted stages, and `M4.W.3`, the
-port-register skew and the static drop pass.
+the flow of both levels and both revisions to GDS (`flow/`, `Makefile`).
+Both levels of both revisions read SIGNOFF PASS, and `make handoff` copies
+the views of both revisions with their manifests (`doc/integration.rst`).
 
 The project's own checks, each seen to fail on a bad input, are the
 four-state outputs after reset (`make check-x`), the fault-path stages
@@ -81,22 +84,28 @@ through all 24 chains in both clocks (`make check-scan-shift`), the floorplan
 targets (`flow/scripts/check_floorplan.py`, `flow/scripts/top_check_floorplan.py`,
 with the mouth's nets against the router's tracks), the top's wire inside
 the lanes (`make check-lane-crossing`) and flat timing across the levels
-(`make check-flat-timing`). Static IR drop is judged by the sign-off command
-itself; `flow/scripts/drop_probe.tcl` is only an estimate.
+(`make check-flat-timing`). Each has a `-b0` target on the B0 databases, and
+all pass on both revisions (`runs/eco_b0.rst`). Static IR drop is judged by
+the sign-off command itself; `flow/scripts/drop_probe.tcl` is only an
+estimate.
 
 Open:
 
-- Revision B0 (issue 10). The ECO patches, model, bench and directed tests
-  are done, and both physical ECO scripts and B0 sign-off configurations
-  exist. ECO A passed frozen, equiv and the layout checks on the previous A0
-  lane, at 160 cells against the estimate of 120. ECO B (274 patch cells plus
-  hold buffers, 310 added against about 100) passed frozen, equiv and
-  routing on the previous A0 top, but slowed seven lead/trail sum registers
-  there (worst -19.8 ps); its script now takes each input behind the
-  existing buffer, which is checked only through placement. Neither has been run on the final A0 databases, so
-  there is no B0 sign-off run, and `make signoff` cannot pass yet. The
-  fault-reaction runs on both revisions' netlists, the B0 hand-off views and
-  release 1.0 are open too.
+- Release 1.0. `make signoff` from a clean checkout has not been run since
+  it covers both revisions, so there is no `v1.0` tag. The figures above come
+  from databases of the build folder, built by the committed make targets
+  stage by stage; `make fft_lane.final` from an empty folder was seen to
+  reproduce the lane, and the top and the B0 stages have run only on
+  inputs kept from earlier stages. We expect the whole run to take about
+  five hours with two jobs.
+- The fault-reaction bound is counted structurally on both revisions'
+  final netlists (worst 4 register stages against 6). Injection runs that
+  time each checker class on the RTL and the final netlists of both
+  revisions are not yet in.
+- ECO sizes. ECO A is 160 cells against about 120, since synthesis folded
+  the A0 increment into the residue logic and the patch must undo it. ECO
+  B's patch is 274 cells against about 100 gates, a full-width 42-bit
+  compare and select (`eco/README.rst`).
 - ECO B's comparator is covered by no residue check: a wrong comparison
   selects a value and residue that agree (`eco/README.rst`).
 - The port budgets' reference register. On the same database and parasitics
@@ -105,14 +114,12 @@ Open:
   covers the difference with 45 ps of extra hold uncertainty on the 721 input
   port registers (190 hold buffers), and its setup rounds read the
   `det_ready` paths some 30 ps worse than sign-off does.
-- One mutant at the top survives (29 of 30 caught): a lane rounding check
-  whose twin on the same injection bit always fires with it, so no test at
-  the ports can isolate it (`tb/README.rst`).
+- One mutant at the top survives (29 of 30 caught) in both revisions: a lane
+  rounding check whose twin on the same injection bit always fires with it,
+  so no test at the ports can isolate it (`tb/README.rst`).
 - The lane is about twice the planned size (`runs/lane_synthesis.rst`).
 - The three one-corner ECO scripts of the top (`corner_eco.tcl`,
   `hold_eco.tcl`, `slew_eco.tcl`) repeat the same session set-up.
-
-## Building and testing
 
 ## Building and testing
 
@@ -129,10 +136,14 @@ an empty home folder, on a machine busy with routing runs; the commits after
 it change records, documents, the top's ECO stages after detailed routing
 and `signoff/pending`, none of which `make ci` runs.
 
-`make signoff` rebuilds every level to GDS, runs `signoff` on each and every
-own check, and passes only when each level reads SIGNOFF PASS. `make handoff`
-copies the GDS, LEF, Liberty, netlists, SPEF and SDC with a manifest into
-`build/handoff/`. Single stages are `make fft_lane.synth` to
+`make signoff` rebuilds both revisions to GDS, runs `signoff` on the four
+configurations, every own check on both revisions and the hand-off copy, and
+passes only when each level reads SIGNOFF PASS and every check passes. It is
+one make with two jobs (`SIGNOFF_JOBS`), so that the lane's and the top's
+stages, the ECOs and the sign-off runs overlap where their inputs allow, and
+`build/signoff_run/summary.txt` lists every step with its time and verdict.
+`make handoff` copies the GDS, LEF, Liberty, netlists, SPEF and SDC of both
+revisions with a manifest into `build/handoff/A0/` and `build/handoff/B0/`. Single stages are `make fft_lane.synth` to
 `fft_lane.final` (through `fft_lane.groute`, `fft_lane.route`,
 `fft_lane.timing_eco` and `fft_lane.timing_eco2`) and `fft_top.synth` to
 `fft_top.final` (through `fft_top.route`, the timing ECO `fft_top.timing_eco`,
