@@ -116,8 +116,7 @@ Own checks on B0
 ----------------
 
 Run on the B0 final databases with the targets of ``tests/checks.mk`` and
-``flow/signoff.mk`` at ``3f6966c``, the floorplan check with the A0 mouth
-report that the commit after it passes to it:
+``flow/signoff.mk`` at ``3f6966c``:
 
 .. list-table::
    :header-rows: 1
