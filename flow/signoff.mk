@@ -23,7 +23,7 @@ RELEASE_CHECKS := check-x check-fault-path check-vt check-scan-shift check-flat-
   check-lane-crossing
 RELEASE_CHECKS_B0 := check-fault-path-b0 check-vt-b0 check-scan-shift-b0 check-flat-timing-b0 check-floorplan-final-b0 \
   check-lane-crossing-b0
-RELEASE_STEPS := $(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS) $(RELEASE_CHECKS_B0) handoff
+RELEASE_STEPS := $(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS) $(RELEASE_CHECKS_B0) check-fault-reaction handoff
 A0_FINALS := fft_lane.final $(TOP_FINAL_TARGET)
 
 .PHONY: release-steps release-step-names $(addprefix release-,$(RELEASE_STEPS))
@@ -55,6 +55,11 @@ release-check-fault-path:
 release-check-scan-shift:
 	@mkdir -p $(RELEASE)
 	$(RELEASE_STEP) check-scan-shift $(MAKE) check-scan-shift SCAN_SHIFT_NETLIST=build/fft_lane/final.v
+
+# Injection runs on the RTL and the final netlists of both revisions
+release-check-fault-reaction: eco-rtl $(A0_FINALS) fft_lane_b0.final fft_top_b0.final
+	@mkdir -p $(RELEASE)
+	$(RELEASE_STEP) check-fault-reaction $(MAKE) check-fault-reaction
 
 # The copies are made here without the handoff targets, whose sub-make would look at the finals
 # again while other steps read them.

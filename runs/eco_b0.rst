@@ -133,6 +133,10 @@ Run on the B0 final databases with the targets of ``tests/checks.mk`` and
      - PASS, func SS setup +8.8 ps, hold +10.3 ps at SS and +6.4 ps at FF
    * - ``check-lane-crossing-b0``
      - PASS, 0 um of top wire on M1 to M6 inside the lanes
+   * - ``check-fault-reaction``
+     - PASS, injected into every checker class through the ring, 4 cycles
+       from a lane checker and 3 from a top checker, on the RTL and the
+       final netlists of A0 and B0 (``tests/fault_reaction/README.rst``)
    * - ``check-floorplan-final-b0``
      - PASS, with the A0 floorplan's mouth report, which B0 keeps
 

@@ -1,6 +1,7 @@
 # Project checks that sign-off does not make
 
-.PHONY: check-x check-fault-path check-vt check-scan-shift check-lane-crossing check-fault-reaction
+.PHONY: check-x check-fault-path check-vt check-scan-shift check-lane-crossing check-fault-reaction \
+  check-fault-path-b0 check-vt-b0 check-scan-shift-b0 check-lane-crossing-b0
 
 # These read the synthesized and placed databases unless the sign-off run points them at the final ones.
 FAULT_PATH_STAGE ?= synth

@@ -51,7 +51,7 @@ runs named beside them.
 | ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop | eco/README.rst |
 | ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) | runs/eco_b0.rst |
 | equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | runs/eco_b0.rst |
-| fault reaction | within 6 cycles of the checked result's register | worst 4 register stages from a lane checker, 3 from a top checker | the same | `make check-fault-path`, `make check-fault-path-b0` |
+| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker, on the RTL and the final netlists; worst 4 register stages in the netlists | the same | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0` |
 | outline | lane 16,840 um2, top box 125,000 um2 (locked goals) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | runs/top_channel.rst |
 | channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | runs/top_channel.rst |
 | notch of the L | about 30% of the box | 30.0% | the same | runs/top_channel.rst |
@@ -84,7 +84,9 @@ through all 24 chains in both clocks (`make check-scan-shift`), the floorplan
 targets (`flow/scripts/check_floorplan.py`, `flow/scripts/top_check_floorplan.py`,
 with the mouth's nets against the router's tracks), the top's wire inside
 the lanes (`make check-lane-crossing`) and flat timing across the levels
-(`make check-flat-timing`). Each has a `-b0` target on the B0 databases, and
+(`make check-flat-timing`), and the injection runs that time the fault
+reaction of every checker class on the RTL and the final netlists of both
+revisions (`make check-fault-reaction`). The others have a `-b0` target on the B0 databases, and
 all pass on both revisions (`runs/eco_b0.rst`). Static IR drop is judged by
 the sign-off command itself; `flow/scripts/drop_probe.tcl` is only an
 estimate.
@@ -98,10 +100,12 @@ Open:
   reproduce the lane, and the top and the B0 stages have run only on
   inputs kept from earlier stages. We expect the whole run to take about
   five hours with two jobs.
-- The fault-reaction bound is counted structurally on both revisions'
-  final netlists (worst 4 register stages against 6). Injection runs that
-  time each checker class on the RTL and the final netlists of both
-  revisions are not yet in.
+- The injection runs (`tests/fault_reaction/README.rst`) start the netlists
+  from all-zero flops and memories, since X from the uninitialized delay
+  memories stays in the butterfly loops of a four-state gate simulation. At
+  the top, an injection goes to the first checker of its class that loads,
+  so two top checkers can never take one, and the CFAR noise and product
+  checks that ECO B touches were not hit by the injection runs.
 - ECO sizes. ECO A is 160 cells against about 120, since synthesis folded
   the A0 increment into the residue logic and the patch must undo it. ECO
   B's patch is 274 cells against about 100 gates, a full-width 42-bit
