@@ -244,8 +244,8 @@ FF session, on sign-off's own database and parasitics, took
 ``u_bank_memory.read_register[0]`` (318.7 ps) as the register nearest the
 mean clock arrival, while sign-off took ``u_cfar_threshold.partial[45]``
 (287.4 ps), so our session read +25.5 ps of hold on the cube inputs where
-sign-off read -5.8 ps. Why the two sessions find different means is not
-found; both source the same SDC and helper. The hold round
+sign-off read -5.8 ps. The cause was found later (see the end of this
+record). The hold round
 (``flow/fft_top/hold_eco.tcl``) therefore gives the 721 input port registers
 45 ps of hold uncertainty and repairs hold with a 5 ps margin: 190 hold
 buffers, 0 markers after routing.
@@ -324,3 +324,20 @@ for drc, and the lane's own drc 38 of 190.
 ``make check-scan-shift`` on the final netlists of both levels passes: all
 24 chains shift their pattern with the expected lengths and polarities, 23
 on ``clk`` and chain 23 on ``ring_clk`` (247 s).
+
+The reference register, found later
+-----------------------------------
+
+``at_mean_arrival`` picks its register when the SDC is sourced, from the
+parasitics loaded at that moment. Our one-corner sessions read the SDC
+before the SPEF, so the register was picked on no wire parasitics at all.
+Sign-off reads its parasitics first. On the final A0 top at FF (mode
+``func``), a session that reads the SDC first picks
+``u_bank_memory.read_register[0]`` at a mean of 220.3 ps, and one that
+reads the SPEF first picks ``u_cfar_threshold.partial[89]`` at 306.9 ps,
+which is sign-off's choice. The fix is to read the SPEF ahead of the SDC in
+the ECO rounds. Those scripts belong to A0's signed-off database, and
+changing them would rerun every round after them, so they stay as they are
+and keep the 45 ps of extra hold uncertainty on the input port registers,
+which covers either choice.
+

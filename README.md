@@ -112,12 +112,14 @@ Open:
   compare and select (`eco/README.rst`).
 - ECO B's comparator is covered by no residue check: a wrong comparison
   selects a value and residue that agree (`eco/README.rst`).
-- The port budgets' reference register. On the same database and parasitics
-  our one-corner timing sessions take a register 31 ps later at FF than
-  sign-off's own session does, for a reason not found. The top's hold round
-  covers the difference with 45 ps of extra hold uncertainty on the 721 input
-  port registers (190 hold buffers), and its setup rounds read the
-  `det_ready` paths some 30 ps worse than sign-off does.
+- The port budgets' reference register. Our one-corner ECO rounds at the
+  top read the SDC before the parasitics, so `at_mean_arrival` picks its
+  register on no wire parasitics, one 31 ps later at FF than sign-off's
+  (`runs/top_channel.rst`). The fix, reading the SPEF first, would rerun
+  every A0 round after it, so the hold round keeps its 45 ps of extra hold
+  uncertainty on the 721 input port registers (190 hold buffers), and the
+  setup rounds read the `det_ready` paths some 30 ps worse than sign-off
+  does.
 - One mutant at the top survives (29 of 30 caught) in both revisions: a lane
   rounding check whose twin on the same injection bit always fires with it,
   so no test at the ports can isolate it (`tb/README.rst`).
