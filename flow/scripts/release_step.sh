@@ -13,7 +13,10 @@ status=PASS
 verdict=
 if [ "$1" = signoff ]; then
   verdict=$(grep -E '^SIGNOFF [A-Z]+' "$logs/$name.log" | tail -n 1)
-  [ "$verdict" = "SIGNOFF PASS" ] || status=FAIL
+  case "$verdict" in
+    "SIGNOFF PASS "*) ;;
+    *) status=FAIL ;;
+  esac
 fi
 printf '%-7s %-24s %4d min  %s\n' "$status" "$name" $(((SECONDS - start) / 60)) "$verdict" > "$logs/$name.status"
 [ "$status" = PASS ]

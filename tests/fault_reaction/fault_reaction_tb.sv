@@ -14,8 +14,12 @@ module fault_reaction_tb;
   localparam int SHOW_BOUND = 64;
   localparam int CLEAR_BOUND = 400;
   localparam int RING_BOUND = 20;
+  localparam int PASS_BOUND = 1500;
+  localparam int NOISE_CHECKER = 13;
 
   localparam logic [2:0] NODE_CONTROL = 3'd0;
+  localparam logic [3:0] REG_GUARD = 4'd0;
+  localparam logic [3:0] REG_TRAIN = 4'd1;
   localparam logic [3:0] REG_INJECT = 4'd4;
   localparam logic [3:0] REG_FAULT_CLEAR = 4'd5;
 
@@ -50,11 +54,23 @@ module fault_reaction_tb;
   logic rst_n = 1'b0;
   logic ring_rst_n = 1'b0;
 
+  int ring_stretch = 0;
+
   always #0.5 clk = ~clk;
 
+  // A nonzero ring_stretch lengthens the next high phase of ring_clk by that
+  // many ns, which moves every later ring edge by whole core cycles. The ring
+  // is asynchronous, so this is a legal ring clock, and it lets a write reach
+  // the core in a chosen cycle.
   initial begin
     #3.3;
-    forever #5.0 ring_clk = ~ring_clk;
+    forever begin
+      #5.0 ring_clk = ~ring_clk;
+      if (ring_clk && ring_stretch > 0) begin
+        #(ring_stretch);
+        ring_stretch = 0;
+      end
+    end
   end
 
   // Ports
@@ -127,6 +143,7 @@ module fault_reaction_tb;
   wire [LANES*LANE_CLASSES-1:0] lane_checked_rtl;
   wire [TOP_GROUPS-1:0] top_armed_raw;
   wire [TOP_CHECKERS-1:0] top_injected_raw;
+  wire cfar_arrive_raw;
 
   `include "fault_reaction_events.svh"
 
@@ -135,13 +152,16 @@ module fault_reaction_tb;
   logic [LANES*LANE_CLASSES-1:0] lane_armed_idle = '0;
   logic [TOP_GROUPS-1:0] top_armed_idle = '0;
   logic [TOP_CHECKERS-1:0] top_injected_idle = '0;
+  logic cfar_arrive_idle = 1'b0;
   wire [LANES*LANE_CLASSES-1:0] lane_armed = lane_armed_raw ^ lane_armed_idle;
   wire [TOP_GROUPS-1:0] top_armed = top_armed_raw ^ top_armed_idle;
   wire [TOP_CHECKERS-1:0] top_injected = top_injected_raw ^ top_injected_idle;
+  wire cfar_arrive = cfar_arrive_raw ^ cfar_arrive_idle;
 
   // Run state
   int bound = 6;
   int targets = 5'h1F;
+  bit product = 1'b0;
   int cycle = 0;
   bit failed = 1'b0;
   bit monitor_on = 1'b0;
@@ -221,15 +241,28 @@ module fault_reaction_tb;
   logic [LANES*LANE_CLASSES-1:0] lane_checked_before = '0;
   logic [TOP_GROUPS-1:0] top_armed_before = '0;
   logic [7:0] fault_before = '0;
+  logic cfar_arrive_before = 1'b0;
 
   bit pending [8];
   int pending_start [8];
   int pending_lane [8];
+  int pending_tail [8];
   string pending_source [8];
   int lane_cycles [LANES][LANE_CLASSES];
   int top_cycles [TOP_GROUPS];
   string top_checker [TOP_GROUPS];
+  int top_rise [TOP_GROUPS];
   int worst = 0;
+
+  // CFAR tail injections (0 noise, 1 product), armed in the last cycles of a pass
+  int tail_index = -1;
+  int tail_cycles [2] = '{-1, -1};
+
+  // CFAR passes, seen as runs of word arrivals
+  int passes = 0;
+  int pass_first = 0;
+  int pass_words = 0;
+  int pass_reads = 0;
 
   initial begin
     for (int k = 0; k < LANES; k++) begin
@@ -242,11 +275,13 @@ module fault_reaction_tb;
     for (int g = 0; g < TOP_GROUPS; g++) begin
       top_cycles[g] = -1;
       top_checker[g] = "";
+      top_rise[g] = -1;
     end
     for (int b = 0; b < 8; b++) begin
       pending[b] = 1'b0;
       pending_start[b] = 0;
       pending_lane[b] = -1;
+      pending_tail[b] = -1;
       pending_source[b] = "";
     end
   end
@@ -261,6 +296,7 @@ module fault_reaction_tb;
     pending[fault_bit] = 1'b1;
     pending_start[fault_bit] = start;
     pending_lane[fault_bit] = lane;
+    pending_tail[fault_bit] = tail_index;
     pending_source[fault_bit] = source;
   endtask
 
@@ -269,7 +305,8 @@ module fault_reaction_tb;
 
     cycle = cycle + 1;
     if (monitor_on) begin
-      if ($isunknown(fault_code) || $isunknown(lane_armed) || $isunknown(top_armed) || $isunknown(top_injected)) begin
+      if ($isunknown(fault_code) || $isunknown(lane_armed) || $isunknown(top_armed) || $isunknown(top_injected) ||
+          $isunknown(cfar_arrive)) begin
         fail($sformatf("unknown level: fault_code %b", fault_code));
       end
 
@@ -293,8 +330,24 @@ module fault_reaction_tb;
         end
       end
 
+      // CFAR pass, which must read its words without a gap
+      if (cfar_arrive && !cfar_arrive_before) begin
+        passes = passes + 1;
+        pass_first = cycle;
+        pass_words = 0;
+      end
+      if (cfar_arrive) begin
+        pass_words = pass_words + 1;
+      end
+      if (!cfar_arrive && cfar_arrive_before && pass_reads > 0 && pass_words != pass_reads) begin
+        fail($sformatf("CFAR pass from cycle %0d read %0d words in a row, %0d expected", pass_first, pass_words, pass_reads));
+      end
+
       // Top: the injected register of one checker, as armed clears
       for (int g = 0; g < TOP_GROUPS; g++) begin
+        if (top_armed[g] && !top_armed_before[g]) begin
+          top_rise[g] = cycle;
+        end
         found = -1;
         for (int n = group_first(g); n <= group_last(g); n++) begin
           if (top_injected[n]) begin
@@ -307,7 +360,13 @@ module fault_reaction_tb;
         if ((found >= 0) != (top_armed_before[g] && !top_armed[g])) begin
           fail($sformatf("top class %0d: injected register and armed flag disagree", top_class(g)));
         end
-        if (found >= 0) begin
+        if (found >= 0 && g == TOP_GROUPS - 1 && tail_index >= 0) begin
+          if (found != NOISE_CHECKER + tail_index) begin
+            fail($sformatf("class 7 injection timed for %s taken by %s", checker_name[NOISE_CHECKER + tail_index],
+                           checker_name[found]));
+          end
+          start_measurement(top_class(g), cycle, -1, $sformatf("top class %0d at %s", top_class(g), checker_name[found]));
+        end else if (found >= 0) begin
           top_checker[g] = checker_name[found];
           start_measurement(top_class(g), cycle, -1, $sformatf("top class %0d", top_class(g)));
         end
@@ -332,11 +391,14 @@ module fault_reaction_tb;
     lane_checked_before = lane_checked_rtl;
     top_armed_before = top_armed;
     fault_before = fault_code;
+    cfar_arrive_before = cfar_arrive;
   end
 
   task automatic record(input int fault_bit, input int cycles);
     if (pending_lane[fault_bit] >= 0) begin
       lane_cycles[pending_lane[fault_bit]][fault_bit] = cycles;
+    end else if (pending_tail[fault_bit] >= 0) begin
+      tail_cycles[pending_tail[fault_bit]] = cycles;
     end else begin
       for (int g = 0; g < TOP_GROUPS; g++) begin
         if (top_class(g) == fault_bit) begin
@@ -366,6 +428,11 @@ module fault_reaction_tb;
         end
       end
     end
+    for (int t = 0; t < 2; t++) begin
+      if (targets[TOP_TARGET] && (t == 0 || product)) begin
+        $display("FAULT REACTION top class 7: %0s (%0s)", cycles_text(tail_cycles[t]), checker_name[NOISE_CHECKER + t]);
+      end
+    end
     $display("fault reaction: %0d core cycles, %0d detections, detection sum %016x", cycle, detections, detection_sum);
   endtask
 
@@ -381,12 +448,15 @@ module fault_reaction_tb;
 
   // Register ring, driven and sampled on the falling edge of ring_clk
   // One command at a time, so the next returning word is its reply.
+  int ring_sent = 0;
+
   task automatic ring_access(input logic [31:0] command, output logic [31:0] response);
     int waited;
 
     @(negedge ring_clk);
     ring_in_valid = 1'b1;
     ring_in_data = command;
+    ring_sent = cycle;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -421,8 +491,62 @@ module fault_reaction_tb;
     end
   endtask
 
+  task automatic control_read(input logic [3:0] register, output logic [15:0] data);
+    logic [31:0] command;
+    logic [31:0] response;
+
+    command = {1'b0, NODE_CONTROL, register, 8'd0, 16'd0};
+    ring_access(command, response);
+    if (response[31:16] !== (command[31:16] | 16'h0001)) begin
+      fail($sformatf("ring read %08x answered %08x", command, response));
+    end
+    data = response[15:0];
+  endtask
+
   task automatic arm(input int target, input int fault_class);
     control_write(REG_INJECT, 16'(8'h80 | (target << 4) | fault_class));
+  endtask
+
+  // Words read by a CFAR pass, 256 bins and G + T on either side
+  task automatic read_pass_length();
+    logic [15:0] guard;
+    logic [15:0] train;
+
+    control_read(REG_GUARD, guard);
+    control_read(REG_TRAIN, train);
+    pass_reads = 256 + 2 * (int'(guard[1:0]) + ((train[1:0] == 2'd0) ? 4 : (train[1:0] == 2'd1) ? 8 : 16));
+  endtask
+
+  // Arms class 7 so that the collector's armed flag is first set in cycle
+  // rise. The write goes out latency cycles ahead, on a ring edge moved there
+  // by ring_stretch.
+  task automatic arm_top_at(input int rise, input int latency);
+    int ahead;
+
+    @(negedge ring_clk);
+    ahead = rise - latency - cycle;
+    if (ahead < 10) begin
+      fail($sformatf("too late to arm class 7 for cycle %0d", rise));
+    end
+    ring_stretch = ahead % 10;
+    repeat (ahead / 10 - 1) @(negedge ring_clk);
+    arm(TOP_TARGET, 7);
+    if (ring_sent != rise - latency) begin
+      fail($sformatf("class 7 armed from cycle %0d, %0d intended", ring_sent, rise - latency));
+    end
+  endtask
+
+  task automatic wait_pass(input int count);
+    int waited;
+
+    waited = 0;
+    while (passes < count) begin
+      @(negedge clk);
+      waited = waited + 1;
+      if (waited > PASS_BOUND) begin
+        fail("no further CFAR pass");
+      end
+    end
   endtask
 
   task automatic clear(input logic [7:0] mask);
@@ -463,11 +587,14 @@ module fault_reaction_tb;
   initial begin
     int stage_cycles;
     bit ready;
+    int arm_sent;
+    int arm_latency;
 
     void'($value$plusargs("bound=%d", bound));
     void'($value$plusargs("targets=%h", targets));
     void'($value$plusargs("amplitude=%d", amplitude));
-    $display("fault reaction: bound %0d cycles, targets %02h", bound, targets);
+    product = $test$plusargs("product");
+    $display("fault reaction: bound %0d cycles, targets %02h%s", bound, targets, product ? ", CFAR product" : "");
 
     // Resets, then the core reloads its configuration from the ring
     repeat (24) @(posedge clk);
@@ -485,7 +612,7 @@ module fault_reaction_tb;
       end
     end while (!ready);
     if ($isunknown(lane_armed_raw) || $isunknown(top_armed_raw) || $isunknown(top_injected_raw) ||
-        $isunknown(fault_code)) begin
+        $isunknown(cfar_arrive_raw) || $isunknown(fault_code)) begin
       fail("event registers or fault_code unknown after reset");
     end
     if (fault_code != 8'd0) begin
@@ -494,10 +621,12 @@ module fault_reaction_tb;
     lane_armed_idle = lane_armed_raw;
     top_armed_idle = top_armed_raw;
     top_injected_idle = top_injected_raw;
+    cfar_arrive_idle = cfar_arrive_raw;
     @(negedge clk);
     lane_armed_before = lane_armed;
     top_armed_before = top_armed;
     fault_before = fault_code;
+    cfar_arrive_before = cfar_arrive;
     monitor_on = 1'b1;
     stream_on = 1'b1;
 
@@ -517,8 +646,31 @@ module fault_reaction_tb;
       for (int g = 0; g < TOP_GROUPS; g++) begin
         arm(TOP_TARGET, top_class(g));
       end
+      arm_sent = ring_sent;
+      read_pass_length();
       wait_measured(8'hE1);
       clear(8'hE1);
+      arm_latency = top_rise[TOP_GROUPS - 1] - arm_sent;
+
+      // CFAR tails
+      // The leading-sum checker loads with every word of a pass, the noise
+      // checker one cycle later and the product checker four. So class 7 goes
+      // to the noise checker only if armed is first set in the cycle after the
+      // last word, and to the product checker if first set two to four cycles
+      // after it (we aim at three). The product needs the next pass, about
+      // 1,000 cycles later, so it runs only on request.
+      tail_index = 0;
+      arm_top_at(pass_first + pass_reads, arm_latency);
+      wait_measured(8'h80);
+      clear(8'h80);
+      if (product) begin
+        tail_index = 1;
+        wait_pass(passes + 1);
+        arm_top_at(pass_first + pass_reads + 2, arm_latency);
+        wait_measured(8'h80);
+        clear(8'h80);
+      end
+      tail_index = -1;
     end
 
     // Verdict
@@ -532,6 +684,11 @@ module fault_reaction_tb;
     for (int g = 0; g < TOP_GROUPS; g++) begin
       if (targets[TOP_TARGET] && top_cycles[g] < 0) begin
         fail($sformatf("top class %0d not measured", top_class(g)));
+      end
+    end
+    for (int t = 0; t < 2; t++) begin
+      if (targets[TOP_TARGET] && (t == 0 || product) && tail_cycles[t] < 0) begin
+        fail($sformatf("%s not measured", checker_name[NOISE_CHECKER + t]));
       end
     end
     if (worst > bound) begin

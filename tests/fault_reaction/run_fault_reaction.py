@@ -44,6 +44,7 @@ TOP_CHECKERS = [
     "u_cfar_threshold.u_check_noise", "u_cfar_threshold.u_check_product",
 ]
 TOP_INJECTED = [f"{name}.injected" for name in TOP_CHECKERS]
+CFAR_ARRIVE = "u_cfar_window.arrive"
 
 
 class CheckError(Exception):
@@ -74,6 +75,7 @@ def rtl_events():
         lines.append(f"assign top_armed_raw[{group}] = dut.{name};")
     for index, name in enumerate(TOP_INJECTED):
         lines.append(f"assign top_injected_raw[{index}] = dut.{name};")
+    lines.append(f"assign cfar_arrive_raw = dut.{CFAR_ARRIVE};")
     return lines
 
 
@@ -99,6 +101,8 @@ def netlist_events(lane_text, lane_netlist, top_text, top_netlist):
     for index, name in enumerate(TOP_INJECTED):
         instance = flop_instance(top_text, top_netlist, name)
         lines.append(f"assign top_injected_raw[{index}] = dut.\\{instance} .QN;")
+    instance = flop_instance(top_text, top_netlist, CFAR_ARRIVE)
+    lines.append(f"assign cfar_arrive_raw = dut.\\{instance} .QN;")
     return lines
 
 
@@ -178,7 +182,7 @@ def run(config, args):
         raise CheckError("Icarus could not compile the design and bench")
     compiled = time.time()
 
-    plusargs = [f"+bound={args.bound}", f"+targets={args.targets}"]
+    plusargs = [f"+bound={args.bound}", f"+targets={args.targets}"] + (["+product"] if args.product else [])
     try:
         with open(os.path.join(work, "run.log"), "w") as log:
             result = subprocess.run(["vvp", "-n", image] + plusargs, stdout=log, stderr=subprocess.STDOUT,
@@ -204,6 +208,7 @@ def main():
     parser.add_argument("configs", nargs="*", default=CONFIGS, help="any of " + ", ".join(CONFIGS))
     parser.add_argument("--bound", type=int, default=6, help="core cycles allowed from cycle 0 to fault_code")
     parser.add_argument("--targets", default="1f", help="hex mask of lanes 0 to 3 and the top (bit 4)")
+    parser.add_argument("--product", action="store_true", help="also inject into the CFAR product checker")
     parser.add_argument("--lane-netlist", help="lane netlist instead of the revision's final.v")
     parser.add_argument("--top-netlist", help="top netlist instead of the revision's final.v")
     parser.add_argument("--work", default=os.path.join(REPO, "build/checks/fault_reaction"))
