@@ -27,10 +27,12 @@ check-lane-crossing:
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(LANE_VIEWS)/fft_lane.lef
 
 # Injected faults through the ring, on any of rtl-a0, rtl-b0, netlist-a0 and netlist-b0
+# The product checker's injection needs a CFAR pass of its own, about four minutes a netlist run.
 FAULT_REACTION_RUNS ?= rtl-a0 rtl-b0 netlist-a0 netlist-b0
+FAULT_REACTION_OPTIONS ?= --product
 
 check-fault-reaction:
-	python3 tests/fault_reaction/run_fault_reaction.py $(FAULT_REACTION_RUNS)
+	python3 tests/fault_reaction/run_fault_reaction.py $(FAULT_REACTION_OPTIONS) $(FAULT_REACTION_RUNS)
 
 # The same checks on the final databases of revision B0
 # The ECOs add no flop and move no chain, so the A0 stitch summaries describe the B0 chains too.
