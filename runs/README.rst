@@ -223,6 +223,17 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 0 router markers
      - 274 cells added, 248 removed, 0 moved
      - eco_b0.rst
+   * - ``make signoff`` on the build folder, both revisions
+     - ``b052a5e`` to ``cebce93``
+     - four whole sign-off runs, 15 own checks and the hand-off: every step
+       passes after the two lane steps were repeated
+     -
+     -
+     -
+     -
+     -
+     -
+     - make_signoff.rst
    * - sign-off, function and early
      - ``dcbb974`` to ``86ad1f2``
      - lock, design, bench, mutants, early

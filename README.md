@@ -37,10 +37,12 @@ the top's at `a607ef8`, on the floorplan of the specification's Floorplan
 section (`runs/top_channel.rst`). Revision B0 adds ECO A to the lane and
 ECO B to the top, each as a script on the final A0 database of its level,
 and both B0 runs read SIGNOFF PASS at `4e545e5` (`runs/eco_b0.rst`). Flat
-timing across the levels passes for both. Release 1.0, a whole `make
-signoff` from a clean checkout, has not been run yet, so these databases
-come from the build folder (see below). Figures come from the commits and
-runs named beside them.
+timing across the levels passes for both. `make signoff` on the databases of
+the build folder ran every sign-off run, own check and hand-off step of both
+revisions, and each passes (`runs/make_signoff.rst`, `b052a5e` to
+`cebce93`). Release 1.0, the same run from a clean checkout with an empty
+build folder, has not been run yet. Figures come from the commits and runs
+named beside them.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
@@ -96,10 +98,12 @@ Open:
 - Release 1.0. `make signoff` from a clean checkout has not been run since
   it covers both revisions, so there is no `v1.0` tag. The figures above come
   from databases of the build folder, built by the committed make targets
-  stage by stage; `make fft_lane.final` from an empty folder was seen to
-  reproduce the lane, and the top and the B0 stages have run only on
+  stage by stage. `make fft_lane.final` from an empty folder was seen to
+  reproduce the lane, while the top and the B0 stages have run only on
   inputs kept from earlier stages. We expect the whole run to take about
-  five hours with two jobs.
+  five hours with two jobs. Its first run on the build folder counted two
+  SIGNOFF PASS verdicts as failures, which is fixed, so `make signoff` has
+  not yet ended in a pass of its own.
 - The injection runs (`tests/fault_reaction/README.rst`) start the netlists
   from all-zero flops and memories, since X from the uninitialized delay
   memories stays in the butterfly loops of a four-state gate simulation. At
