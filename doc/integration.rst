@@ -302,7 +302,8 @@ limits as A0 and a ``[frozen]`` table against the A0 database. Both levels
 keep their pins, outline and clock tree, and the lane also keeps the place of
 every A0 cell, the register files included. The configurations allow at
 most 160 added cells in the lane, 314 in the top, and 1% of the cells moved
-at each level.
+at each level. ECO A added 160 cells and ECO B 274, with 248 A0 cells of the
+old noise adder removed, and neither moved an A0 cell (``runs/eco_b0.rst``).
 
 In B0 the comparator that picks the greater training sum is covered by no
 residue check, because a wrong comparison selects a value and a residue that

@@ -53,7 +53,7 @@ named beside them.
 | ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop | eco/README.rst |
 | ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) | runs/eco_b0.rst |
 | equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | runs/eco_b0.rst |
-| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker, on the RTL and the final netlists; worst 4 register stages in the netlists | the same | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0` |
+| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0` |
 | outline | lane 16,840 um2, top box 125,000 um2 (locked goals) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | runs/top_channel.rst |
 | channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | runs/top_channel.rst |
 | notch of the L | about 30% of the box | 30.0% | the same | runs/top_channel.rst |
@@ -107,9 +107,12 @@ Open:
 - The injection runs (`tests/fault_reaction/README.rst`) start the netlists
   from all-zero flops and memories, since X from the uninitialized delay
   memories stays in the butterfly loops of a four-state gate simulation. At
-  the top, an injection goes to the first checker of its class that loads,
-  so two top checkers can never take one, and the CFAR noise and product
-  checks that ECO B touches were not hit by the injection runs.
+  the top, an injection goes to the first checker of its class that loads.
+  The CFAR noise and product checks take theirs only because the bench
+  times the ring write to one cycle, and six other top checkers (three lane
+  captures, the power total, the integration adder and the CFAR and FIFO
+  reads) are never hit. Each is the same `residue_checker` with the same
+  three registers to `fault_code`.
 - ECO sizes. ECO A is 160 cells against about 120, since synthesis folded
   the A0 increment into the residue logic and the patch must undo it. ECO
   B's patch is 274 cells against about 100 gates, a full-width 42-bit
