@@ -109,9 +109,10 @@ Open:
   memories stays in the butterfly loops of a four-state gate simulation. At
   the top, an injection goes to the first checker of its class that loads.
   The CFAR noise and product checks take theirs only because the bench
-  times the ring write to one cycle, and six other top checkers (three lane
-  captures, the power total, the integration adder and the CFAR and FIFO
-  reads) are never hit. Each is the same `residue_checker` with the same
+  times the ring write to one cycle. Two top checkers load together with
+  one ahead of them and can never take an injection, and seven more (three
+  lane captures, the power total, the integration adder and the CFAR and
+  FIFO reads) were not hit. Each is the same `residue_checker` with the same
   three registers to `fault_code`.
 - ECO sizes. ECO A is 160 cells against about 120, since synthesis folded
   the A0 increment into the residue logic and the patch must undo it. ECO
