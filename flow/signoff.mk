@@ -21,7 +21,7 @@ RELEASE_STEP := bash flow/scripts/release_step.sh $(RELEASE)
 RELEASE_LEVELS := fft_lane fft_top $(basename $(notdir $(ECO_CONFIGS)))
 RELEASE_CHECKS := check-x check-fault-path check-vt check-scan-shift check-flat-timing check-floorplan-final \
   check-lane-crossing
-RELEASE_CHECKS_B0 := check-fault-path-b0 check-vt-b0 check-scan-shift-b0 check-flat-timing-b0 check-floorplan-final-b0 \
+RELEASE_CHECKS_B0 := check-x-b0 check-fault-path-b0 check-vt-b0 check-scan-shift-b0 check-flat-timing-b0 check-floorplan-final-b0 \
   check-lane-crossing-b0
 RELEASE_STEPS := $(addprefix signoff-,$(RELEASE_LEVELS)) $(RELEASE_CHECKS) $(RELEASE_CHECKS_B0) check-fault-reaction handoff
 A0_FINALS := fft_lane.final $(TOP_FINAL_TARGET)
@@ -44,9 +44,13 @@ $(addprefix release-signoff-,$(RELEASE_LEVELS)): release-signoff-%:
 
 $(addprefix release-,$(RELEASE_CHECKS)): $(A0_FINALS)
 
-release-check-x release-check-vt release-check-flat-timing release-check-floorplan-final release-check-lane-crossing: release-%:
+release-check-x release-check-flat-timing release-check-floorplan-final release-check-lane-crossing: release-%:
 	@mkdir -p $(RELEASE)
 	$(RELEASE_STEP) $* $(MAKE) $*
+
+release-check-vt:
+	@mkdir -p $(RELEASE)
+	$(RELEASE_STEP) check-vt $(MAKE) check-vt VT_STAGE=final
 
 release-check-fault-path:
 	@mkdir -p $(RELEASE)

@@ -3,7 +3,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-work=build/checks/x_after_reset
+work=${X_CHECK_WORK:-build/checks/x_after_reset}
 mkdir -p "$work"
 
 # Sources from the design description

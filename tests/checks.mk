@@ -1,7 +1,7 @@
 # Project checks that sign-off does not make
 
 .PHONY: check-x check-fault-path check-vt check-scan-shift check-lane-crossing check-fault-reaction \
-  check-fault-path-b0 check-vt-b0 check-scan-shift-b0 check-lane-crossing-b0
+  check-x-b0 check-fault-path-b0 check-vt-b0 check-scan-shift-b0 check-lane-crossing-b0
 
 # These read the synthesized and placed databases unless the sign-off run points them at the final ones.
 FAULT_PATH_STAGE ?= synth
@@ -10,6 +10,12 @@ SCAN_SHIFT_NETLIST ?=
 
 check-x:
 	bash tests/check_x_after_reset.sh
+
+# The same run on the B0 RTL: each file that the ECO patches change replaces its A0 file.
+ECO_RTL_CHANGED := $(patsubst b/rtl/%,build/eco/rtl_b0/%,$(shell sed -n 's|^+++ ||p' eco/eco_a.patch eco/eco_b.patch))
+
+check-x-b0: eco-rtl
+	X_CHECK_WORK=build/checks/x_after_reset_b0 bash tests/check_x_after_reset.sh $(ECO_RTL_CHANGED)
 
 check-fault-path:
 	python3 flow/scripts/fault_path_stages.py --lane build/fft_lane/$(FAULT_PATH_STAGE).v --top build/fft_top/$(FAULT_PATH_STAGE).v
