@@ -234,6 +234,18 @@ markers. Each record has the reports' lines, the cause and the fix.
      -
      -
      - make_signoff.rst
+   * - release 1.0, ``make signoff`` on a clean checkout, both revisions
+     - ``ef344a2``
+     - every stage of both revisions rebuilt from an empty build folder;
+       four whole sign-off runs at SIGNOFF PASS, 15 own checks and the
+       hand-off pass
+     - lane +19.0, top +8.6, lane B0 +19.1, top B0 +8.8
+     - 0
+     - lane +6.4, top +1.3, lane B0 +6.0, top B0 +0.9 (sign-off's worst)
+     - 0
+     - 0 router markers
+     -
+     - release_1_0.rst
    * - sign-off, function and early
      - ``dcbb974`` to ``86ad1f2``
      - lock, design, bench, mutants, early

@@ -60,3 +60,6 @@ an empty build folder, so that every stage is rebuilt from committed files.
 At two jobs the critical path is the lane through its clock tree, the top
 through its five ECO rounds (which wait for the routed lane), ECO B, and the
 B0 top's sign-off run, which we expect to take about five hours.
+
+The release run followed at ``ef344a2`` and is recorded in
+``release_1_0.rst``.

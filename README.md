@@ -31,22 +31,28 @@ once the lanes are out of reset.
 
 ## Targets and results
 
-Both revisions are signed off at both levels. Revision A0 is the frozen
-design: the lane's whole sign-off run reads SIGNOFF PASS at `85f45aa`, and
-the top's at `a607ef8`, on the floorplan of the specification's Floorplan
-section (`runs/top_channel.rst`). Revision B0 adds ECO A to the lane and
-ECO B to the top, each as a script on the final A0 database of its level,
-and both B0 runs read SIGNOFF PASS at `4e545e5` (`runs/eco_b0.rst`). Flat
-timing across the levels passes for both. `make signoff` on the databases of
-the build folder ran every sign-off run, own check and hand-off step of both
-revisions, and each passes (`runs/make_signoff.rst`, `b052a5e` to
-`cebce93`). Release 1.0, the same run from a clean checkout with an empty
-build folder, has not been run yet. Figures come from the commits and runs
-named beside them.
+Both revisions are signed off at both levels, and this is release 1.0
+(tag `v1.0`). Revision A0 is the frozen design, on the floorplan of the
+specification's Floorplan section (`runs/top_channel.rst`). Revision B0
+adds ECO A to the lane and ECO B to the top, each as a script on the final
+A0 database of its level (`runs/eco_b0.rst`). `make signoff` on a clean
+checkout of `ef344a2` with an empty build folder rebuilt every level of
+both revisions to GDS, and all four whole sign-off runs read SIGNOFF PASS,
+every own check of both revisions passed and the hand-off views were
+written (`runs/release_1_0.rst`, 275 minutes at two jobs). Its SLVT step
+read the placed A0 databases; `9e029f2` points it at the final ones and
+adds the four-state check on the B0 RTL, and both steps, run alone on the
+release's databases, pass. Its final
+netlists equal, hash for hash, those that the recorded sign-off runs read
+(lane A0 at `85f45aa`, top A0 at `a607ef8`, both B0 levels at `4e545e5`),
+so the figures below hold for the release. Of the commits after
+`ef344a2`, `9e029f2` changes those two release steps and the rest only
+this README and the records in `runs/`. Figures come from the
+commits and runs named beside them.
 
 | target | specification | A0 | B0 | run |
 |---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups) | lane PASS (29 groups), top PASS (30 groups) | runs/signoff.csv |
+| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | runs/signoff.csv, runs/release_1_0.rst (lock not applicable in a clean checkout) |
 | core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps | lane +19.1 ps, top +8.8 ps | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst |
 | hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner | as above |
 | flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF | `make check-flat-timing`, `make check-flat-timing-b0` |
@@ -95,15 +101,10 @@ estimate.
 
 Open:
 
-- Release 1.0. `make signoff` from a clean checkout has not been run since
-  it covers both revisions, so there is no `v1.0` tag. The figures above come
-  from databases of the build folder, built by the committed make targets
-  stage by stage. `make fft_lane.final` from an empty folder was seen to
-  reproduce the lane, while the top and the B0 stages have run only on
-  inputs kept from earlier stages. We expect the whole run to take about
-  five hours with two jobs. Its first run on the build folder counted two
-  SIGNOFF PASS verdicts as failures, which is fixed, so `make signoff` has
-  not yet ended in a pass of its own.
+- `make signoff` ran in full at `ef344a2` only. The two release steps
+  that `9e029f2` corrects and adds ran alone afterwards. `check-x-b0`
+  reuses the four-state check, which was seen to fail on bad inputs; the B0
+  target itself was not run on a bad input.
 - The injection runs (`tests/fault_reaction/README.rst`) start the netlists
   from all-zero flops and memories, since X from the uninitialized delay
   memories stays in the butterfly loops of a four-state gate simulation. At
@@ -131,6 +132,11 @@ Open:
 - One mutant at the top survives (29 of 30 caught) in both revisions: a lane
   rounding check whose twin on the same injection bit always fires with it,
   so no test at the ports can isolate it (`tb/README.rst`).
+- The lane's placement is not repeatable bit for bit: in the release run
+  `optimize_mirroring` mirrored one instance more than in the earlier build
+  (16,340 against 16,339). The difference was gone after the clock tree, and
+  every later log and the final netlists were identical
+  (`runs/release_1_0.rst`); the cause inside the placer was not looked for.
 - The lane is about twice the planned size (`runs/lane_synthesis.rst`).
 - The three one-corner ECO scripts of the top (`corner_eco.tcl`,
   `hold_eco.tcl`, `slew_eco.tcl`) repeat the same session set-up.
@@ -145,10 +151,11 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 placement and scan stitching with its gates, the early sign-off runs of both
 levels, the four-state check, the fault-path count and the floorplan checks.
-`.ci/run` from a clean clone of commit `cea2abc` passed in 57 minutes with
-an empty home folder, on a machine busy with routing runs; the commits after
-it change records, documents, the top's ECO stages after detailed routing
-and `signoff/pending`, none of which `make ci` runs.
+CI ran `.ci/run` on a clean checkout of `ef344a2` with an empty home
+folder and passed in 27 minutes. The commits after it change two release steps of
+`make signoff`, this README and the records in `runs/`, and give the
+four-state check's script a work-folder setting whose default is the old
+folder; `make check-x`, which `make ci` runs, passes after that change.
 
 `make signoff` rebuilds both revisions to GDS, runs `signoff` on the four
 configurations, every own check on both revisions and the hand-off copy, and
@@ -156,6 +163,7 @@ passes only when each level reads SIGNOFF PASS and every check passes. It is
 one make with two jobs (`SIGNOFF_JOBS`), so that the lane's and the top's
 stages, the ECOs and the sign-off runs overlap where their inputs allow, and
 `build/signoff_run/summary.txt` lists every step with its time and verdict.
+From an empty build folder it took 275 minutes (`runs/release_1_0.rst`).
 `make handoff` copies the GDS, LEF, Liberty, netlists, SPEF and SDC of both
 revisions with a manifest into `build/handoff/A0/` and `build/handoff/B0/`. Single stages are `make fft_lane.synth` to
 `fft_lane.final` (through `fft_lane.groute`, `fft_lane.route`,
