@@ -59,6 +59,10 @@ release's databases, every build stage reading as up to date::
     X CHECK: fault_code 00000000, cube ready 1111, det_valid 0, ring_out_valid 0
     X CHECK PASS
 
+``check-x-b0`` was seen to fail on a bad input: with a copy of the B0
+``cfar_threshold.sv`` whose reset of ``detection_valid`` was removed, it read
+``det_valid x`` and ``X CHECK FAIL: 597 unknown samples``.
+
 ``make signoff`` was not run again in full at ``9e029f2``; the commit
 changes no build stage's inputs, only which database the SLVT step reads
 and one more step.

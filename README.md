@@ -102,9 +102,9 @@ estimate.
 Open:
 
 - `make signoff` ran in full at `ef344a2` only. The two release steps
-  that `9e029f2` corrects and adds ran alone afterwards. `check-x-b0`
-  reuses the four-state check, which was seen to fail on bad inputs; the B0
-  target itself was not run on a bad input.
+  that `9e029f2` corrects and adds ran alone afterwards. `check-x-b0` was
+  seen to fail (597 unknown samples, `det_valid` x) with a B0
+  `cfar_threshold.sv` whose reset of `detection_valid` was removed.
 - The injection runs (`tests/fault_reaction/README.rst`) start the netlists
   from all-zero flops and memories, since X from the uninitialized delay
   memories stays in the butterfly loops of a four-state gate simulation. At
