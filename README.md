@@ -151,11 +151,9 @@ It runs the model's self-test, `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the lane's flow through
 placement and scan stitching with its gates, the early sign-off runs of both
 levels, the four-state check, the fault-path count and the floorplan checks.
-CI ran `.ci/run` on a clean checkout of `ef344a2` with an empty home
-folder and passed in 27 minutes. The commits after it change two release steps of
-`make signoff`, this README and the records in `runs/`, and give the
-four-state check's script a work-folder setting whose default is the old
-folder; `make check-x`, which `make ci` runs, passes after that change.
+`.ci/run` from a clean clone of `b10e255` with an empty home folder passed
+in 26 minutes; the commits after it change only this README and the
+records in `runs/`, none of which `make ci` runs.
 
 `make signoff` rebuilds both revisions to GDS, runs `signoff` on the four
 configurations, every own check on both revisions and the hand-off copy, and
