@@ -84,6 +84,8 @@ ECO patches and scripts (`eco/`, `flow/fft_lane/eco_a.tcl`,
 the flow of both levels and both revisions to GDS (`flow/`, `Makefile`).
 Both levels of both revisions read SIGNOFF PASS, and `make handoff` copies
 the views of both revisions with their manifests (`doc/integration.rst`).
+Release 1.0: `make signoff` from a clean checkout with an empty build
+folder passes (`runs/release_1_0.rst`), tagged `v1.0`.
 
 The project's own checks, each seen to fail on a bad input, are the
 four-state outputs after reset (`make check-x`), the fault-path stages
