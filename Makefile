@@ -60,3 +60,4 @@ ci-flow: fft_lane.place
 -include tests/checks.mk
 -include flow/signoff.mk
 -include eco/eco.mk
+-include flow/c0.mk
