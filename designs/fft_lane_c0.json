@@ -12,7 +12,7 @@
     "build/c0/rtl/lane/round_half.sv",
     "build/c0/rtl/lane/residue_check.sv",
     "build/c0/rtl/lane/carry_save_tree.sv",
-    "build/c0/rtl/lane/multiplier_carry_save.sv",
+    "build/c0/rtl/lane/multiplier_booth.sv",
     "build/c0/rtl/lane/square_carry_save.sv",
     "build/c0/rtl/lane/constant_product.sv",
     "build/c0/rtl/lane/delay_flops.sv",

@@ -291,3 +291,61 @@ in the specification's Floorplan section.
        leg's utilization.
      - Specification size table against the synthesis report
 
+
+Revision C0
+-----------
+
+Revision C0 rebuilds the lane's arithmetic toward the planned size, with B0's
+function, and draws both outlines again from the smaller lane. A reviewer
+with no part in the plan worked cases through the change against the
+requirements. Rows C1 to C3 are the faults found, and each fix is in the
+specification's Revision C0 section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Cutting the W16 products before the combining adder is not bit-exact.
+       Take re = a*C + b*S with C = 60,547 and S = 25,080 (cos and sin of
+       pi/8 with 16 fraction bits), a = 16,384 and b = 2,048. Each product
+       (992,002,048 and 51,363,840) holds 16,384 in bits 0 to 14. B0 rounds
+       the sum over 2^16 (15,920.5) up to 15,921, while products cut at bit
+       15 give 15,920. The residues agree with the wrong value, so no
+       checker fires.
+     - high
+     - Every product is resolved at full width before its register. That
+       still removes the carry half of B0's 288 slot registers and their
+       multiplexers. Only a rounding's result loses bits.
+     - The unit compare of the W16 multiplier against B0, with this case
+       and its mirror as directed vectors, and the locked B0 vectors on the
+       C0 RTL
+   * - C2
+     - The per-unit targets cannot all be reached by the causes the plan
+       names. Booth rows alone leave about 7,800 cells of the twiddle
+       multiplier, because its ROM, octant logic, adders, roundings and
+       checkers do not shrink. Folded squares leave 153 of 289
+       partial-product bits. With C1 the W16 units keep full-width
+       registers. The lane therefore lands above 25,000 cells, and an
+       outline drawn from 25,000 would miss 46%.
+     - medium
+     - The estimates are raised to about 28,000 cells for the lane, with
+       25,000 kept as the aim. The outline is derived from C0's synthesized
+       count at its RTL freeze, never from an estimate.
+     - Hierarchical and flat synthesis of C0 against the plan's table
+       (``runs/c0_synthesis.rst``), and the floorplan check's utilization
+       on the placed C0 lane
+   * - C3
+     - Signing C0 off on A0's limits files would give C0's outline no
+       limits file to join, or would change A0's locked files so that A0
+       and B0 no longer sign off as released.
+     - medium
+     - C0 has its own limits files, ``signoff/fft_lane_c0.limits.toml`` and
+       ``signoff/fft_top_c0.limits.toml``, with A0's targets. C0's outlines
+       join them at C0's RTL freeze.
+     - ``signoff run --only lock`` on both C0 configurations

@@ -20,3 +20,37 @@ $(C0_RTL)/applied: $(ECO_RTL)/applied $(C0_SOURCES)
 
 -include flow/fft_lane_c0/lane.mk
 -include flow/fft_top_c0/top.mk
+
+# Own checks on C0's RTL and synthesized netlists
+.PHONY: check-x-c0 check-fault-path-c0 check-fault-reaction-c0 check-c0-units
+
+check-x-c0: c0-rtl
+	X_CHECK_DESIGN=designs/fft_top_c0.json X_CHECK_WORK=build/checks/x_after_reset_c0 bash tests/check_x_after_reset.sh
+
+check-fault-path-c0:
+	python3 flow/scripts/fault_path_stages.py --lane build/fft_lane_c0/synth.v --top build/fft_top_c0/synth.v \
+	  --work build/checks/fault_path_c0
+
+check-fault-reaction-c0: c0-rtl
+	python3 tests/fault_reaction/run_fault_reaction.py --product rtl-c0
+
+# Each rebuilt unit against its B0 module, cycle for cycle
+C0_UNITS := $(basename $(notdir $(subst _tb.sv,.sv,$(wildcard tests/c0_units/*_tb.sv))))
+
+check-c0-units: c0-rtl
+	python3 tests/c0_units/run_compare.py $(C0_UNITS)
+
+# Per-unit cell counts of the lane from a hierarchical synthesis, for the size record
+.PHONY: unit-sizes-b0 unit-sizes-c0
+
+unit-sizes-b0: eco-rtl
+	mkdir -p build/sizes/b0
+	BLOCK=fft_lane RTL_LIST=$(ECO_RTL)/lane/files.f UNIT_SIZES_DIR=build/sizes/b0 TMPDIR=/tmp \
+	  yosys -q -l build/sizes/b0/synth.log -c flow/scripts/unit_sizes.tcl
+	python3 flow/scripts/unit_sizes.py build/sizes/b0/stat.json --top fft_lane | tee build/sizes/b0/units.txt
+
+unit-sizes-c0: c0-rtl
+	mkdir -p build/sizes/c0
+	BLOCK=fft_lane RTL_LIST=$(C0_RTL)/lane/files.f UNIT_SIZES_DIR=build/sizes/c0 TMPDIR=/tmp \
+	  yosys -q -l build/sizes/c0/synth.log -c flow/scripts/unit_sizes.tcl
+	python3 flow/scripts/unit_sizes.py build/sizes/c0/stat.json --top fft_lane | tee build/sizes/c0/units.txt

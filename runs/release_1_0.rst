@@ -1,6 +1,13 @@
 Release 1.0: make signoff from a clean checkout
 ===============================================
 
+Release 1.0 is commit ``e56c450``. The repository carries no tag for it,
+so it is named by that commit here and in the README. To rebuild it, clone
+the repository, check out ``e56c450``, let ``build`` be an empty folder and
+run ``make signoff`` (about 275 minutes at ``SIGNOFF_JOBS=2``). The commits
+from ``ef344a2`` to ``e56c450`` change only two release steps, the README and
+the records, as described below.
+
 ``make signoff`` ran on a fresh clone of ``ef344a2`` whose ``build`` was
 an empty folder, with ``SIGNOFF_JOBS=2`` and nothing else in the
 environment. It rebuilt every stage of both revisions from committed files

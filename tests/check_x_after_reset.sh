@@ -7,13 +7,14 @@ work=${X_CHECK_WORK:-build/checks/x_after_reset}
 mkdir -p "$work"
 
 # Sources from the design description
+design=${X_CHECK_DESIGN:-designs/fft_top.json}
 mapfile -t sources < <(python3 -c '
-import json
-design = json.load(open("designs/fft_top.json"))
+import json, sys
+design = json.load(open(sys.argv[1]))
 print("\n".join(design["files"]))
-')
+' "$design")
 if [ "${#sources[@]}" -eq 0 ]; then
-  echo "X CHECK FAIL: no RTL files in designs/fft_top.json"
+  echo "X CHECK FAIL: no RTL files in $design"
   exit 1
 fi
 

@@ -14,7 +14,9 @@ REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 BENCH = os.path.join(REPO, "tests/fault_reaction/fault_reaction_tb.sv")
 MACRO_MODELS = os.path.join(REPO, "tests/fault_reaction/regfile_models.v")
 CONFIGS = ["rtl-a0", "rtl-b0", "netlist-a0", "netlist-b0"]
-DESIGNS = {"a0": "designs/fft_top.json", "b0": "designs/fft_top_b0.json"}
+# Revision C0 has no final netlist yet, so only its RTL run is offered, and none runs by default.
+OTHER_CONFIGS = ["rtl-c0"]
+DESIGNS = {"a0": "designs/fft_top.json", "b0": "designs/fft_top_b0.json", "c0": "designs/fft_top_c0.json"}
 NETLISTS = {
     "a0": ("build/fft_lane/final.v", "build/fft_top/final.v"),
     "b0": ("build/fft_lane_b0/final.v", "build/fft_top_b0/final.v"),
@@ -59,7 +61,7 @@ def rtl_sources(revision):
                       if name.endswith(".v"))
     for path in sources:
         if not os.path.exists(path):
-            hint = " (make eco-rtl writes the B0 RTL)" if revision == "b0" else ""
+            hint = {"b0": " (make eco-rtl writes the B0 RTL)", "c0": " (make c0-rtl writes the C0 RTL)"}.get(revision, "")
             raise CheckError(f"{path} is missing{hint}")
     return sources
 
@@ -205,7 +207,7 @@ def run(config, args):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("configs", nargs="*", default=CONFIGS, help="any of " + ", ".join(CONFIGS))
+    parser.add_argument("configs", nargs="*", default=CONFIGS, help="any of " + ", ".join(CONFIGS + OTHER_CONFIGS))
     parser.add_argument("--bound", type=int, default=6, help="core cycles allowed from cycle 0 to fault_code")
     parser.add_argument("--targets", default="1f", help="hex mask of lanes 0 to 3 and the top (bit 4)")
     parser.add_argument("--product", action="store_true", help="also inject into the CFAR product checker")
@@ -218,7 +220,7 @@ def main():
     failed = []
     detections = {}
     for config in args.configs:
-        if config not in CONFIGS:
+        if config not in CONFIGS + OTHER_CONFIGS:
             parser.error(f"unknown configuration {config}")
     if (args.lane_netlist or args.top_netlist) and not (len(args.configs) == 1 and args.configs[0].startswith("netlist")):
         parser.error("--lane-netlist and --top-netlist need exactly one netlist configuration")
