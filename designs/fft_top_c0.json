@@ -13,7 +13,6 @@
     "build/c0/rtl/lane/residue_check.sv",
     "build/c0/rtl/lane/carry_save_tree.sv",
     "build/c0/rtl/lane/multiplier_booth.sv",
-    "build/c0/rtl/lane/square_carry_save.sv",
     "build/c0/rtl/lane/constant_product.sv",
     "build/c0/rtl/lane/delay_flops.sv",
     "build/c0/rtl/lane/delay_memory.sv",
@@ -23,6 +22,7 @@
     "build/c0/rtl/lane/twiddle_rom.sv",
     "build/c0/rtl/lane/twiddle_multiplier.sv",
     "build/c0/rtl/lane/w16_multiplier.sv",
+    "build/c0/rtl/lane/squarer.sv",
     "build/c0/rtl/lane/power_stage.sv",
     "build/c0/rtl/lane/input_fifo.sv",
     "build/c0/rtl/lane/fft_lane.sv",

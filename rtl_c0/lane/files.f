@@ -10,7 +10,6 @@ rtl/lane/round_half.sv
 rtl/lane/residue_check.sv
 rtl/lane/carry_save_tree.sv
 rtl/lane/multiplier_booth.sv
-rtl/lane/square_carry_save.sv
 rtl/lane/constant_product.sv
 rtl/lane/delay_flops.sv
 rtl/lane/delay_memory.sv
@@ -20,6 +19,7 @@ rtl/lane/rotation_output.sv
 rtl/lane/twiddle_rom.sv
 rtl/lane/twiddle_multiplier.sv
 rtl/lane/w16_multiplier.sv
+rtl/lane/squarer.sv
 rtl/lane/power_stage.sv
 rtl/lane/input_fifo.sv
 rtl/lane/fft_lane.sv
