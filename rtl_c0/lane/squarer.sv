@@ -57,13 +57,17 @@ module squarer #(
   // below in the same level.
   localparam int MOST_LEVELS = 8;
 
-  typedef struct packed {
-    logic [7:0] height;
-    logic [7:0] fulls;
-    logic [7:0] halves;
-  } column_plan_t;
+  // The plan is one packed vector of 8-bit fields, because Icarus cannot
+  // index an array of structs by a loop variable in a constant function.
+  localparam int FIELD_BITS = 8;
+  localparam int HEIGHT_FIELD = 0;
+  localparam int FULLS_FIELD = 1;
+  localparam int HALVES_FIELD = 2;
+  localparam int PLAN_BITS = 3 * FIELD_BITS * (MOST_LEVELS + 1) * COLUMNS;
 
-  typedef column_plan_t [MOST_LEVELS:0][COLUMNS-1:0] plan_t;
+  function automatic int slot(input int level, input int column, input int field);
+    return ((level * COLUMNS + column) * 3 + field) * FIELD_BITS;
+  endfunction
 
   function automatic int level_count();
     int most;
@@ -95,36 +99,51 @@ module squarer #(
     return target;
   endfunction
 
-  function automatic plan_t reduction_plan();
-    plan_t plan;
+  function automatic logic [PLAN_BITS-1:0] reduction_plan();
+    logic [PLAN_BITS-1:0] plan;
     int carries;
     int excess;
+    int fulls;
+    int halves;
+    int below;
     plan = '0;
     for (int c = 0; c < COLUMNS; c++) begin
-      plan[0][c].height = 8'(start_height(c));
+      plan[slot(0, c, HEIGHT_FIELD) +: FIELD_BITS] = FIELD_BITS'(start_height(c));
     end
     for (int l = 1; l <= LEVELS; l++) begin
       for (int c = 0; c < COLUMNS; c++) begin
-        carries = (c > 0) ? int'(plan[l][c-1].fulls) + int'(plan[l][c-1].halves) : 0;
-        excess = int'(plan[l-1][c].height) + carries - target_height(l);
-        if (excess > 0) begin
-          plan[l][c].fulls = 8'(excess / 2);
-          plan[l][c].halves = 8'(excess % 2);
+        carries = 0;
+        if (c > 0) begin
+          carries = int'(plan[slot(l, c - 1, FULLS_FIELD) +: FIELD_BITS]) + int'(plan[slot(l, c - 1, HALVES_FIELD) +: FIELD_BITS]);
         end
-        plan[l][c].height = 8'(int'(plan[l-1][c].height) + carries - int'(plan[l][c].fulls) * 2 - int'(plan[l][c].halves));
+        below = int'(plan[slot(l - 1, c, HEIGHT_FIELD) +: FIELD_BITS]);
+        excess = below + carries - target_height(l);
+        fulls = 0;
+        halves = 0;
+        if (excess > 0) begin
+          fulls = excess / 2;
+          halves = excess % 2;
+        end
+        plan[slot(l, c, FULLS_FIELD) +: FIELD_BITS] = FIELD_BITS'(fulls);
+        plan[slot(l, c, HALVES_FIELD) +: FIELD_BITS] = FIELD_BITS'(halves);
+        plan[slot(l, c, HEIGHT_FIELD) +: FIELD_BITS] = FIELD_BITS'(below + carries - 2 * fulls - halves);
       end
     end
     return plan;
   endfunction
 
-  localparam plan_t PLAN = reduction_plan();
+  localparam logic [PLAN_BITS-1:0] PLAN = reduction_plan();
+
+  function automatic int planned(input int level, input int column, input int field);
+    return int'(PLAN[slot(level, column, field) +: FIELD_BITS]);
+  endfunction
 
   function automatic int tallest();
     int most;
     most = 0;
     for (int c = 0; c < COLUMNS; c++) begin
-      if (int'(PLAN[0][c].height) > most) begin
-        most = int'(PLAN[0][c].height);
+      if (planned(0, c, HEIGHT_FIELD) > most) begin
+        most = planned(0, c, HEIGHT_FIELD);
       end
     end
     return most;
@@ -136,7 +155,7 @@ module squarer #(
     logic [COLUMNS-1:0][HEIGHT-1:0] bits;
 
     for (genvar column = 0; column < COLUMNS; column++) begin : g_column
-      localparam int COUNT = int'(PLAN[level][column].height);
+      localparam int COUNT = planned(level, column, HEIGHT_FIELD);
 
       if (level == 0) begin : g_start
         localparam int LOW = cross_low(column);
@@ -166,14 +185,14 @@ module squarer #(
           assign bits[column][SIGN_AT+1] = 1'b1;
         end
       end else begin : g_reduce
-        localparam int FULLS = int'(PLAN[level][column].fulls);
-        localparam int HALVES = int'(PLAN[level][column].halves);
-        localparam int PASSED = int'(PLAN[level-1][column].height) - 3 * FULLS - 2 * HALVES;
+        localparam int FULLS = planned(level, column, FULLS_FIELD);
+        localparam int HALVES = planned(level, column, HALVES_FIELD);
+        localparam int PASSED = planned(level-1, column, HEIGHT_FIELD) - 3 * FULLS - 2 * HALVES;
         localparam int HALF_AT = 3 * FULLS;
         localparam int PASS_AT = HALF_AT + 2 * HALVES;
         localparam int CARRY_AT = FULLS + HALVES + PASSED;
-        localparam int FULL_CARRIES = (column > 0) ? int'(PLAN[level][column-1].fulls) : 0;
-        localparam int HALF_CARRIES = (column > 0) ? int'(PLAN[level][column-1].halves) : 0;
+        localparam int FULL_CARRIES = (column > 0) ? planned(level, column-1, FULLS_FIELD) : 0;
+        localparam int HALF_CARRIES = (column > 0) ? planned(level, column-1, HALVES_FIELD) : 0;
 
         // Sums stay in the column
         for (genvar k = 0; k < FULLS; k++) begin : g_full_sum
