@@ -1,0 +1,52 @@
+# fft_top revision C0 global routing, with the route guides kept for the lane-crossing check
+
+source flow/fft_top_c0/corners.tcl
+read_db $build_dir/cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $rc_settings
+set_dont_use [concat $dont_use_cells $block_dont_use]
+
+# Layers
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
+# The lane's per-layer adjustments (M2 0.60 to M7 0.20) left the top in global-route overflow at its pin-dense
+# spots after 48 extra iterations, so the top keeps one adjustment for all layers.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+# Global route
+set congestion_report $build_dir/reports/congestion.rpt
+# With the port-register clock branches the router still had overflow after 100 extra iterations and
+# 30 minutes. It now stops after 30 and leaves the last overflow to detailed routing, and the congestion
+# report shows where it was.
+tee -file $build_dir/reports/global_route.txt [list global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
+estimate_parasitics -global_routing
+report_slack $build_dir/reports/global_route_before_repair.txt
+
+# Repair
+# With the lanes stacked up the west edge, the route ended in overflow over
+# the lanes and repair_design made no progress there. Around one channel the
+# route has no overflow, so the top repairs on its parasitics as the lane does.
+source flow/fft_top_c0/routing.tcl
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $route_buffer_percent
+repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent $route_buffer_percent
+
+# Moved and added cells legalized, and their nets routed again
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+tee -file $build_dir/reports/global_route_incremental.txt [list global_route -end_incremental \
+  -congestion_report_file $build_dir/reports/congestion_incremental.rpt -verbose]
+global_connect
+
+estimate_parasitics -global_routing
+report_slack $build_dir/reports/global_route_slack.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/global_route_electrical.txt
+tee -file $build_dir/reports/global_route_area.txt -quiet report_design_area
+
+# ASAP7 has no antenna rules, so check_antennas is only run as a record.
+check_antennas -report_file $build_dir/reports/antennas.txt
+
+write_db $build_dir/groute.odb
+write_guides $build_dir/groute.guide

@@ -1,0 +1,96 @@
+# fft_top revision C0 stages, included from flow/c0.mk
+
+TOP_C0 := build/fft_top_c0
+TOP_C0_LANE := build/fft_lane_c0
+TOP_C0_SDC ?= constraints/fft_top/flow.sdc
+TOP_C0_CONSTRAINTS = $(wildcard constraints/fft_top/*.sdc)
+TOP_C0_SETUP = flow/fft_top/setup.tcl flow/fft_top_c0/setup.tcl
+TOP_C0_CLOCK = flow/fft_top/clock.tcl flow/fft_top_c0/clock.tcl
+
+# The stages up to global routing take the views of the C0 lane's clock tree.
+# TOP_C0_LANE_STAGE may be emptied to build them from a cts.odb that is
+# already there, without asking the lane's flow to run.
+TOP_C0_VIEWS ?= $(TOP_C0)/lane_cts_views
+TOP_C0_LANE_STAGE ?= fft_lane_c0.cts
+TOP_C0_VIEW_FILES = $(TOP_C0_VIEWS)/fft_lane.lef $(addprefix $(TOP_C0_VIEWS)/fft_lane_,$(addsuffix .lib,$(CORNERS)))
+TOP_C0_ENV = BLOCK=fft_top_c0 FLOW_SDC=$(TOP_C0_SDC) LANE_VIEWS=$(TOP_C0_VIEWS)
+TOP_C0_LANE_ENV = BLOCK=fft_lane_c0 FLOW_SDC=$(LANE_SDC) VIEW_SDC=$(LANE_VIEW_SDC)
+
+.PHONY: fft_top_c0.lane_cts_views $(addprefix fft_top_c0.lane_cts_view.,$(CORNERS)) \
+  fft_top_c0.synth fft_top_c0.floorplan fft_top_c0.place fft_top_c0.check fft_top_c0.scan fft_top_c0.cts fft_top_c0.groute \
+  check-lane-crossing-c0
+
+# Lane views from the C0 lane's clock tree, one corner a session
+$(addprefix fft_top_c0.lane_cts_view.,$(CORNERS)): fft_top_c0.lane_cts_view.%: $(TOP_C0_LANE_STAGE)
+	@mkdir -p $(TOP_C0_VIEWS) $(TOP_C0)/logs
+	$(TOP_C0_LANE_ENV) CORNER=$* LANE_CTS_VIEWS=$(TOP_C0_VIEWS) $(STAGE) --name $@ --log $(TOP_C0)/logs/lane_cts_view_$*.log \
+	  --outputs $(TOP_C0_VIEWS)/fft_lane_$*.lib $(if $(filter SS,$*),$(TOP_C0_VIEWS)/fft_lane.lef) \
+	  --inputs $(TOP_C0_LANE)/cts.odb $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/fft_lane/setup.tcl flow/fft_lane_c0/setup.tcl \
+	    flow/fft_top/lane_cts_views.tcl flow/common/abstract.tcl flow/fft_lane/abstract.tcl \
+	  -- $(OPENROAD) flow/fft_top/lane_cts_views.tcl
+
+fft_top_c0.lane_cts_views: $(addprefix fft_top_c0.lane_cts_view.,$(CORNERS))
+
+fft_top_c0.synth: c0-rtl fft_top_c0.lane_cts_views
+	@mkdir -p $(TOP_C0)/logs $(TOP_C0)/reports
+	TMPDIR=/tmp $(TOP_C0_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/synth.v --log $(TOP_C0)/logs/synth.log \
+	  --inputs @$(C0_RTL)/top/files.f $(TOP_C0_VIEWS)/fft_lane_SS.lib flow/common/platform.tcl flow/common/synth.tcl \
+	    $(TOP_C0_SETUP) flow/fft_top/synth.tcl \
+	  -- yosys -c flow/fft_top/synth.tcl
+	python3 flow/scripts/cell_count.py $(TOP_C0)/synth.v | tee $(TOP_C0)/reports/synth_cells.txt
+
+# The floorplan fails here, before placement, when a target of the short leg,
+# the mouth or the bank columns' supply is missed.
+fft_top_c0.floorplan: fft_top_c0.synth
+	$(TOP_C0_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/floorplan.odb --log $(TOP_C0)/logs/floorplan.log \
+	  --inputs $(TOP_C0)/synth.v $(TOP_C0_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) $(COMMON_TCL) flow/common/scan.tcl \
+	    $(TOP_C0_SETUP) flow/fft_top_c0/floorplan.tcl flow/fft_top/pdn.tcl flow/common/regfile_vias.tcl \
+	  -- $(OPENROAD) flow/fft_top_c0/floorplan.tcl
+	grep "^floorplan:" $(TOP_C0)/logs/floorplan.log
+	$(OPENROAD_PYTHON) flow/scripts/top_c0_check_floorplan.py $(TOP_C0)/floorplan.odb | tee $(TOP_C0)/reports/check_floorplan_floorplan.txt
+
+fft_top_c0.place: fft_top_c0.floorplan
+	$(TOP_C0_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/place.odb $(TOP_C0)/place.guide --log $(TOP_C0)/logs/place.log \
+	  --inputs $(TOP_C0)/floorplan.odb $(TOP_C0_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) $(COMMON_TCL) \
+	    $(TOP_C0_SETUP) flow/fft_top/place.tcl \
+	  -- $(OPENROAD) flow/fft_top/place.tcl
+	$(OPENROAD_PYTHON) flow/scripts/top_congestion.py $(TOP_C0)/place.odb $(TOP_C0)/place.guide | tee $(TOP_C0)/reports/place_mouth.txt
+	$(STAGE) --name fft_top_c0.picture --outputs $(TOP_C0)/reports/place.png --log $(TOP_C0)/logs/picture.log \
+	  --inputs $(TOP_C0)/place.odb flow/scripts/top_picture.py flow/scripts/layout_picture.py \
+	  -- $(OPENROAD_PYTHON) flow/scripts/top_picture.py $(TOP_C0)/place.odb $(TOP_C0)/reports/place.png
+
+# Floorplan targets on the placed top
+fft_top_c0.check: fft_top_c0.place
+	$(OPENROAD_PYTHON) flow/scripts/top_c0_check_floorplan.py $(TOP_C0)/place.odb | tee $(TOP_C0)/reports/check_floorplan.txt
+
+fft_top_c0.scan: fft_top_c0.place
+	$(TOP_C0_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/scan.odb $(TOP_C0)/reports/scan_chains.txt $(TOP_C0)/reports/scan_summary.txt \
+	  --log $(TOP_C0)/logs/scan.log \
+	  --inputs $(TOP_C0)/place.odb $(TOP_C0_VIEW_FILES) $(TOP_C0_LANE)/reports/scan_summary.txt $(COMMON_TCL) \
+	    $(TOP_C0_SETUP) $(TOP_C0_CLOCK) flow/fft_top_c0/stitch.tcl \
+	  -- $(OPENROAD) flow/fft_top_c0/stitch.tcl
+	cat $(TOP_C0)/reports/scan_summary.txt
+
+fft_top_c0.cts: fft_top_c0.scan
+	$(TOP_C0_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/cts.odb --log $(TOP_C0)/logs/cts.log \
+	  --inputs $(TOP_C0)/scan.odb $(TOP_C0_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) flow/common/platform.tcl \
+	    $(TOP_C0_SETUP) $(TOP_C0_CLOCK) flow/fft_top_c0/corners.tcl flow/fft_top_c0/cts.tcl \
+	  -- $(OPENROAD) flow/fft_top_c0/cts.tcl
+	cat $(TOP_C0)/reports/cts_lanes.txt $(TOP_C0)/reports/cts_slack.txt
+
+fft_top_c0.groute: fft_top_c0.cts
+	$(TOP_C0_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/groute.odb $(TOP_C0)/groute.guide --log $(TOP_C0)/logs/groute.log \
+	  --inputs $(TOP_C0)/cts.odb $(TOP_C0_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) flow/common/platform.tcl \
+	    $(TOP_C0_SETUP) $(TOP_C0_CLOCK) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/fft_top_c0/corners.tcl \
+	    flow/fft_top_c0/global_route.tcl \
+	  -- $(OPENROAD) flow/fft_top_c0/global_route.tcl
+	head -4 $(TOP_C0)/reports/global_route_slack.txt
+
+# Top wire inside the lanes. Before detailed routing there is no wire, so the
+# check reads the global router's guides; on a routed DEF it reads the wires.
+TOP_C0_DEF ?= $(TOP_C0)/final.def
+
+check-lane-crossing-c0:
+	$(OPENROAD_PYTHON) flow/scripts/top_c0_guides_over_lanes.py $(TOP_C0)/groute.odb $(TOP_C0)/groute.guide
+	$(if $(wildcard $(TOP_C0_DEF)),python3 flow/scripts/top_wire_over_lanes.py $(TOP_C0_DEF) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_C0_VIEWS)/fft_lane.lef)
