@@ -336,7 +336,9 @@ specification's Revision C0 section.
      - medium
      - The estimates are raised to about 28,000 cells for the lane, with
        25,000 kept as the aim. The outline is derived from C0's synthesized
-       count at its RTL freeze, never from an estimate.
+       count at its RTL freeze, never from an estimate. B0's squares turned
+       out to be folded already, and the power stage's real cost was its
+       carry-save tree.
      - Hierarchical and flat synthesis of C0 against the plan's table
        (``runs/c0_synthesis.rst``), and the floorplan check's utilization
        on the placed C0 lane

@@ -8,7 +8,8 @@ and its 45.5 um short leg on the west holds the top's own logic, its register
 files and every port. Two revisions are handed over: A0, the base design, and
 B0, which adds ECO A in the lane and ECO B in the top. Both have the same
 outline, pins, power grid and constraints, so the chip sees B0 as a change of
-views only.
+views only. Revision C0, in development, keeps the pins and constraints on a
+smaller outline (section Revision C0).
 
 These notes are for the chip team that places the block. The ports, registers
 and resets are specified in the interface document, and the numerics in the
@@ -308,6 +309,46 @@ old noise adder removed, and neither moved an A0 cell (``runs/eco_b0.rst``).
 In B0 the comparator that picks the greater training sum is covered by no
 residue check, because a wrong comparison selects a value and a residue that
 agree (``eco/README.rst``).
+
+Revision C0
+-----------
+
+C0 is the next full-layer stepping, with B0's function and a smaller lane.
+Its pins, their sides and order, the clocks, the resets, the power grid's
+layers and the constraints are those of A0 and B0. The lane and the box are
+smaller, so the notch is smaller too, while it stays at 30% of the box. The
+requirements give the notch only as a share of the box, so the island's
+outline follows the revision:
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - bounding box (um)
+     - notch x (um)
+     - notch y (um)
+     - share of the box
+   * - A0 and B0
+     - 413.42 x 299.97
+     - 45.50 to 413.42
+     - 198.72 to 299.97
+     - 30.0%
+   * - C0
+     - 392.04 x 285.39
+     - 45.50 to 392.04
+     - 188.46 to 285.39
+     - 30.0%
+
+The C0 lane is 171.67 x 87.21 um. C0 is placed and globally routed at both
+levels, and it has no hand-off views yet. Its box is derived from the lane at
+C0's RTL freeze and changes only if the lane's synthesized count does.
+
+The bank-column supply of C0 was estimated at the floorplan with the banks
+and the detection FIFO at 4 mW each and the chip's M8 straps every 40 um,
+the first one within 20 um of the block's south edge
+(``flow/scripts/top_bank_drop.py``). With the first M8 strap of a rail 25 to
+40 um up, the estimate rises to about 3.2% on VDD and 3.6% on VSS, so the chip
+must keep one M8 strap of each rail within 20 um of the south edge.
 
 Configuration
 -------------

@@ -24,31 +24,38 @@ Levels and revisions
    * - level
      - instances
      - own cells, plan's estimate
-     - own cells at synthesis
-     - flops
+     - own cells at synthesis, A0
+     - own cells at synthesis, C0
+     - flops, A0 and C0
      - routing layers
    * - ``fft_lane``
      - ``u_lane0`` to ``u_lane3`` in ``fft_top``
      - 25,000
      - 48,493
-     - 4,782
+     - 41,220
+     - 4,782 and 4,454
      - M1 to M6
    * - ``fft_top``
      - the block
      - 12,000
      - 22,189
-     - 4,579
+     - 22,470
+     - 4,579 and 4,574
      - M1 to M7
 
-The synthesized counts are about twice the plan's estimates. The lane has
+The synthesized counts are well above the plan's estimates. The lane has
 exact full-width products and about 90 residue checkers, and the top has
 4,579 scan flops, of which 438 are the lane, capture and power-sum registers
 in the channel. At placement the top's own cells fill 28% of the
-short leg's rows and 10% of the channel's.
+short leg's rows and 10% of the channel's. Revision C0 rebuilds four lane
+units and brings the lane down by 16%, which still leaves it 65% above the
+estimate (section Revision C0). The C0 top is B0's top RTL, whose ECO B adds
+281 cells to A0's.
 
 ``fft_lane`` is hardened once and placed four times. Revision A0 is the base
 design. Revision B0 adds ECO A in the lane and ECO B in the top, each scripted
-on the A0 routed database.
+on the A0 routed database. Revision C0 is a full-layer stepping with B0's
+function, a smaller lane and outlines of its own.
 
 Clocks, modes and resets
 ------------------------
@@ -630,3 +637,62 @@ kit's cells slow by about 1.45 to 1.5 from TT to SS, so the SDC derates the
 register files by 1.5 at SS, which also covers the required 10%, and by 10%
 at FF. That gives about 330 ps of clock-to-Q and 75 ps of setup, and every
 figure that rests on these views is an estimate.
+
+Revision C0
+-----------
+
+Revision C0 has B0's function (round-half-even in the 32 butterfly
+roundings, the greater training sum as the CFAR noise estimate) with four
+lane units rebuilt to cut cells, and both outlines drawn again from the
+smaller lane. Everything seen at the ports and ring registers is B0's, cycle
+for cycle at ``BF_WIDTH`` 17, so the B0 testbench and its vectors judge C0
+unchanged and the model runs as revision B0. No unit changes its latency or
+its ports, every residue stays exact and every checker keeps its checked
+value and its cycle.
+
+C0's RTL is the B0 RTL with the whole files of ``rtl_c0/`` laid over it
+(``make c0-rtl`` writes the copy to ``build/c0/rtl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - C0 structure
+   * - W16 constant multipliers
+     - The operands, three times each operand, their residues and the
+       coefficient choice are registered first. In the next stage each
+       operand is multiplied by one of two constants chosen at run time
+       (``cos(pi/8)`` or ``cos(pi/4)``, and ``sin(pi/8)`` or the unit), in
+       signed digits of 1 and 3, and each product is added out at full width
+       before the slot select loads the product register. No product is cut
+       before the combining adder.
+   * - twiddle multiplier
+     - The coefficient magnitude is recoded into nine radix-4 Booth digits
+       in the ROM stage, and each product has nine rows in the carry-save
+       tree. The residue prediction ``r(a) * r(w)``, the bypass of the
+       multiples of 64 and the checks are B0's.
+   * - power stage
+     - Each square is reduced by columns (cross products taken once, one
+       place higher), its two rows are registered and one adder follows.
+   * - input FIFO
+     - 12 entries, one-hot read and write pointers, the head word an AND-OR
+       of the entries.
+   * - flop delay lines
+     - Every other word is stored inverted, so each flop takes the previous
+       flop's inverted output directly.
+   * - combining adders behind the multipliers
+     - Sklansky prefix trees for the final adders of the combining sums.
+
+The lane synthesizes to 41,220 cells (48,897 in B0). The requirements'
+estimate stays the aim, and the lane is 65% above it. The size record gives
+each unit before and after.
+
+C0 floorplan
+~~~~~~~~~~~~
+
+The outlines are derived exactly as A0's, from C0's synthesized count at
+its RTL freeze. The lane's logic is 5,229 um2. With 15% for scan, the clock
+tree and repair, and the three register files (617 um2), the core at 46% is
+``(5229 * 1.15 + 617) / 0.46 = 14,414`` um2, which is 169.51 x 85.05 um at
+an aspect of 2:1. With the 1.08 um margin the lane is 171.67 x 87.21 um
+(14,971 um2). The register files, pins and grid are placed as in A0.

@@ -18,6 +18,6 @@ ci:
 	$(MAKE) check-c0-units check-x-c0 check-fault-reaction-c0
 	$(MAKE) fft_lane_c0.check
 	signoff run signoff/fft_lane_c0.toml --early build/fft_lane_c0/scan.odb
-	$(MAKE) fft_top_c0.check
+	$(MAKE) fft_top_c0.check fft_top_c0.scan
 	$(MAKE) check-fault-path-c0
-	signoff run signoff/fft_top_c0.toml --early build/fft_top_c0/place.odb
+	signoff run signoff/fft_top_c0.toml --early build/fft_top_c0/scan.odb -D lane_views=build/fft_top_c0/lane_cts_views

@@ -7,6 +7,11 @@ synth = "build/fft_lane_c0/synth.v"
 odb = "build/fft_lane_c0/final.odb"
 gds = "build/fft_lane_c0/final.gds"
 
+# Outline at C0's RTL freeze: 46% utilization from the synthesized count, 171.67 x 87.21 um
+[[goal]]
+figure = "die_area_um2"
+max = 14980
+
 # Modes
 [[mode]]
 name = "func"
