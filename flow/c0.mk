@@ -22,7 +22,7 @@ $(C0_RTL)/applied: $(ECO_RTL)/applied $(C0_SOURCES)
 -include flow/fft_top_c0/top.mk
 
 # Own checks on C0's RTL and synthesized netlists
-.PHONY: check-x-c0 check-fault-path-c0 check-fault-reaction-c0 check-c0-units
+.PHONY: check-x-c0 check-fault-path-c0 check-fault-reaction-c0 check-c0-units check-vt-c0
 
 check-x-c0: c0-rtl
 	X_CHECK_DESIGN=designs/fft_top_c0.json X_CHECK_WORK=build/checks/x_after_reset_c0 bash tests/check_x_after_reset.sh
@@ -30,6 +30,10 @@ check-x-c0: c0-rtl
 check-fault-path-c0:
 	python3 flow/scripts/fault_path_stages.py --lane build/fft_lane_c0/synth.v --top build/fft_top_c0/synth.v \
 	  --work build/checks/fault_path_c0
+
+# C0 has no final database yet, so the share is read after global route.
+check-vt-c0:
+	openroad -python -exit flow/scripts/vt_share.py build/fft_lane_c0/groute.odb build/fft_top_c0/groute.odb
 
 check-fault-reaction-c0: c0-rtl
 	python3 tests/fault_reaction/run_fault_reaction.py --product rtl-c0

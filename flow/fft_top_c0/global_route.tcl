@@ -41,6 +41,20 @@ tee -file $build_dir/reports/global_route_incremental.txt [list global_route -en
 global_connect
 
 estimate_parasitics -global_routing
+
+# Second round on the incremental route
+# The first repair met setup, but the incremental route of the 811 nets it
+# touched took the lane 3 injection enable round the channel again (-79 ps),
+# so the nets that the route left late are repaired and routed once more.
+repair_timing -setup -setup_margin $route_setup_margin -max_buffer_percent $route_buffer_percent
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+tee -file $build_dir/reports/global_route_incremental_second.txt [list global_route -end_incremental \
+  -congestion_report_file $build_dir/reports/congestion_incremental_second.rpt -verbose]
+global_connect
+
+estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_slack.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/global_route_electrical.txt
 tee -file $build_dir/reports/global_route_area.txt -quiet report_design_area
