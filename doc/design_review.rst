@@ -351,3 +351,11 @@ specification's Revision C0 section.
        ``signoff/fft_top_c0.limits.toml``, with A0's targets. C0's outlines
        join them at C0's RTL freeze.
      - ``signoff run --only lock`` on both C0 configurations
+
+Two of the reviewer's points were not adopted. The reviewer's lane outline
+for 25,000 cells took 1,733 um2 for the register files and left out the 15%
+growth allowance. The three files are 617 um2, and the outline is derived as
+``(logic * 1.15 + 617) / 0.46``. The reviewer also held that the safety
+island keeps A0's notch when the block shrinks. The requirements give the
+notch only as about 30% of the box, so C0 keeps that share, and the
+integration notes give the notch's extent in each revision.

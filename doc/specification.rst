@@ -696,3 +696,19 @@ tree and repair, and the three register files (617 um2), the core at 46% is
 ``(5229 * 1.15 + 617) / 0.46 = 14,414`` um2, which is 169.51 x 85.05 um at
 an aspect of 2:1. With the 1.08 um margin the lane is 171.67 x 87.21 um
 (14,971 um2). The register files, pins and grid are placed as in A0.
+
+The top follows from the lane as in A0. The channel stays 11.88 um, the
+columns stand 2.15 um apart, and the short leg stays 45.50 um wide, with its
+height chosen so that the notch is 30% of the box. The box is then 392.04 x
+285.39 um (111,884 um2), and the notch spans x 45.50 to 392.04 and y 188.46
+to 285.39 um (30.0%).
+
+The short leg is 5.4 um lower than in A0, so the floorplan checks that it
+still holds the top before anything is placed. The two bank columns with
+their halos reach 72.48 um, below the channel's mouth at 88.29 um. The top's
+22,470 cells with the 15% allowance need 37.3% of the short leg's 10,267 um2
+of rows, under 46%. The leg would widen in steps of 0.576 um if either
+failed. The bank columns bind first: a lane lower than about 71.4 um (about
+26,500 cells at 2:1) would leave them no room under the mouth. The mouth
+carries the same nets as in A0, 326 against 529 free tracks (62%) and 224
+long ones against 310 free M4 and M6 tracks (72%).

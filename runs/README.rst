@@ -256,6 +256,56 @@ markers. Each record has the reports' lines, the cause and the fix.
      -
      -
      - signoff_trial.rst
+   * - C0 lane synthesis, flat and by unit
+     - ``62bb8f8``
+     - synthesis; 41,220 cells (B0 48,897), 47,720 by unit (B0 59,577)
+     -
+     -
+     -
+     -
+     -
+     - 5,229 logic
+     - c0_synthesis.rst
+   * - C0 lane, frozen RTL
+     - ``62bb8f8``
+     - global route, with scan and clock tree
+     - +0.04 (placed +0.6)
+     - 0
+     - +19.9 (+6.2)
+     - 0
+     - not run
+     - 6,438 (45%)
+     - c0_placement.rst
+   * - C0 top, 42,920-cell lane, clock on M4 to M7
+     - ``fceef4f``
+     - global route
+     - -4.1 (placed -40.0)
+     - -6.8
+     - (+7.9)
+     - 0
+     - not run
+     -
+     - c0_placement.rst
+   * - C0 top, frozen lane, clock on M4 to M7
+     - ``0925a49``
+     - global route, stopped in hold repair
+     - -379.5 before repair, -214 after
+     - -8,061
+     - -341.8
+     - 0
+     - not run
+     -
+     - c0_placement.rst
+   * - C0 top, frozen lane, clock on M5 to M7
+     - ``ad42deb``
+     - global route, repaired twice
+     - +0.08 (placed -16.7)
+     - 0
+     - +9.3 (SS and FF)
+     - 0
+     - not run
+     - 65,085 (59%)
+     - c0_placement.rst
 
 The top's area and utilization are over its whole core, lanes and macros
 included. The foot alone is at 28.4%.

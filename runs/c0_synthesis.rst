@@ -123,6 +123,46 @@ pointer (2,442 cells), the butterflies' adder registers stored inverted (490
 cells more flat, since the kept rounding modules cannot absorb an inverter),
 and Brent-Kung, Han-Carlson and ripple final adders in ``rotation_output``.
 
+Verification at the freeze
+--------------------------
+
+These ran on the RTL of ``62bb8f8`` (the C0 copy from ``make c0-rtl``),
+with the model as revision B0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - lane (``fft_lane_c0``)
+     - top (``fft_top_c0``)
+   * - ``signoff run --only lock,design,bench``
+     - 3 groups pass, bench 13 of 13 items, range bin 1,024 cycles
+     - 3 groups pass, bench 15 of 15 items
+   * - coverage
+     - lines 291 of 291, branches 105 of 105
+     - lines 880 of 880, branches 303 of 303
+   * - mutants
+     - 30 of 30 (one more proved equivalent), control 20 of 20
+     - 30 of 30, control 20 of 20
+   * - ``make check-c0-units``
+     - six units equal to B0 in every cycle
+     -
+   * - ``make check-x-c0``
+     -
+     - no unknown control output after reset
+   * - ``make check-fault-reaction-c0``
+     -
+     - every class within 4 cycles against 6 (456 s in Icarus)
+   * - ``make check-fault-path-c0`` on the synthesized netlists
+     -
+     - worst 4 register stages against 6
+
+The first four-state run failed to compile: Icarus cannot index an array of
+structs by a loop variable inside a constant function, which the squarer's
+reduction plan did. The plan was rewritten as one packed vector before the
+freeze. The synthesized netlist was the same byte for byte, and the unit
+compare and the bench passed again.
+
 What limits the lane
 --------------------
 

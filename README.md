@@ -17,96 +17,117 @@ lanes two by two in the long leg along the south edge, the channel between
 them with the lane registers and power sum at the column gap, the short leg
 on the west with the top's logic, its banks and FIFO and every port, and the
 notch left empty for the safety island. The routed lane is in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst), and so are the placed C0 lane and top
+(`runs/fft_lane_c0_place.png`, `runs/fft_top_c0_place.png`).
+
+## Releases and revisions
+
+Release 1.0 holds revisions A0 and B0 and is commit `e56c450`. The
+repository carries no tag for it, so it is named by that commit. It is
+rebuilt by checking out `e56c450` into a clone whose `build` is an empty
+folder and running `make signoff` (275 minutes at two jobs,
+`runs/release_1_0.rst`). On `main` the A0 and B0 sources, scripts,
+configurations and make targets are as released, so `make signoff` builds
+both revisions there from the same inputs. It has not been run on `main`
+since the release.
+
+Revision C0 is in development: B0's function with the lane's arithmetic
+rebuilt toward the planned size, on outlines of its own. Its changed RTL
+files stand in `rtl_c0/`, and make builds C0 from a copy of the B0 RTL with
+those files in place (`make c0-rtl`). C0 is placed and globally routed at
+both levels. Its routing, closure and sign-off are later work.
 
 ## RTL freeze
 
-The RTL is frozen at commit `0a2192c`. After it, an RTL change needs a reason
-from a report, a review or a failing test. The last changes before the
-freeze came from a second review of the plan (rows 17 to 22 of
-`doc/design_review.rst`) and from one bench run: flow control drains a cube
-only while the next one is absent, node 0 refuses writes to a busy
-handshake, and an injection that waits through a core reset is taken only
-once the lanes are out of reset.
+A0's RTL is frozen at commit `0a2192c`, and B0 is A0 with the ECO patches
+of `eco/`. C0's RTL is frozen at commit `62bb8f8`, where its bench runs,
+coverage, mutants, unit compares, four-state check and fault-reaction runs
+all pass (`runs/c0_synthesis.rst`, section Verification at the freeze). After a freeze, an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Both revisions are signed off at both levels, and this is release 1.0
-(tag `v1.0`). Revision A0 is the frozen design, on the floorplan of the
-specification's Floorplan section (`runs/top_channel.rst`). Revision B0
-adds ECO A to the lane and ECO B to the top, each as a script on the final
-A0 database of its level (`runs/eco_b0.rst`). `make signoff` on a clean
-checkout of `ef344a2` with an empty build folder rebuilt every level of
+A0 and B0 are signed off at both levels as release 1.0. `make signoff` on a
+clean checkout of `ef344a2` with an empty build folder rebuilt every level of
 both revisions to GDS, and all four whole sign-off runs read SIGNOFF PASS,
-every own check of both revisions passed and the hand-off views were
-written (`runs/release_1_0.rst`, 275 minutes at two jobs). Its SLVT step
-read the placed A0 databases; `9e029f2` points it at the final ones and
-adds the four-state check on the B0 RTL, and both steps, run alone on the
-release's databases, pass. Its final
-netlists equal, hash for hash, those that the recorded sign-off runs read
-(lane A0 at `85f45aa`, top A0 at `a607ef8`, both B0 levels at `4e545e5`),
-so the figures below hold for the release. Of the commits after
-`ef344a2`, `9e029f2` changes those two release steps and the rest only
-this README and the records in `runs/`. Figures come from the
-commits and runs named beside them.
+every own check of both revisions passed and the hand-off views were written
+(`runs/release_1_0.rst`). Its final netlists equal, hash for hash, those
+that the recorded sign-off runs read (lane A0 at `85f45aa`, top A0 at
+`a607ef8`, both B0 levels at `4e545e5`), so the A0 and B0 figures below hold
+for the release. The C0 figures come from the commits and runs named in
+`runs/c0_placement.rst` and `runs/c0_synthesis.rst`, on the frozen C0 RTL;
+they are placement and global-route figures, not sign-off.
 
-| target | specification | A0 | B0 | run |
-|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | runs/signoff.csv, runs/release_1_0.rst (lock not applicable in a clean checkout) |
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps | lane +19.1 ps, top +8.8 ps | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst |
-| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner | as above |
-| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF | `make check-flat-timing`, `make check-flat-timing-b0` |
-| ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop | eco/README.rst |
-| ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) | runs/eco_b0.rst |
-| equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | runs/eco_b0.rst |
-| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0` |
-| outline | lane 16,840 um2, top box 125,000 um2 (locked goals) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | runs/top_channel.rst |
-| channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | runs/top_channel.rst |
-| notch of the L | about 30% of the box | 30.0% | the same | runs/top_channel.rst |
-| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | runs/top_channel.rst |
-| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | `make check-lane-crossing`, `make check-lane-crossing-b0` |
-| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | bench `workload`, `cubes` |
-| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | `make check-vt`, `make check-vt-b0` |
-| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS | runs/signoff.csv |
-| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes | lane 50.8 mW; top 262.2 mW | runs/signoff.csv |
-| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | doc/specification.rst, eco/README.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | the whole sign-off runs |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | whole sign-off runs; the survivor is in `tb/README.rst` |
+Figures marked (est.) rest on the register files' typical-only views,
+which the SDC derates by 1.5 at SS and by 10% at FF, or on the assumed
+register-file power (4 mW for each 128x64 or 64x64 and 3 mW for each 32x46),
+as the integration notes say.
+
+| target | specification | A0 | B0 | C0 | run |
+|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | not run; `--early` SIGNOFF PARTIAL with nothing failed at both levels | runs/signoff.csv, runs/release_1_0.rst, runs/c0_placement.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | global route: lane +0.04 ps, top +0.08 ps (est.); placed: lane +0.60 ps, top -16.7 ps | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/c0_placement.rst |
+| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | global route: lane +19.9 ps SS, +6.2 ps FF; top +9.3 ps at the worse of SS and FF (est.) | as above |
+| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | not run | `make check-flat-timing`, `make check-flat-timing-b0` |
+| ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop | | eco/README.rst |
+| ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) | | runs/eco_b0.rst |
+| equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | each rebuilt unit equal to its B0 module, port for port in every cycle, by simulation | runs/eco_b0.rst, `make check-c0-units` |
+| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | 4 cycles from a lane checker, 3 from a top checker on the RTL; worst 4 register stages in the synthesized netlists | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0`, `make check-fault-reaction-c0`, `make check-fault-path-c0` |
+| outline | lane 16,840 um2, top box 125,000 um2 (locked goals of A0) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | lane 171.67 x 87.21 um (14,971 um2); top 392.04 x 285.39 um (111,884 um2) | runs/top_channel.rst, runs/c0_placement.rst |
+| channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | 11.88 um | runs/top_channel.rst, runs/c0_placement.rst |
+| notch of the L | about 30% of the box | 30.0% | the same | 30.0% | runs/top_channel.rst, runs/c0_placement.rst |
+| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | 326 nets on 529 free tracks (62%), 224 long ones on 310 M4/M6 tracks (72%); no global-route overflow | runs/top_channel.rst, runs/c0_placement.rst |
+| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um of route guides on M1 to M6 inside the lanes at global route | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0` |
+| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | 1,024 | bench `workload`, `cubes` |
+| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,139 cells, top 0.6% of 27,168 cells, at global route | `make check-vt`, `make check-vt-b0`, `make check-vt-c0` |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | bank columns at the floorplan 0.93% VDD, 1.10% VSS (est.); sign-off ir not run | runs/signoff.csv, runs/c0_placement.rst |
+| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | not run | runs/signoff.csv |
+| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | lane 41,220 and top 22,470 at synthesis; the lane is 65% over the estimate (listed in `tb/pending`) | doc/specification.rst, eco/README.rst, runs/c0_synthesis.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | lane 100% and 100%, top 100% and 100% | the whole sign-off runs; C0: `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | lane 30 and 20, top 30 and 20 | whole sign-off runs, `make ci`; the A0 and B0 survivor is in `tb/README.rst` |
 
 ## What is closed and what is open
 
-Closed: the specification, interface, integration notes and design review
-(`doc/`, with the rows F1 to F3 of the floorplan review), the bit-exact model
-(`model/`, with revision B0), the full RTL at `BF_WIDTH` 17 (`rtl/`), the
-ECO patches and scripts (`eco/`, `flow/fft_lane/eco_a.tcl`,
-`flow/fft_top/eco_b.tcl`), the testbench with its runs and cases (`tb/`,
-`tests/cases/`), constraints for both levels and modes (`constraints/`), and
-the flow of both levels and both revisions to GDS (`flow/`, `Makefile`).
-Both levels of both revisions read SIGNOFF PASS, and `make handoff` copies
-the views of both revisions with their manifests (`doc/integration.rst`).
-Release 1.0: `make signoff` from a clean checkout with an empty build
-folder passes (`runs/release_1_0.rst`), tagged `v1.0`.
+Closed for A0 and B0: the specification, interface, integration notes and
+design review (`doc/`), the bit-exact model (`model/`, with revision B0), the
+full RTL at `BF_WIDTH` 17 (`rtl/`), the ECO patches and scripts (`eco/`,
+`flow/fft_lane/eco_a.tcl`, `flow/fft_top/eco_b.tcl`), the testbench with its
+runs and cases (`tb/`, `tests/cases/`), constraints for both levels and modes
+(`constraints/`), and the flow of both levels and both revisions to GDS
+(`flow/`, `Makefile`). Both levels of both revisions read SIGNOFF PASS, and
+`make handoff` copies the views of both revisions with their manifests
+(`doc/integration.rst`). Release 1.0, commit `e56c450`: `make signoff` from
+a clean checkout with an empty build folder passes (`runs/release_1_0.rst`).
+
+Closed for C0: the RTL at its freeze (`rtl_c0/`, commit `62bb8f8`), with
+every bench run passing against model revision B0, coverage and mutants at
+both levels, a cycle-for-cycle compare of each rebuilt unit against its B0
+module (`tests/c0_units/`), the four-state check and the fault-reaction
+injections on its RTL, and the fault-path count on its synthesized
+netlists. Both levels are placed, with scan, clock tree and global route, on
+outlines derived from C0's count (`runs/c0_placement.rst`), and the rows C1
+to C3 of the design review are answered.
 
 The project's own checks, each seen to fail on a bad input, are the
-four-state outputs after reset (`make check-x`), the fault-path stages
-(`make check-fault-path`), the SLVT share (`make check-vt`), the scan shift
-through all 24 chains in both clocks (`make check-scan-shift`), the floorplan
-targets (`flow/scripts/check_floorplan.py`, `flow/scripts/top_check_floorplan.py`,
-with the mouth's nets against the router's tracks), the top's wire inside
-the lanes (`make check-lane-crossing`) and flat timing across the levels
-(`make check-flat-timing`), and the injection runs that time the fault
-reaction of every checker class on the RTL and the final netlists of both
-revisions (`make check-fault-reaction`). The others have a `-b0` target on the B0 databases, and
-all pass on both revisions (`runs/eco_b0.rst`). Static IR drop is judged by
-the sign-off command itself; `flow/scripts/drop_probe.tcl` is only an
-estimate.
+four-state outputs after reset (`make check-x`, `check-x-b0`,
+`check-x-c0`), the fault-path stages (`make check-fault-path`), the SLVT
+share (`make check-vt`), the scan shift through all 24 chains in both clocks
+(`make check-scan-shift`), the floorplan targets
+(`flow/scripts/check_floorplan.py`, `flow/scripts/top_check_floorplan.py`,
+and for C0 `flow/scripts/check_floorplan_c0.py` and
+`flow/scripts/top_c0_check_floorplan.py`, with the mouth's nets against the
+router's tracks and the short leg's fit), the top's wire inside the lanes
+(`make check-lane-crossing`, on route guides for C0), flat timing across the
+levels (`make check-flat-timing`), the injection runs that time the fault
+reaction of every checker class (`make check-fault-reaction`), and the C0
+unit compares (`make check-c0-units`). Static IR drop is judged by the
+sign-off command itself; `flow/scripts/drop_probe.tcl` and
+`flow/scripts/top_bank_drop.py` are only estimates.
 
-Open:
+Open for A0 and B0:
 
 - `make signoff` ran in full at `ef344a2` only. The two release steps
-  that `9e029f2` corrects and adds ran alone afterwards. `check-x-b0` was
-  seen to fail (597 unknown samples, `det_valid` x) with a B0
-  `cfar_threshold.sv` whose reset of `detection_valid` was removed.
+  that `9e029f2` corrects and adds ran alone afterwards.
 - The injection runs (`tests/fault_reaction/README.rst`) start the netlists
   from all-zero flops and memories, since X from the uninitialized delay
   memories stays in the butterfly loops of a four-state gate simulation. At
@@ -122,26 +143,42 @@ Open:
   B's patch is 274 cells against about 100 gates, a full-width 42-bit
   compare and select (`eco/README.rst`).
 - ECO B's comparator is covered by no residue check: a wrong comparison
-  selects a value and residue that agree (`eco/README.rst`).
+  selects a value and residue that agree (`eco/README.rst`). C0 carries
+  the same select in its RTL.
 - The port budgets' reference register. Our one-corner ECO rounds at the
   top read the SDC before the parasitics, so `at_mean_arrival` picks its
   register on no wire parasitics, one 31 ps later at FF than sign-off's
-  (`runs/top_channel.rst`). The fix, reading the SPEF first, would rerun
-  every A0 round after it, so the hold round keeps its 45 ps of extra hold
-  uncertainty on the 721 input port registers (190 hold buffers), and the
-  setup rounds read the `det_ready` paths some 30 ps worse than sign-off
-  does.
-- One mutant at the top survives (29 of 30 caught) in both revisions: a lane
+  (`runs/top_channel.rst`). The hold round keeps its 45 ps of extra hold
+  uncertainty on the 721 input port registers.
+- One mutant at the top survives (29 of 30 caught) in A0 and B0: a lane
   rounding check whose twin on the same injection bit always fires with it,
   so no test at the ports can isolate it (`tb/README.rst`).
-- The lane's placement is not repeatable bit for bit: in the release run
-  `optimize_mirroring` mirrored one instance more than in the earlier build
-  (16,340 against 16,339). The difference was gone after the clock tree, and
-  every later log and the final netlists were identical
-  (`runs/release_1_0.rst`); the cause inside the placer was not looked for.
-- The lane is about twice the planned size (`runs/lane_synthesis.rst`).
-- The three one-corner ECO scripts of the top (`corner_eco.tcl`,
-  `hold_eco.tcl`, `slew_eco.tcl`) repeat the same session set-up.
+- The lane's placement is not repeatable bit for bit (`runs/release_1_0.rst`).
+- The three one-corner ECO scripts of the top repeat the same session set-up.
+
+Open for C0:
+
+- The lane is 41,220 cells at synthesis, 65% above the requirements'
+  estimate of about 25,000 and 47% above the plan's C0 estimate of about
+  28,000, after six units were rebuilt at their causes. What is left is
+  mostly about 90 residue checkers, 4,454 flops with an inverter behind each
+  true-polarity output, and the butterflies (`runs/c0_synthesis.rst`,
+  `tb/pending`).
+- Detailed routing, the ECO rounds, the final databases, the GDS, the
+  hand-off views, the whole sign-off runs, flat timing, the scan shift
+  check, the SLVT share on final databases and the fault-reaction runs on
+  final netlists. None of these has run for C0.
+- The C0 outlines stand as goals in `signoff/fft_lane_c0.toml` and
+  `signoff/fft_top_c0.toml`; the locked limits files do not carry them yet.
+- The top's worst placed path is the power sum's residue check across the
+  channel (-16.7 ps placed), as it was in A0. The clock tree's repair clears
+  it. A register stage in that check would cost one of the top checkers'
+  three spare fault cycles, and was not taken.
+- The bank-column drop estimate assumes an M8 strap of each rail within
+  20 um of the block's south edge (`doc/integration.rst`).
+- The rebuilt units are checked against B0 by simulation, not by a formal
+  proof; only `rotation_output` was also proved equal to B0's by Yosys's
+  equivalence passes, at four widths, outside `make ci`.
 
 ## Building and testing
 
@@ -149,13 +186,14 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs the model's self-test, `signoff run --only
-lock,design,bench,coverage,mutants` at both levels, the lane's flow through
-placement and scan stitching with its gates, the early sign-off runs of both
-levels, the four-state check, the fault-path count and the floorplan checks.
-`.ci/run` from a clean clone of `b10e255` with an empty home folder passed
-in 26 minutes; the commits after it change only this README and the
-records in `runs/`, none of which `make ci` runs.
+It covers C0, the revision in development: the model's self-test, `signoff
+run --only lock,design,bench` on the four A0 and B0 configurations, `signoff
+run --only lock,design,bench,coverage,mutants` at both C0 levels, the C0 unit
+compares, the four-state check and the fault-reaction runs on the C0 RTL,
+the C0 lane's flow through the clock tree with its floorplan and scan check,
+the C0 top's flow through scan stitching with its floorplan check, the
+fault-path count on both C0 netlists, and the early sign-off runs of both C0
+levels. CI_TIME
 
 `make signoff` rebuilds both revisions to GDS, runs `signoff` on the four
 configurations, every own check on both revisions and the hand-off copy, and
@@ -175,7 +213,11 @@ the content of its inputs changes. The top's stages up to detailed routing
 take the lane's clock-tree views (`TOP_BUILD_VIEWS`), and its ECO and final
 stages the routed lane's. Revision B0 is built by `make eco-rtl`,
 `fft_lane_b0.synth`, `fft_top_b0.synth`, `fft_lane_b0.final` and
-`fft_top_b0.final` (`eco/eco.mk`).
+`fft_top_b0.final` (`eco/eco.mk`). Revision C0 is built by `make c0-rtl`,
+then `fft_lane_c0.synth` to `fft_lane_c0.groute` and
+`fft_top_c0.lane_cts_views`, `fft_top_c0.synth` to `fft_top_c0.groute`
+(`flow/c0.mk`, `flow/fft_lane_c0/lane.mk`, `flow/fft_top_c0/top.mk`), and
+`make unit-sizes-b0 unit-sizes-c0` writes the per-unit cell counts.
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD with OpenSTA, KLayout, Verilator, Icarus Verilog,
