@@ -47,7 +47,7 @@ The synthesized counts are well above the plan's estimates. The lane has
 exact full-width products and about 90 residue checkers, and the top has
 4,579 scan flops, of which 438 are the lane, capture and power-sum registers
 in the channel. At placement the top's own cells fill 28% of the
-short leg's rows and 10% of the channel's. Revision C0 rebuilds four lane
+short leg's rows and 10% of the channel's. Revision C0 rebuilds six lane
 units and brings the lane down by 16%, which still leaves it 65% above the
 estimate (section Revision C0). The C0 top is B0's top RTL, whose ECO B adds
 281 cells to A0's.
@@ -642,7 +642,7 @@ Revision C0
 -----------
 
 Revision C0 has B0's function (round-half-even in the 32 butterfly
-roundings, the greater training sum as the CFAR noise estimate) with four
+roundings, the greater training sum as the CFAR noise estimate) with six
 lane units rebuilt to cut cells, and both outlines drawn again from the
 smaller lane. Everything seen at the ports and ring registers is B0's, cycle
 for cycle at ``BF_WIDTH`` 17, so the B0 testbench and its vectors judge C0

@@ -4,9 +4,10 @@ Revision C0: the lane's size
 B0's lane synthesizes to 48,897 cells flat, against the requirements'
 estimate of about 25,000. A hierarchical synthesis that keeps every module
 (``make unit-sizes-b0``, 59,577 cells in all) puts most of the excess in four
-units, and C0 rebuilds those at their causes with B0's function, cycle for
-cycle. Both syntheses read the same cells, the same speed script and the same
-flop mapping as A0's flow. Each rebuilt unit is compared with its B0 module
+units. C0 rebuilds those at their causes with B0's function, cycle for
+cycle, and two more places where synthesis showed a cause (the flop delay
+lines and the combining adders). Both syntheses read the same cells, the
+same speed script and the same flop mapping as A0's flow. Each rebuilt unit is compared with its B0 module
 in every cycle by ``make check-c0-units``.
 
 The figures below are from ``make unit-sizes-b0``, ``make unit-sizes-c0``
