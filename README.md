@@ -193,7 +193,10 @@ compares, the four-state check and the fault-reaction runs on the C0 RTL,
 the C0 lane's flow through the clock tree with its floorplan and scan check,
 the C0 top's flow through scan stitching with its floorplan check, the
 fault-path count on both C0 netlists, and the early sign-off runs of both C0
-levels. CI_TIME
+levels. `.ci/run` from a clean clone of `fbbe25a` with an empty home
+folder passed in 28 minutes, over the 20 minutes that CI aims at; the
+commits after it change only documents and records, none of which `make ci`
+runs.
 
 `make signoff` rebuilds both revisions to GDS, runs `signoff` on the four
 configurations, every own check on both revisions and the hand-off copy, and
