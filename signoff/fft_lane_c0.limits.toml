@@ -1,5 +1,4 @@
 # Norbergite-FFT lane partition, revision C0: the specification's limits
-# The outline joins at C0's RTL freeze
 kind = "block"
 kit = "asap7"
 cells = 50000
@@ -27,3 +26,8 @@ uncertainty_ns = [0.008, 0.028]
 macro_mw.fakeregfile_128x64 = 4.0
 macro_mw.fakeregfile_64x64 = 4.0
 macro_mw.fakeregfile_32x46 = 3.0
+
+# Outline at 46% utilization from C0's count at its RTL freeze, 171.67 x 87.21 um
+[[goal]]
+figure = "die_area_um2"
+max = 14980

@@ -7,10 +7,7 @@ synth = "build/fft_lane_c0/synth.v"
 odb = "build/fft_lane_c0/final.odb"
 gds = "build/fft_lane_c0/final.gds"
 
-# Outline at C0's RTL freeze: 46% utilization from the synthesized count, 171.67 x 87.21 um
-[[goal]]
-figure = "die_area_um2"
-max = 14980
+# The outline's goal on die_area_um2 stands in the specification's limits.
 
 # Modes
 [[mode]]

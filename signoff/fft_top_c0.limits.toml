@@ -1,5 +1,4 @@
 # Norbergite-FFT top level, revision C0: the specification's limits
-# The outline joins at C0's RTL freeze
 kind = "block"
 kit = "asap7"
 cells = 24000
@@ -71,3 +70,8 @@ macro_mw.fakeregfile_64x64 = 4.0
 [[goal]]
 figure = "bench_range_bin_cycles"
 max = 1024
+
+# Bounding box of the L at C0's RTL freeze, 392.04 x 285.39 um
+[[goal]]
+figure = "die_area_um2"
+max = 112000

@@ -12,10 +12,7 @@ synth = "build/fft_top_c0/synth.v"
 odb = "build/fft_top_c0/final.odb"
 gds = "build/fft_top_c0/final.gds"
 
-# Bounding box of the L at C0's RTL freeze: C0 lanes, one 11.88 um channel, notch of 30%, 392.04 x 285.39 um
-[[goal]]
-figure = "die_area_um2"
-max = 112000
+# The outline's goal on die_area_um2 stands in the specification's limits.
 
 # Modes
 [[mode]]
