@@ -62,3 +62,86 @@ fft_lane_c0.check: fft_lane_c0.scan
 # What CI runs on the lane
 fft_lane_c0.early: fft_lane_c0.scan
 	signoff run signoff/fft_lane_c0.toml --early $(LANE_C0)/scan.odb
+
+# Globally routed lane to GDS and the routed views, in the order that closed A0's lane
+LANE_C0_ROUTE_THREADS := 8
+LANE_C0_ROUTE_CORES ?= 0-7
+LANE_C0_VIEW_SDC ?= constraints/fft_lane/views.sdc
+LANE_C0_VIEW_ENV = BLOCK=fft_lane_c0 VIEW_SDC=$(LANE_C0_VIEW_SDC)
+LANE_C0_ROUTE_RUN = taskset -c $(LANE_C0_ROUTE_CORES) openroad -threads $(LANE_C0_ROUTE_THREADS) -no_init -exit
+
+.PHONY: fft_lane_c0.route fft_lane_c0.timing_eco fft_lane_c0.timing_eco2 fft_lane_c0.final fft_lane_c0.gds \
+  fft_lane_c0.routed_views $(addprefix fft_lane_c0.routed_view.,$(CORNERS)) fft_lane_c0.final_picture
+
+# Detailed routing is the one step allowed more than four threads. Its result depends on the thread
+# count, so the count is fixed here.
+fft_lane_c0.route: fft_lane_c0.groute
+	$(LANE_C0_ENV) ROUTE_THREADS=$(LANE_C0_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(LANE_C0)/route.odb \
+	  --log $(LANE_C0)/logs/route.log \
+	  --inputs $(LANE_C0)/groute.odb $(COMMON_TCL) flow/common/route.tcl $(LANE_C0_SETUP) $(LANE_C0_ROUTING) \
+	  -- $(LANE_C0_ROUTE_RUN) flow/common/route.tcl
+	cat $(LANE_C0)/reports/route_summary.txt
+
+# The last hold and setup misses are repaired on the routed database, judged on its extracted parasitics.
+fft_lane_c0.timing_eco: fft_lane_c0.route
+	$(LANE_C0_ENV) EXTRACT_SOURCE=route $(STAGE) --name fft_lane_c0.route_spef --outputs $(LANE_C0)/route.spef \
+	  --log $(LANE_C0)/logs/route_spef.log \
+	  --inputs $(LANE_C0)/route.odb flow/common/platform.tcl flow/common/corners.tcl flow/common/extract.tcl $(LANE_C0_SETUP) \
+	  -- $(OPENROAD) flow/common/extract.tcl
+	$(LANE_C0_ENV) ROUTE_THREADS=$(LANE_C0_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(LANE_C0)/route_eco.odb \
+	  --log $(LANE_C0)/logs/timing_eco.log \
+	  --inputs $(LANE_C0)/route.odb $(LANE_C0)/route.spef $(LANE_C0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/common/corners.tcl flow/common/timing_eco.tcl $(LANE_C0_SETUP) $(LANE_C0_CLOCK) $(LANE_C0_ROUTING) \
+	  -- $(LANE_C0_ROUTE_RUN) flow/common/timing_eco.tcl
+	head -4 $(LANE_C0)/reports/route_eco_after.txt
+
+# A second round repairs what the first one's new clock buffers moved, on the parasitics extracted after it.
+fft_lane_c0.timing_eco2: fft_lane_c0.timing_eco
+	$(LANE_C0_ENV) ROUTE_THREADS=$(LANE_C0_ROUTE_THREADS) ECO_SOURCE=route_eco ECO_OUTPUT=route_eco2 $(STAGE) --name $@ \
+	  --outputs $(LANE_C0)/route_eco2.odb --log $(LANE_C0)/logs/timing_eco2.log \
+	  --inputs $(LANE_C0)/route_eco.odb $(LANE_C0)/route_eco.spef $(LANE_C0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/common/corners.tcl flow/common/timing_eco.tcl $(LANE_C0_SETUP) $(LANE_C0_CLOCK) $(LANE_C0_ROUTING) \
+	  -- $(LANE_C0_ROUTE_RUN) flow/common/timing_eco.tcl
+	head -4 $(LANE_C0)/reports/route_eco2_after.txt
+
+# LANE_C0_FINAL_SOURCE takes an earlier round's database instead (route, route_eco).
+LANE_C0_FINAL_SOURCE ?= route_eco2
+LANE_C0_STAGE_OF_route := fft_lane_c0.route
+LANE_C0_STAGE_OF_route_eco := fft_lane_c0.timing_eco
+LANE_C0_STAGE_OF_route_eco2 := fft_lane_c0.timing_eco2
+
+fft_lane_c0.final: $(LANE_C0_STAGE_OF_$(LANE_C0_FINAL_SOURCE))
+	$(LANE_C0_ENV) FINAL_SOURCE=$(LANE_C0_FINAL_SOURCE) $(STAGE) --name $@ \
+	  --outputs $(LANE_C0)/final.odb $(LANE_C0)/final.def $(LANE_C0)/final.v $(addprefix $(LANE_C0)/final.,$(addsuffix .spef,$(CORNERS))) \
+	  --log $(LANE_C0)/logs/final.log \
+	  --inputs $(LANE_C0)/$(LANE_C0_FINAL_SOURCE).odb $(LANE_C0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/common/corners.tcl flow/common/final.tcl $(LANE_C0_SETUP) \
+	  -- $(OPENROAD) flow/common/final.tcl
+	head -4 $(LANE_C0)/reports/final_slack.txt
+	$(MAKE) fft_lane_c0.gds fft_lane_c0.routed_views fft_lane_c0.final_picture
+
+# The register files have no layout in the kit, so their cells stay empty in the stream.
+fft_lane_c0.gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(LANE_C0)/klayout.lyt --reference-dir $(LANE_C0) --lef-files $(LANE_LEF_FILES)
+	GDS_ALLOW_EMPTY='fake.*' $(STAGE) --name $@ --outputs $(LANE_C0)/final.gds --log $(LANE_C0)/logs/gds.log \
+	  --inputs $(LANE_C0)/final.def $(LANE_C0)/klayout.lyt $(LANE_GDS_FILES) \
+	  -- klayout -zz -rd design_name=fft_lane -rd in_def=$(LANE_C0)/final.def -rd in_files="$(LANE_GDS_FILES)" \
+	    -rd seal_file= -rd layer_map= -rd out_file=$(LANE_C0)/final.gds -rd tech_file=$(LANE_C0)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py
+
+# Views of the routed lane with its extracted parasitics, one corner a session. The top reads these.
+$(addprefix fft_lane_c0.routed_view.,$(CORNERS)): fft_lane_c0.routed_view.%:
+	@mkdir -p $(LANE_C0)/views
+	$(LANE_C0_VIEW_ENV) CORNER=$* VIEW_SOURCE=final $(STAGE) --name $@ --log $(LANE_C0)/logs/routed_views_$*.log \
+	  --outputs $(LANE_C0)/views/fft_lane_$*.lib $(if $(filter SS,$*),$(LANE_C0)/views/fft_lane.lef) \
+	  --inputs $(LANE_C0)/final.odb $(LANE_C0)/final.$*.spef $(LANE_C0_VIEW_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) \
+	    flow/common/views.tcl flow/common/abstract.tcl $(LANE_C0_SETUP) flow/fft_lane/abstract.tcl \
+	  -- $(OPENROAD) flow/common/views.tcl
+
+fft_lane_c0.routed_views: $(addprefix fft_lane_c0.routed_view.,$(CORNERS))
+
+fft_lane_c0.final_picture:
+	$(STAGE) --name $@ --outputs $(LANE_C0)/reports/final.png --log $(LANE_C0)/logs/final_picture.log \
+	  --inputs $(LANE_C0)/final.odb flow/scripts/layout_picture.py \
+	  -- $(OPENROAD_PYTHON) flow/scripts/layout_picture.py $(LANE_C0)/final.odb $(LANE_C0)/reports/final.png

@@ -94,3 +94,19 @@ check-lane-crossing-c0:
 	$(OPENROAD_PYTHON) flow/scripts/top_c0_guides_over_lanes.py $(TOP_C0)/groute.odb $(TOP_C0)/groute.guide
 	$(if $(wildcard $(TOP_C0_DEF)),python3 flow/scripts/top_wire_over_lanes.py $(TOP_C0_DEF) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_C0_VIEWS)/fft_lane.lef)
+
+# Globally routed top to GDS
+# Detailed routing is the one step allowed more than four threads. It runs on cores of its own, beside
+# the lane's router (cores 0 to 7), and its result depends on the thread count, which is fixed here.
+TOP_C0_ROUTE_THREADS := 7
+TOP_C0_ROUTE_CORES ?= 8-14
+TOP_C0_ROUTE_RUN = taskset -c $(TOP_C0_ROUTE_CORES) openroad -threads $(TOP_C0_ROUTE_THREADS) -no_init -exit
+TOP_C0_SESSION = flow/common/platform.tcl $(TOP_C0_SETUP) $(TOP_C0_CLOCK) flow/fft_top_c0/corners.tcl
+
+.PHONY: fft_top_c0.route
+
+fft_top_c0.route: fft_top_c0.groute
+	$(TOP_C0_ENV) ROUTE_THREADS=$(TOP_C0_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(TOP_C0)/route.odb --log $(TOP_C0)/logs/route.log \
+	  --inputs $(TOP_C0)/groute.odb $(TOP_C0_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) $(TOP_C0_SESSION) flow/fft_top_c0/route.tcl \
+	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/route.tcl
+	cat $(TOP_C0)/reports/route_summary.txt
