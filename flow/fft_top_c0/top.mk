@@ -110,3 +110,86 @@ fft_top_c0.route: fft_top_c0.groute
 	  --inputs $(TOP_C0)/groute.odb $(TOP_C0_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) $(TOP_C0_SESSION) flow/fft_top_c0/route.tcl \
 	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/route.tcl
 	cat $(TOP_C0)/reports/route_summary.txt
+
+# The rounds on the routed database take the routed C0 lane's views.
+TOP_C0_FINAL_VIEWS ?= $(TOP_C0_LANE)/views
+TOP_C0_FINAL_VIEW_FILES = $(TOP_C0_FINAL_VIEWS)/fft_lane.lef $(addprefix $(TOP_C0_FINAL_VIEWS)/fft_lane_,$(addsuffix .lib,$(CORNERS)))
+TOP_C0_FINAL_ENV = BLOCK=fft_top_c0 FLOW_SDC=$(TOP_C0_SDC) LANE_VIEWS=$(TOP_C0_FINAL_VIEWS) ROUTE_THREADS=$(TOP_C0_ROUTE_THREADS)
+TOP_C0_FINAL_LANE_STAGE ?= fft_lane_c0.final
+
+.PHONY: fft_top_c0.timing_eco fft_top_c0.supply_eco fft_top_c0.setup_eco fft_top_c0.hold_eco fft_top_c0.final \
+  fft_top_c0.gds fft_top_c0.final_picture
+
+# First round at both corners, as in A0: register-file clock buffers, port buffers, hold and setup
+fft_top_c0.timing_eco: fft_top_c0.route $(TOP_C0_FINAL_LANE_STAGE)
+	$(TOP_C0_FINAL_ENV) EXTRACT_SOURCE=route $(STAGE) --name fft_top_c0.route_spef --outputs $(TOP_C0)/route.spef \
+	  --log $(TOP_C0)/logs/route_spef.log \
+	  --inputs $(TOP_C0)/route.odb $(TOP_C0_FINAL_VIEW_FILES) $(TOP_C0_SESSION) flow/common/extract.tcl \
+	  -- $(OPENROAD) flow/common/extract.tcl
+	$(TOP_C0_FINAL_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/route_eco.odb --log $(TOP_C0)/logs/timing_eco.log \
+	  --inputs $(TOP_C0)/route.odb $(TOP_C0)/route.spef $(TOP_C0_FINAL_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) \
+	    $(TOP_C0_SESSION) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/common/timing_eco.tcl \
+	  -- $(TOP_C0_ROUTE_RUN) flow/common/timing_eco.tcl
+	head -4 $(TOP_C0)/reports/route_eco_after.txt
+
+fft_top_c0.supply_eco: fft_top_c0.timing_eco
+	$(TOP_C0_FINAL_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/supply_eco.odb $(TOP_C0)/supply_eco.spef \
+	  --log $(TOP_C0)/logs/supply_eco.log \
+	  --inputs $(TOP_C0)/route_eco.odb $(TOP_C0_FINAL_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) $(TOP_C0_SESSION) \
+	    flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/fft_top_c0/supply_eco.tcl \
+	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/supply_eco.tcl
+
+# Slew and setup at SS, then hold at FF, each in a session with its one corner
+TOP_C0_CORNER_INPUTS = $(TOP_C0_FINAL_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) flow/common/platform.tcl \
+  $(TOP_C0_SETUP) $(TOP_C0_CLOCK) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/fft_top_c0/corner_eco.tcl
+
+fft_top_c0.setup_eco: fft_top_c0.supply_eco
+	$(TOP_C0_FINAL_ENV) CORNER=SS ECO_SOURCE=supply_eco ECO_OUTPUT=setup_eco $(STAGE) --name $@ \
+	  --outputs $(TOP_C0)/setup_eco.odb $(TOP_C0)/setup_eco.spef --log $(TOP_C0)/logs/setup_eco.log \
+	  --inputs $(TOP_C0)/supply_eco.odb $(TOP_C0)/supply_eco.spef $(TOP_C0_CORNER_INPUTS) \
+	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/corner_eco.tcl
+	cat $(TOP_C0)/reports/setup_eco_after.txt
+
+fft_top_c0.hold_eco: fft_top_c0.setup_eco
+	$(TOP_C0_FINAL_ENV) CORNER=FF ECO_SOURCE=setup_eco ECO_OUTPUT=hold_eco $(STAGE) --name $@ \
+	  --outputs $(TOP_C0)/hold_eco.odb $(TOP_C0)/hold_eco.spef --log $(TOP_C0)/logs/hold_eco.log \
+	  --inputs $(TOP_C0)/setup_eco.odb $(TOP_C0)/setup_eco.spef $(TOP_C0_CORNER_INPUTS) \
+	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/corner_eco.tcl
+	cat $(TOP_C0)/reports/hold_eco_after.txt
+
+# TOP_C0_FINAL_SOURCE takes an earlier round's database instead.
+TOP_C0_FINAL_SOURCE ?= hold_eco
+TOP_C0_STAGE_OF_route := fft_top_c0.route
+TOP_C0_STAGE_OF_route_eco := fft_top_c0.timing_eco
+TOP_C0_STAGE_OF_supply_eco := fft_top_c0.supply_eco
+TOP_C0_STAGE_OF_setup_eco := fft_top_c0.setup_eco
+TOP_C0_STAGE_OF_hold_eco := fft_top_c0.hold_eco
+
+fft_top_c0.final: $(TOP_C0_STAGE_OF_$(TOP_C0_FINAL_SOURCE))
+	$(TOP_C0_FINAL_ENV) FINAL_SOURCE=$(TOP_C0_FINAL_SOURCE) $(STAGE) --name $@ \
+	  --outputs $(TOP_C0)/final.odb $(TOP_C0)/final.def $(TOP_C0)/final.v $(addprefix $(TOP_C0)/final.,$(addsuffix .spef,$(CORNERS))) \
+	  --log $(TOP_C0)/logs/final.log \
+	  --inputs $(TOP_C0)/$(TOP_C0_FINAL_SOURCE).odb $(TOP_C0_FINAL_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) $(TOP_C0_SESSION) \
+	    flow/fft_top_c0/final.tcl \
+	  -- $(OPENROAD) flow/fft_top_c0/final.tcl
+	head -4 $(TOP_C0)/reports/final_slack.txt
+	$(MAKE) fft_top_c0.gds fft_top_c0.final_picture
+
+# The register files have no layout in the kit, so their cells stay empty in the stream.
+TOP_C0_GDS_FILES = $(LANE_GDS_FILES) $(TOP_C0_LANE)/final.gds
+TOP_C0_LEF_FILES = $(LANE_LEF_FILES) $(TOP_C0_FINAL_VIEWS)/fft_lane.lef
+
+fft_top_c0.gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_C0)/klayout.lyt --reference-dir $(TOP_C0) --lef-files $(TOP_C0_LEF_FILES)
+	GDS_ALLOW_EMPTY='fake.*' $(STAGE) --name $@ --outputs $(TOP_C0)/final.gds --log $(TOP_C0)/logs/gds.log \
+	  --inputs $(TOP_C0)/final.def $(TOP_C0)/klayout.lyt $(TOP_C0_GDS_FILES) \
+	  -- klayout -zz -rd design_name=fft_top -rd in_def=$(TOP_C0)/final.def -rd in_files="$(TOP_C0_GDS_FILES)" \
+	    -rd seal_file= -rd layer_map= -rd out_file=$(TOP_C0)/final.gds -rd tech_file=$(TOP_C0)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py
+	grep -h "ignored\|ERROR" $(TOP_C0)/logs/gds.log || true
+
+fft_top_c0.final_picture:
+	$(STAGE) --name $@ --outputs $(TOP_C0)/reports/final.png --log $(TOP_C0)/logs/final_picture.log \
+	  --inputs $(TOP_C0)/final.odb flow/scripts/top_picture.py flow/scripts/layout_picture.py \
+	  -- $(OPENROAD_PYTHON) flow/scripts/top_picture.py $(TOP_C0)/final.odb $(TOP_C0)/reports/final.png
