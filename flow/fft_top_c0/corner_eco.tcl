@@ -10,6 +10,7 @@ set block fft_top_c0
 source flow/fft_top_c0/setup.tcl
 source flow/fft_top_c0/clock.tcl
 source flow/fft_top_c0/routing.tcl
+source flow/fft_top_c0/route_access.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$block"}]
 set corner $::env(CORNER)
 set eco_source $::env(ECO_SOURCE)

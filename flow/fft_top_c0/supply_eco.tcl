@@ -10,6 +10,7 @@
 
 source flow/fft_top_c0/corners.tcl
 source flow/fft_top_c0/routing.tcl
+source flow/fft_top_c0/route_access.tcl
 read_db $build_dir/route_eco.odb
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

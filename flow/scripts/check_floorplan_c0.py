@@ -1,9 +1,11 @@
-"""Floorplan and scan targets of the revision C0 lane, run as openroad -python -exit check_floorplan_c0.py."""
+"""Floorplan and scan targets of the revision C0 lane, run as openroad -python -exit check_floorplan_c0.py [--final [STAGE]]."""
 
 import argparse
 import re
 import sys
 from pathlib import Path
+
+import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
@@ -14,6 +16,7 @@ TARGET_UTILIZATION = 0.46
 ASPECT_RATIO = 2.0
 CORE_MARGIN_UM = 1.08
 CHAIN_COUNT = 4
+TOP_LAYER = "M6"
 
 
 def read_settings(path):
@@ -86,10 +89,34 @@ def chains_match_summary(database, summary_path):
     return passed and not problems, "; ".join(problems + [detail]) if problems else detail
 
 
+def signal_wires(database):
+    block = database.getChip().getBlock()
+    top = database.getTech().findLayer(TOP_LAYER).getRoutingLevel()
+    routed = 0
+    high = set()
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None or net.getSigType() in ("POWER", "GROUND"):
+            continue
+        routed += 1
+        decoder = odb.dbWireDecoder()
+        decoder.begin(wire)
+        while decoder.next() != odb.dbWireDecoder.END_DECODE:
+            layer = decoder.getLayer()
+            if layer is not None and layer.getType() == "ROUTING" and layer.getRoutingLevel() > top:
+                high.add(net.getName())
+    if not routed:
+        return False, "no signal net is routed"
+    detail = f"{routed} routed signal nets, none above {TOP_LAYER}"
+    return not high, f"{len(high)} nets above {TOP_LAYER}, e.g. {sorted(high)[0]}" if high else detail
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/fft_lane_c0", help="folder with floorplan.odb, place.odb and scan.odb")
     parser.add_argument("--setup", default="flow/fft_lane_c0/setup.tcl")
+    parser.add_argument("--final", nargs="?", const="final", metavar="STAGE",
+                        help="check the routed database (final.odb, or STAGE.odb) in place of place.odb and scan.odb")
     args = parser.parse_args()
     build = Path(args.build)
 
@@ -101,24 +128,31 @@ def main():
         report("fft_lane_c0 settings", False, f"could not read {args.setup} ({error})")
 
     databases = {}
-    for stage in ("floorplan", "place", "scan"):
+    stages = ("floorplan", args.final) if args.final else ("floorplan", "place", "scan")
+    for stage in stages:
         try:
             databases[stage] = load(build / f"{stage}.odb")
         except Exception as error:
             report(f"fft_lane_c0 {stage} database", False, f"could not read ({error})")
 
+    # A routed database stands in for both the placed and the stitched one.
     floorplan = databases.get("floorplan")
-    place = databases.get("place")
-    scan = databases.get("scan")
+    place = databases.get(args.final or "place")
+    scan = databases.get(args.final or "scan")
     if settings and floorplan:
         run("fft_lane_c0 outline", outline, floorplan)
         run("fft_lane_c0 utilization at floorplan", lane_checks.utilization, floorplan, settings)
-    if settings and place:
+    if settings and place and args.final:
+        run(f"fft_lane_c0 utilization, {args.final}", lane_checks.final_utilization, place, settings)
+    elif settings and place:
         run("fft_lane_c0 utilization after placement", lane_checks.placed_utilization, place, settings)
+    if settings and place:
         run("fft_lane_c0 register files", lane_checks.macro_placement, place, settings)
         run("fft_lane_c0 keep-outs", lane_checks.keep_outs, place, settings)
         run("fft_lane_c0 pin sides", lane_checks.pin_sides, place, settings)
         run("fft_lane_c0 routing layers", lane_checks.routing_layers, place, settings, "fft_lane")
+    if place and args.final:
+        run("fft_lane_c0 signal wires", signal_wires, place)
     if scan:
         run("fft_lane_c0 scan flops", lane_checks.scan_flops, scan)
         run("fft_lane_c0 scan chains", chains_match_summary, scan, build / "reports" / "scan_summary.txt")

@@ -49,11 +49,12 @@ def session(args, corner, mode):
     if missing:
         raise CheckError("missing " + " ".join(missing))
 
-    env = {**files, "LANE_VIEWS": args.lane_views, "BLOCK": "fft_top", "CORNER": corner, "MODE": mode,
+    env = {**files, "LANE_VIEWS": args.lane_views, "BLOCK": args.block, "CORNER": corner, "MODE": mode,
            "OUT_DIR": str(out_dir), "TOP_SDC": str(out_dir / "top.sdc")}
-    run(["openroad", "-threads", "4", "-no_init", "-exit", "flow/scripts/flat_timing_sdc.tcl"], env,
+    threads = str(args.threads)
+    run(["openroad", "-threads", threads, "-no_init", "-exit", "flow/scripts/flat_timing_sdc.tcl"], env,
         out_dir / "resolve.log")
-    run(["sta", "-threads", "4", "-no_init", "-exit", "flow/scripts/flat_timing.tcl"], env, out_dir / "sta.log")
+    run(["sta", "-threads", threads, "-no_init", "-exit", "flow/scripts/flat_timing.tcl"], env, out_dir / "sta.log")
     return read_summary(summary, corner, mode)
 
 
@@ -107,7 +108,9 @@ def main():
     parser.add_argument("--lane-spef", default="build/fft_lane/final.{corner}.spef")
     parser.add_argument("--lane-views", default="build/fft_lane/views")
     parser.add_argument("--out", default="build/checks/flat_timing")
+    parser.add_argument("--block", default="fft_top", help="settings of flow/BLOCK/setup.tcl for the top's session")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--threads", type=int, default=4, help="threads of each OpenROAD and OpenSTA session")
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=CORNERS)
     parser.add_argument("--modes", nargs="+", choices=MODES, default=MODES)
     args = parser.parse_args()

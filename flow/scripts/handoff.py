@@ -15,6 +15,7 @@ KINDS = ["gds", "lef", "lib", "netlist", "spef", "sdc"]
 REVISIONS = {
     "A0": {"fft_lane": "build/fft_lane", "fft_top": "build/fft_top"},
     "B0": {"fft_lane": "build/fft_lane_b0", "fft_top": "build/fft_top_b0"},
+    "C0": {"fft_lane": "build/fft_lane_c0", "fft_top": "build/fft_top_c0"},
 }
 
 
@@ -25,7 +26,11 @@ def views(revision):
     lane_target = Path(lane).name
     top_target = Path(top).name
     copy_note = "copy of the SS extraction, because the kit has one set of extraction rules"
-    sdc_note = "the A0 file, because the ECOs change no constraint" if revision != "A0" else ""
+    sdc_note = {
+        "A0": "",
+        "B0": "the A0 file, because the ECOs change no constraint",
+        "C0": "the A0 file, because C0 keeps A0's ports, clocks and budgets",
+    }[revision]
 
     return {
         "gds": [

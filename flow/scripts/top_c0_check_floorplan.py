@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold fft_top revision C0's floorplan or placed database to the floorplan targets.
 
-Run as: openroad -python -exit flow/scripts/top_c0_check_floorplan.py build/fft_top_c0/floorplan.odb
+Run as: openroad -python -exit flow/scripts/top_c0_check_floorplan.py [--final] build/fft_top_c0/floorplan.odb
 """
 
 import fnmatch
@@ -41,9 +41,13 @@ def settings(paths):
     return values
 
 
-if len(sys.argv) != 2:
-    sys.exit("usage: top_c0_check_floorplan.py DATABASE")
-database = Path(sys.argv[1])
+arguments = sys.argv[1:]
+final = arguments[:1] == ["--final"]
+if final:
+    arguments = arguments[1:]
+if len(arguments) != 1:
+    sys.exit("usage: top_c0_check_floorplan.py [--final] DATABASE")
+database = Path(arguments[0])
 if not database.is_file():
     sys.exit(f"FAIL read: {database} is missing")
 
@@ -89,7 +93,8 @@ print(f"INFO notch: x {notch_x:.3f} to {die_width:.3f} um, y {leg_top:.3f} to {d
 
 # Room for the top's own cells in the short leg
 # Every top cell counts here, the channel's own ones too, with the growth that
-# the lane's outline allows for scan, the clock tree and repair.
+# the lane's outline allows for scan, the clock tree and repair. A routed
+# database has that growth in place, and its fill and decap cells stay out.
 def row_area(x0, y0, x1, y1):
     total = 0.0
     for row in block.getRows():
@@ -101,12 +106,14 @@ def row_area(x0, y0, x1, y1):
     return total
 
 
-cells = [inst for inst in insts if not inst.getMaster().isBlock() and inst.getMaster().getType() not in ("CORE_WELLTAP", "ENDCAP")]
+growth = 1.0 if final else CELL_GROWTH
+cells = [inst for inst in insts if not inst.getMaster().isBlock()
+         and inst.getMaster().getType() not in ("CORE_WELLTAP", "ENDCAP", "CORE_SPACER")]
 cell_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in cells) / dbu / dbu
 leg_rows = row_area(0, 0, notch_x, die_height)
-needed = cell_area * CELL_GROWTH
+needed = cell_area * growth
 check("short leg cells", leg_rows > 0 and needed <= LEG_UTILIZATION * leg_rows,
-      f"{len(cells)} cells, {cell_area:.0f} um2 x {CELL_GROWTH} on {leg_rows:.0f} um2 of rows, "
+      f"{len(cells)} cells, {cell_area:.0f} um2 x {growth} on {leg_rows:.0f} um2 of rows, "
       f"{100 * needed / max(leg_rows, 1):.1f}% (limit {100 * LEG_UTILIZATION:.0f}%)")
 
 # Port registers in the rows where placement packs them

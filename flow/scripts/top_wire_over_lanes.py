@@ -183,18 +183,21 @@ def parse_net(tokens, routing_layers, via_layers, lanes):
         index = tokens.index(")", index) + 1
 
     # options and wiring
+    routed = False
     while index < len(tokens):
         if tokens[index] != "+":
             raise ParseError(f"net {net}: unexpected {tokens[index]}")
         keyword = tokens[index + 1]
         if keyword in WIRING:
             index = parse_route(net, tokens, index + 2, routing_layers, via_layers, lanes)
+            routed = True
         elif keyword in NET_OPTIONS:
             index += 3
         elif keyword == "FIXEDBUMP":
             index += 2
         else:
             raise ParseError(f"net {net}: unsupported option + {keyword}")
+    return routed
 
 
 def lane_box(x, y, orientation, size):
@@ -209,6 +212,7 @@ def main():
     parser.add_argument("--lane-master", default="fft_lane")
     parser.add_argument("--edge-tolerance", type=float, default=0.5, help="um")
     parser.add_argument("--blocked-layers", nargs="+", default=["M1", "M2", "M3", "M4", "M5", "M6"])
+    parser.add_argument("--routed", action="store_true", help="fail on a DEF whose nets carry no wiring")
     args = parser.parse_args()
 
     routing_layers, via_layers, macro_sizes = read_lef(args.lef)
@@ -222,6 +226,7 @@ def main():
     lanes = []
     units = None
     nets_read = False
+    routed_nets = 0
     with open(args.def_file) as def_file:
         for line in def_file:
             words = line.split()
@@ -261,10 +266,12 @@ def main():
                 if not lanes:
                     raise ParseError(f"no instance of {args.lane_master} before NETS")
                 for tokens in statements(def_file, "NETS"):
-                    parse_net(tokens, routing_layers, via_layers, lanes)
+                    routed_nets += parse_net(tokens, routing_layers, via_layers, lanes)
                 nets_read = True
     if not nets_read:
         raise ParseError("no NETS section")
+    if args.routed and not routed_nets:
+        raise ParseError("no net carries wiring, the DEF is not routed")
     for name, layers in via_layers.items():
         if len(layers) != 2:
             raise ParseError(f"via {name} joins {layers}")
@@ -285,6 +292,8 @@ def main():
         print(f"{lane.name:10s} {'total':6s} {total:10.2f}")
     total = sum(lane.wire[layer] for lane in lanes for layer in args.blocked_layers) / units
     print(f"{len(lanes)} lanes, {total:.2f} um of top wire on {args.blocked_layers[0]} to {args.blocked_layers[-1]} inside them")
+    if args.routed:
+        print(f"{routed_nets} routed nets read")
     if failures:
         print(f"FAIL: top routing inside a lane on {', '.join(failures)}")
         return 1
