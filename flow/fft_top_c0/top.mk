@@ -86,14 +86,10 @@ fft_top_c0.groute: fft_top_c0.cts
 	  -- $(OPENROAD) flow/fft_top_c0/global_route.tcl
 	head -4 $(TOP_C0)/reports/global_route_slack.txt
 
-# Top wire inside the lanes. Before detailed routing there is no wire, so the
-# check reads the global router's guides; on a routed DEF it reads the wires.
-TOP_C0_DEF ?= $(TOP_C0)/final.def
-
+# Top guides inside the lanes after global routing. The routed top's wires are
+# checked by check-lane-crossing-final-c0, which fails without a DEF.
 check-lane-crossing-c0:
 	$(OPENROAD_PYTHON) flow/scripts/top_c0_guides_over_lanes.py $(TOP_C0)/groute.odb $(TOP_C0)/groute.guide
-	$(if $(wildcard $(TOP_C0_DEF)),python3 flow/scripts/top_wire_over_lanes.py $(TOP_C0_DEF) \
-	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(TOP_C0_VIEWS)/fft_lane.lef)
 
 # Globally routed top to GDS
 # Detailed routing is the one step allowed more than four threads. It runs on cores of its own, beside

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Fault reaction of every checker class on the RTL and the final netlists of both revisions."""
+"""Fault reaction of every checker class on the RTL and the final netlists of each revision."""
 
 import argparse
 import json
@@ -14,12 +14,13 @@ REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 BENCH = os.path.join(REPO, "tests/fault_reaction/fault_reaction_tb.sv")
 MACRO_MODELS = os.path.join(REPO, "tests/fault_reaction/regfile_models.v")
 CONFIGS = ["rtl-a0", "rtl-b0", "netlist-a0", "netlist-b0"]
-# Revision C0 has no final netlist yet, so only its RTL run is offered, and none runs by default.
-OTHER_CONFIGS = ["rtl-c0"]
+# Revision C0 runs only when named.
+OTHER_CONFIGS = ["rtl-c0", "netlist-c0"]
 DESIGNS = {"a0": "designs/fft_top.json", "b0": "designs/fft_top_b0.json", "c0": "designs/fft_top_c0.json"}
 NETLISTS = {
     "a0": ("build/fft_lane/final.v", "build/fft_top/final.v"),
     "b0": ("build/fft_lane_b0/final.v", "build/fft_top_b0/final.v"),
+    "c0": ("build/fft_lane_c0/final.v", "build/fft_top_c0/final.v"),
 }
 CELL_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE"]
 
@@ -222,7 +223,8 @@ def main():
     for config in args.configs:
         if config not in CONFIGS + OTHER_CONFIGS:
             parser.error(f"unknown configuration {config}")
-    if (args.lane_netlist or args.top_netlist) and not (len(args.configs) == 1 and args.configs[0].startswith("netlist")):
+    netlist_configs = [config for config in args.configs if config.startswith("netlist")]
+    if (args.lane_netlist or args.top_netlist) and len(netlist_configs) != 1:
         parser.error("--lane-netlist and --top-netlist need exactly one netlist configuration")
 
     # A netlist must give the detections of its RTL on the same stimulus, or the

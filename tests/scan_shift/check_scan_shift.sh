@@ -5,6 +5,8 @@ set -euo pipefail
 repo=$(cd "$(dirname "$0")/../.." && pwd)
 top_netlist=
 lane_netlist=
+top_database=
+lane_database=
 top_summary=$repo/build/fft_top/reports/scan_summary.txt
 lane_summary=$repo/build/fft_lane/reports/scan_summary.txt
 work=$repo/build/checks/scan_shift
@@ -21,17 +23,30 @@ while [ $# -gt 0 ]; do
   case "$1" in
     --top) top_netlist=$(realpath -m "$2") ;;
     --lane) lane_netlist=$(realpath -m "$2") ;;
+    --top-db) top_database=$(realpath -m "$2") ;;
+    --lane-db) lane_database=$(realpath -m "$2") ;;
     --top-summary) top_summary=$(realpath -m "$2") ;;
     --lane-summary) lane_summary=$(realpath -m "$2") ;;
     --work) work=$(realpath -m "$2") ;;
-    *) fail "usage: $0 [--top NETLIST] [--lane NETLIST] [--top-summary FILE] [--lane-summary FILE] [--work DIR]" ;;
+    *) fail "usage: $0 [--top NETLIST | --top-db ODB] [--lane NETLIST | --lane-db ODB] [--top-summary FILE] [--lane-summary FILE] [--work DIR]" ;;
   esac
   shift 2
 done
 mkdir -p "$work"
 
 # Netlists
-# The routed netlist is taken when it exists, else the stitched database is written out.
+# A database named by --top-db or --lane-db is written out. Otherwise the routed netlist is taken
+# when it exists, else the stitched database is written out.
+written_netlist() {
+  local level=$1
+  local database=$2
+  local netlist=$work/${level}_$(basename "$database" .odb).v
+  [ -f "$database" ] || return 1
+  echo "read_db $database
+write_verilog $netlist" > "$work/write_$level.tcl"
+  openroad -no_init -exit "$work/write_$level.tcl" > "$work/write_$level.log" 2>&1 || return 1
+  echo "$netlist"
+}
 netlist_of() {
   local level=$1
   local netlist=$repo/build/$level/final.v
@@ -39,17 +54,18 @@ netlist_of() {
     echo "$netlist"
     return
   fi
-  [ -f "$repo/build/$level/scan.odb" ] || return 1
-  netlist=$work/${level}_scan.v
-  echo "read_db $repo/build/$level/scan.odb
-write_verilog $netlist" > "$work/write_$level.tcl"
-  openroad -no_init -exit "$work/write_$level.tcl" > "$work/write_$level.log" 2>&1 || return 1
-  echo "$netlist"
+  written_netlist "$level" "$repo/build/$level/scan.odb"
 }
-if [ -z "$top_netlist" ]; then
+[ -z "$top_netlist" ] || [ -z "$top_database" ] || fail "--top and --top-db exclude each other"
+[ -z "$lane_netlist" ] || [ -z "$lane_database" ] || fail "--lane and --lane-db exclude each other"
+if [ -n "$top_database" ]; then
+  top_netlist=$(written_netlist fft_top "$top_database") || fail "could not write a netlist from $top_database"
+elif [ -z "$top_netlist" ]; then
   top_netlist=$(netlist_of fft_top) || fail "no netlist of fft_top in build/fft_top"
 fi
-if [ -z "$lane_netlist" ]; then
+if [ -n "$lane_database" ]; then
+  lane_netlist=$(written_netlist fft_lane "$lane_database") || fail "could not write a netlist from $lane_database"
+elif [ -z "$lane_netlist" ]; then
   lane_netlist=$(netlist_of fft_lane) || fail "no netlist of fft_lane in build/fft_lane"
 fi
 for file in "$top_netlist" "$lane_netlist" "$top_summary" "$lane_summary"; do
