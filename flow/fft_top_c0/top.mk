@@ -86,9 +86,9 @@ fft_top_c0.groute: fft_top_c0.cts
 	  -- $(OPENROAD) flow/fft_top_c0/global_route.tcl
 	head -4 $(TOP_C0)/reports/global_route_slack.txt
 
-# Top guides inside the lanes after global routing. The routed top's wires are
-# checked by check-lane-crossing-final-c0, which fails without a DEF.
-check-lane-crossing-c0:
+# Top wire inside the lanes, on the routed top's DEF (check-lane-crossing-final-c0, which fails
+# without one) and on the global router's guides
+check-lane-crossing-c0: check-lane-crossing-final-c0
 	$(OPENROAD_PYTHON) flow/scripts/top_c0_guides_over_lanes.py $(TOP_C0)/groute.odb $(TOP_C0)/groute.guide
 
 # Globally routed top to GDS
