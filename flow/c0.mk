@@ -20,6 +20,7 @@ $(C0_RTL)/applied: $(ECO_RTL)/applied $(C0_SOURCES)
 
 -include flow/fft_lane_c0/lane.mk
 -include flow/fft_top_c0/top.mk
+-include flow/signoff_c0.mk
 
 # Own checks of revision C0
 # The checks of routed data read the final databases unless C0_CHECK_STAGE names another stage's files

@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
-# Rebuild both revisions to GDS, sign every level off and run the project's own checks.
+# Rebuild every revision to GDS, sign every level off and run the project's own checks.
 set -uo pipefail
 
-logs=build/signoff_run
+logs=${SIGNOFF_LOGS:-build/signoff_run}
+steps=${SIGNOFF_STEPS:-release-steps}
 rm -rf "$logs"
 mkdir -p "$logs"
 summary=$logs/summary.txt
@@ -11,11 +12,11 @@ summary=$logs/summary.txt
 # lane's and the top's stages, the ECOs and the sign-off runs overlap where their inputs allow. With
 # -k it goes on past a failure, and a step whose inputs failed is listed as not run.
 start=$SECONDS
-make -k -j "${SIGNOFF_JOBS:-2}" release-steps > "$logs/make.log" 2>&1
+make -k -j "${SIGNOFF_JOBS:-2}" "$steps" RELEASE="$logs" > "$logs/make.log" 2>&1
 make_status=$?
 
 # Summary
-names=$(make -s release-step-names)
+names=$(make -s "${steps/steps/step-names}")
 [ -n "$names" ] || echo "FAIL    no step names from make" > "$summary"
 for name in $names; do
   if [ -f "$logs/$name.status" ]; then
@@ -27,7 +28,7 @@ done >> "$summary"
 cat "$summary"
 failed=0
 grep -qv '^PASS' "$summary" && failed=1
-echo "make signoff: $(((SECONDS - start) / 60)) min, make exit $make_status" | tee -a "$summary"
+echo "make signoff ($steps): $(((SECONDS - start) / 60)) min, make exit $make_status" | tee -a "$summary"
 
 if [ "$failed" -ne 0 ] || [ "$make_status" -ne 0 ]; then
   echo "make signoff: FAIL, see $summary"
