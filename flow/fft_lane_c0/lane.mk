@@ -91,9 +91,9 @@ fft_lane_c0.timing_eco: fft_lane_c0.route
 	$(LANE_C0_ENV) ROUTE_THREADS=$(LANE_C0_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(LANE_C0)/route_eco.odb \
 	  --log $(LANE_C0)/logs/timing_eco.log \
 	  --inputs $(LANE_C0)/route.odb $(LANE_C0)/route.spef $(LANE_C0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
-	    flow/common/corners.tcl flow/common/timing_eco.tcl flow/fft_lane_c0/timing_eco.tcl $(LANE_C0_SETUP) $(LANE_C0_CLOCK) \
+	    flow/common/corners.tcl flow/common/timing_eco_c0.tcl flow/common/route_access.tcl $(LANE_C0_SETUP) $(LANE_C0_CLOCK) \
 	    $(LANE_C0_ROUTING) \
-	  -- $(LANE_C0_ROUTE_RUN) flow/fft_lane_c0/timing_eco.tcl
+	  -- $(LANE_C0_ROUTE_RUN) flow/common/timing_eco_c0.tcl
 	head -4 $(LANE_C0)/reports/route_eco_after.txt
 
 # A second round repairs what the first one's new clock buffers moved, on the parasitics extracted after it.
@@ -101,9 +101,9 @@ fft_lane_c0.timing_eco2: fft_lane_c0.timing_eco
 	$(LANE_C0_ENV) ROUTE_THREADS=$(LANE_C0_ROUTE_THREADS) ECO_SOURCE=route_eco ECO_OUTPUT=route_eco2 $(STAGE) --name $@ \
 	  --outputs $(LANE_C0)/route_eco2.odb --log $(LANE_C0)/logs/timing_eco2.log \
 	  --inputs $(LANE_C0)/route_eco.odb $(LANE_C0)/route_eco.spef $(LANE_C0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
-	    flow/common/corners.tcl flow/common/timing_eco.tcl flow/fft_lane_c0/timing_eco.tcl $(LANE_C0_SETUP) $(LANE_C0_CLOCK) \
+	    flow/common/corners.tcl flow/common/timing_eco_c0.tcl flow/common/route_access.tcl $(LANE_C0_SETUP) $(LANE_C0_CLOCK) \
 	    $(LANE_C0_ROUTING) \
-	  -- $(LANE_C0_ROUTE_RUN) flow/fft_lane_c0/timing_eco.tcl
+	  -- $(LANE_C0_ROUTE_RUN) flow/common/timing_eco_c0.tcl
 	head -4 $(LANE_C0)/reports/route_eco2_after.txt
 
 # LANE_C0_FINAL_SOURCE takes an earlier round's database instead (route, route_eco).

@@ -10,7 +10,7 @@ set block fft_top_c0
 source flow/fft_top_c0/setup.tcl
 source flow/fft_top_c0/clock.tcl
 source flow/fft_top_c0/routing.tcl
-source flow/fft_top_c0/route_access.tcl
+source flow/common/route_access.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$block"}]
 set corner $::env(CORNER)
 set eco_source $::env(ECO_SOURCE)
@@ -40,6 +40,7 @@ set ::env(SIGNOFF_MODE) func
 
 # Parasitics, then constraints
 read_db $build_dir/$eco_source.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 read_spef $build_dir/$eco_source.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -110,7 +111,20 @@ if {$corner eq "SS"} {
 } else {
   repair_timing -hold -hold_margin $corner_hold_margin -max_buffer_percent $route_buffer_percent
 }
+# Only new and resized cells are legalized, so that the clock trees stay where they were routed.
+set held {}
+foreach inst [$db_block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
 detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Wires of every net whose pins changed or moved

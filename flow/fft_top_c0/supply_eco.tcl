@@ -10,8 +10,9 @@
 
 source flow/fft_top_c0/corners.tcl
 source flow/fft_top_c0/routing.tcl
-source flow/fft_top_c0/route_access.tcl
+source flow/common/route_access.tcl
 read_db $build_dir/route_eco.odb
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $rc_settings

@@ -124,21 +124,21 @@ fft_top_c0.timing_eco: fft_top_c0.route $(TOP_C0_FINAL_LANE_STAGE)
 	  -- $(OPENROAD) flow/common/extract.tcl
 	$(TOP_C0_FINAL_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/route_eco.odb --log $(TOP_C0)/logs/timing_eco.log \
 	  --inputs $(TOP_C0)/route.odb $(TOP_C0)/route.spef $(TOP_C0_FINAL_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) \
-	    $(TOP_C0_SESSION) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/common/timing_eco.tcl \
-	    flow/fft_top_c0/timing_eco.tcl flow/fft_top_c0/route_access.tcl \
-	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/timing_eco.tcl
+	    $(TOP_C0_SESSION) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/common/timing_eco_c0.tcl \
+	    flow/common/route_access.tcl \
+	  -- $(TOP_C0_ROUTE_RUN) flow/common/timing_eco_c0.tcl
 	head -4 $(TOP_C0)/reports/route_eco_after.txt
 
 fft_top_c0.supply_eco: fft_top_c0.timing_eco
 	$(TOP_C0_FINAL_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/supply_eco.odb $(TOP_C0)/supply_eco.spef \
 	  --log $(TOP_C0)/logs/supply_eco.log \
 	  --inputs $(TOP_C0)/route_eco.odb $(TOP_C0_FINAL_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) $(TOP_C0_SESSION) \
-	    flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/fft_top_c0/route_access.tcl flow/fft_top_c0/supply_eco.tcl \
+	    flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/common/route_access.tcl flow/fft_top_c0/supply_eco.tcl \
 	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/supply_eco.tcl
 
 # Slew and setup at SS, then hold at FF, each in a session with its one corner
 TOP_C0_CORNER_INPUTS = $(TOP_C0_FINAL_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) flow/common/platform.tcl \
-  $(TOP_C0_SETUP) $(TOP_C0_CLOCK) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/fft_top_c0/route_access.tcl \
+  $(TOP_C0_SETUP) $(TOP_C0_CLOCK) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/common/route_access.tcl \
   flow/fft_top_c0/corner_eco.tcl
 
 fft_top_c0.setup_eco: fft_top_c0.supply_eco
