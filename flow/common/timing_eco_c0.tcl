@@ -1,14 +1,10 @@
 # Timing ECO of a C0 level on its routed database, judged on its extracted parasitics
 #
-# The common round with three changes. The lane's first C0 round left 137
-# router markers, nearly all between clock nets (the trees' root nets with
-# their double-spacing rule, clk_regs, gated clocks) and the M1 and M2 rails,
-# and stayed there for 38 iterations. Its legalization had moved clock
-# buffers beside the new hold buffers, and the incremental global route gave
-# the nets new guides without the clock layers. Here only new and resized
-# cells move, and the incremental route keeps the layers and adjustments of
-# the global route stage.
-# The router also runs again on pins it reports without access point.
+# The common round with these changes. Only new and resized cells move, and
+# the incremental route keeps the layers and adjustments of the global route
+# stage. The clock nets lose their double-spacing rule. The router runs again
+# on pins that it reports without access point. The placed database is kept
+# for a restart of the router.
 
 # The top has a session set-up of its own, which reads the lanes' views.
 set block $::env(BLOCK)
@@ -165,6 +161,18 @@ foreach inst [$db_block getInsts] {
     }
   }
 }
+
+# Clock nets with the tree's double-spacing rule
+# In the lane's first C0 rounds the router kept 137 markers between these
+# nets and the M1 and M2 rails at their drivers, on wires that the round had
+# not touched, through 38 iterations and through a full reroute. They are
+# routed again here at the default rule.
+foreach net [$db_block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    lappend touched $net
+  }
+}
 set touched [lsort -unique $touched]
 foreach net $touched {
   set wire [$net getWire]
@@ -185,6 +193,7 @@ foreach vt {LVT RVT SLVT} {
 filler_placement $filler_masters
 check_placement -verbose
 global_connect
+write_db $build_dir/${eco_output}_placed.odb
 set_thread_count $::env(ROUTE_THREADS)
 detailed_route -output_drc $build_dir/reports/${eco_output}_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 set_thread_count 4
