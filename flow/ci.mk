@@ -2,22 +2,57 @@
 # Revision C0 is the design in development. A0 and B0 are released, and make signoff covers them in
 # full; here their benches still run, so that a change to a shared file shows at once.
 
-.PHONY: ci
+.PHONY: ci ci-steps
+
+# The steps run side by side in one make. Make does not favour the C0 flow when a job slot frees, so
+# there are slots for every step that can run at once, and the flow never waits for one. Each step's
+# output comes in one block, and the list at the end names every step that failed.
+CI_JOBS ?= 12
+CI_LOG := build/ci/make.log
 
 # pytest exits 5 when it finds no test, which fails the recipe like any other error.
 ci:
 	python3 designs/update.py --check
 	python3 -m pytest -q model
-	$(MAKE) eco-rtl c0-rtl
-	signoff run signoff/fft_lane.toml --only lock,design,bench
-	signoff run signoff/fft_top.toml --only lock,design,bench
-	signoff run signoff/fft_lane_b0.toml --only lock,design,bench
-	signoff run signoff/fft_top_b0.toml --only lock,design,bench
-	signoff run signoff/fft_lane_c0.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/fft_top_c0.toml --only lock,design,bench,coverage,mutants
-	$(MAKE) check-c0-units check-x-c0 check-fault-reaction-c0
-	$(MAKE) fft_lane_c0.check
-	signoff run signoff/fft_lane_c0.toml --early build/fft_lane_c0/scan.odb
-	$(MAKE) fft_top_c0.check fft_top_c0.scan
-	$(MAKE) check-fault-path-c0
-	signoff run signoff/fft_top_c0.toml --early build/fft_top_c0/scan.odb -D lane_views=build/fft_top_c0/lane_cts_views
+	@mkdir -p $(dir $(CI_LOG))
+	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target --keep-going --no-print-directory ci-steps 2>&1 | tee $(CI_LOG) \
+	  || { echo "make ci: failed steps"; grep -F '***' $(CI_LOG); exit 1; }
+
+CI_RELEASED := fft_lane fft_top fft_lane_b0 fft_top_b0
+
+ci-steps: ci-early.fft_top_c0 ci-c0.fft_top_c0 ci-c0.fft_lane_c0 check-fault-reaction-c0 check-c0-units check-x-c0 \
+  $(addprefix ci-bench.,$(CI_RELEASED)) fft_lane_c0.check ci-early.fft_lane_c0 fft_top_c0.check ci-fault-path-c0
+
+# Verilator's make, started by the unit compares, would join our job server and fill every free
+# slot with compiles.
+check-c0-units: MAKEFLAGS :=
+
+# Sign-off runs
+# Each run has a fixed number of cores. With the four threads of the C0 flow, the steps that can run
+# together then stay near the 15 cores of the CI machine, because an overloaded machine can time out
+# a mutant's run or proof. The early runs come when little else is left, and take six cores, one for
+# each mode and corner. They write to folders of their own, since a run empties its folder and the
+# same level's mutant run may still be going.
+CI_BENCH_CORES := 1
+CI_MUTANT_CORES := 3
+CI_EARLY_CORES := 6
+
+.PHONY: $(addprefix ci-bench.,$(CI_RELEASED)) ci-c0.fft_lane_c0 ci-c0.fft_top_c0 ci-early.fft_lane_c0 ci-early.fft_top_c0 \
+  ci-fault-path-c0
+
+# Every step that reads build/eco/rtl_b0 or build/c0/rtl waits for c0-rtl, which empties its folder.
+$(addprefix ci-bench.,$(CI_RELEASED)): ci-bench.%: c0-rtl
+	signoff run -j $(CI_BENCH_CORES) signoff/$*.toml --only lock,design,bench
+
+ci-c0.fft_lane_c0 ci-c0.fft_top_c0: ci-c0.%: c0-rtl
+	signoff run -j $(CI_MUTANT_CORES) signoff/$*.toml --only lock,design,bench,coverage,mutants
+
+ci-early.fft_lane_c0: fft_lane_c0.scan
+	signoff run -j $(CI_EARLY_CORES) signoff/fft_lane_c0.toml --out build/signoff/fft_lane_c0_early --early $(LANE_C0)/scan.odb
+
+ci-early.fft_top_c0: fft_top_c0.scan
+	signoff run -j $(CI_EARLY_CORES) signoff/fft_top_c0.toml --out build/signoff/fft_top_c0_early --early $(TOP_C0)/scan.odb -D lane_views=$(TOP_C0_VIEWS)
+
+# Fault-path count on both synthesized netlists
+ci-fault-path-c0: fft_lane_c0.synth fft_top_c0.synth
+	$(MAKE) --no-print-directory check-fault-path-c0
