@@ -34,6 +34,23 @@ fft_lane_b0,setup_slack_ns,0.019131
 fft_lane_b0,synth_cells,48897
 fft_lane_b0,timed_endpoints,19560
 fft_lane_b0,wire_length_um,252415
+fft_lane_c0,bench_cube_gap_cycles,1279
+fft_lane_c0,bench_cube_range_bin_cycles,1024
+fft_lane_c0,bench_drain_cycles,536
+fft_lane_c0,bench_dummy_frames,1
+fft_lane_c0,bench_range_bin_cycles,1024
+fft_lane_c0,cell_area_um2,5789.67
+fft_lane_c0,core_area_um2,14416.5
+fft_lane_c0,die_area_um2,14971
+fft_lane_c0,excepted_endpoints,8
+fft_lane_c0,exceptions,4
+fft_lane_c0,hold_slack_ns,0.01
+fft_lane_c0,period_ns,0.943
+fft_lane_c0,power_mw,48.2607
+fft_lane_c0,setup_slack_ns,0.021473
+fft_lane_c0,synth_cells,41220
+fft_lane_c0,timed_endpoints,18248
+fft_lane_c0,wire_length_um,212355
 fft_top,bench_cube_gap_cycles,1279
 fft_top,bench_cube_range_bin_cycles,1024
 fft_top,bench_drain_cycles,536
