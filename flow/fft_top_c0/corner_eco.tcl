@@ -61,6 +61,7 @@ foreach inst [$db_block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+
 # Slew at SS
 # repair_design judges slew on estimated wires, and on A0's extracted ones
 # sign-off still found buffer outputs over the limit. Each buffer over the
@@ -101,6 +102,12 @@ if {$corner eq "SS"} {
       break
     }
   }
+
+  # The resized buffers' nets get global routes before the setup repair,
+  # which builds its wire trees from them. Without this the first C0 setup
+  # round stopped with RSZ-0074 (a route to 1 of 5 pins).
+  global_route -end_incremental
+  global_route -start_incremental
 }
 
 # Repair at this corner
