@@ -66,8 +66,13 @@ global_route -start_incremental
 # repair_design judges slew on estimated wires, and on A0's extracted ones
 # sign-off still found buffer outputs over the limit. Each buffer over the
 # limit on the extracted parasitics goes up one size, for up to four passes.
+# The target is 290 ps against the kit's 320, because reroutes after C0's
+# first SS round put two more buffers over the limit (place4351, a BUFx2 on
+# 219 um across the channel, at 387 ps).
 set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
+set slew_target 290
 if {$corner eq "SS"} {
+  set_max_transition $slew_target [current_design]
   repair_design
   for {set pass 0} {$pass < 4} {incr pass} {
     set report_file $build_dir/reports/${eco_output}_slew_$pass.txt

@@ -113,7 +113,7 @@ TOP_C0_FINAL_VIEW_FILES = $(TOP_C0_FINAL_VIEWS)/fft_lane.lef $(addprefix $(TOP_C
 TOP_C0_FINAL_ENV = BLOCK=fft_top_c0 FLOW_SDC=$(TOP_C0_SDC) LANE_VIEWS=$(TOP_C0_FINAL_VIEWS) ROUTE_THREADS=$(TOP_C0_ROUTE_THREADS)
 TOP_C0_FINAL_LANE_STAGE ?= fft_lane_c0.final
 
-.PHONY: fft_top_c0.timing_eco fft_top_c0.supply_eco fft_top_c0.setup_eco fft_top_c0.hold_eco fft_top_c0.final \
+.PHONY: fft_top_c0.timing_eco fft_top_c0.supply_eco fft_top_c0.setup_eco fft_top_c0.hold_eco fft_top_c0.slew_eco fft_top_c0.final \
   fft_top_c0.gds fft_top_c0.final_picture
 
 # First round at both corners, as in A0: register-file clock buffers, port buffers, hold and setup
@@ -155,13 +155,23 @@ fft_top_c0.hold_eco: fft_top_c0.setup_eco
 	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/corner_eco.tcl
 	cat $(TOP_C0)/reports/hold_eco_after.txt
 
+# The hold round's buffers and reroutes leave drivers over the slew limit at SS, as in A0, so a last
+# round at SS sizes them up and repairs setup again.
+fft_top_c0.slew_eco: fft_top_c0.hold_eco
+	$(TOP_C0_FINAL_ENV) CORNER=SS ECO_SOURCE=hold_eco ECO_OUTPUT=slew_eco $(STAGE) --name $@ \
+	  --outputs $(TOP_C0)/slew_eco.odb $(TOP_C0)/slew_eco.spef --log $(TOP_C0)/logs/slew_eco.log \
+	  --inputs $(TOP_C0)/hold_eco.odb $(TOP_C0)/hold_eco.spef $(TOP_C0_CORNER_INPUTS) \
+	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/corner_eco.tcl
+	cat $(TOP_C0)/reports/slew_eco_after.txt
+
 # TOP_C0_FINAL_SOURCE takes an earlier round's database instead.
-TOP_C0_FINAL_SOURCE ?= hold_eco
+TOP_C0_FINAL_SOURCE ?= slew_eco
 TOP_C0_STAGE_OF_route := fft_top_c0.route
 TOP_C0_STAGE_OF_route_eco := fft_top_c0.timing_eco
 TOP_C0_STAGE_OF_supply_eco := fft_top_c0.supply_eco
 TOP_C0_STAGE_OF_setup_eco := fft_top_c0.setup_eco
 TOP_C0_STAGE_OF_hold_eco := fft_top_c0.hold_eco
+TOP_C0_STAGE_OF_slew_eco := fft_top_c0.slew_eco
 
 fft_top_c0.final: $(TOP_C0_STAGE_OF_$(TOP_C0_FINAL_SOURCE))
 	$(TOP_C0_FINAL_ENV) FINAL_SOURCE=$(TOP_C0_FINAL_SOURCE) $(STAGE) --name $@ \
