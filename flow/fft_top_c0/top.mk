@@ -156,12 +156,12 @@ fft_top_c0.hold_eco: fft_top_c0.setup_eco
 	cat $(TOP_C0)/reports/hold_eco_after.txt
 
 # The hold round's buffers and reroutes leave drivers over the slew limit at SS, as in A0, so a last
-# round at SS sizes them up and repairs setup again.
+# round at SS sizes up the driver of every pin over 290 ps and repairs setup again.
 fft_top_c0.slew_eco: fft_top_c0.hold_eco
 	$(TOP_C0_FINAL_ENV) CORNER=SS ECO_SOURCE=hold_eco ECO_OUTPUT=slew_eco $(STAGE) --name $@ \
 	  --outputs $(TOP_C0)/slew_eco.odb $(TOP_C0)/slew_eco.spef --log $(TOP_C0)/logs/slew_eco.log \
-	  --inputs $(TOP_C0)/hold_eco.odb $(TOP_C0)/hold_eco.spef $(TOP_C0_CORNER_INPUTS) \
-	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/corner_eco.tcl
+	  --inputs $(TOP_C0)/hold_eco.odb $(TOP_C0)/hold_eco.spef $(TOP_C0_CORNER_INPUTS) flow/fft_top_c0/slew_eco.tcl \
+	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/slew_eco.tcl
 	cat $(TOP_C0)/reports/slew_eco_after.txt
 
 # TOP_C0_FINAL_SOURCE takes an earlier round's database instead.
