@@ -72,7 +72,7 @@ global_route -start_incremental
 # Slew at SS
 # Each pin over the target has the buffer that drives its net sized up one
 # step, for up to four passes.
-set buffer_sizes {BUFx2 BUFx3 BUFx4f BUFx6f BUFx8 BUFx12f}
+set buffer_sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx6f BUFx8 BUFx12f}
 set slew_target 290
 repair_design
 set_max_transition $slew_target [current_design]
@@ -87,16 +87,21 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    set pattern [string map {[ \\[ ] \\]} [string map {\\ {}} $pin_name]]
-    set pin [get_pins -quiet $pattern]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $pattern]
+    set plain [string map {\\ {}} $pin_name]
+    set net ""
+    foreach pattern [list $plain [string map {[ \\[ ] \\]} $plain]] {
+      if {$net eq "" && [get_pins -quiet $pattern] ne ""} {
+        set net [get_nets -of_objects [get_pins $pattern]]
+      }
+      if {$net eq "" && [get_ports -quiet $pattern] ne ""} {
+        set net [get_nets -quiet $pattern]
+      }
     }
-    if {$pin eq ""} {
+    if {$net eq ""} {
       puts "slew_eco: $pin_name not found, left alone"
       continue
     }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter direction==output] {
+    foreach driver [get_pins -quiet -of_objects $net -filter direction==output] {
       lappend drivers [get_full_name [get_cells -of_objects $driver]]
     }
   }
