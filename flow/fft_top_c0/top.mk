@@ -113,7 +113,7 @@ TOP_C0_FINAL_VIEW_FILES = $(TOP_C0_FINAL_VIEWS)/fft_lane.lef $(addprefix $(TOP_C
 TOP_C0_FINAL_ENV = BLOCK=fft_top_c0 FLOW_SDC=$(TOP_C0_SDC) LANE_VIEWS=$(TOP_C0_FINAL_VIEWS) ROUTE_THREADS=$(TOP_C0_ROUTE_THREADS)
 TOP_C0_FINAL_LANE_STAGE ?= fft_lane_c0.final
 
-.PHONY: fft_top_c0.timing_eco fft_top_c0.supply_eco fft_top_c0.setup_eco fft_top_c0.hold_eco fft_top_c0.slew_eco fft_top_c0.final \
+.PHONY: fft_top_c0.timing_eco fft_top_c0.supply_eco fft_top_c0.setup_eco fft_top_c0.hold_eco fft_top_c0.slew_eco fft_top_c0.boundary_eco fft_top_c0.final \
   fft_top_c0.gds fft_top_c0.final_picture
 
 # First round at both corners, as in A0: register-file clock buffers, port buffers, hold and setup
@@ -164,14 +164,24 @@ fft_top_c0.slew_eco: fft_top_c0.hold_eco
 	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/slew_eco.tcl
 	cat $(TOP_C0)/reports/slew_eco_after.txt
 
+# Flat timing reads the hold of paths from the lanes' outputs up to 10 ps worse than the lanes' views
+# do, so the registers behind them get a round of their own at FF.
+fft_top_c0.boundary_eco: fft_top_c0.slew_eco
+	$(TOP_C0_FINAL_ENV) ECO_SOURCE=slew_eco ECO_OUTPUT=boundary_eco $(STAGE) --name $@ \
+	  --outputs $(TOP_C0)/boundary_eco.odb $(TOP_C0)/boundary_eco.spef --log $(TOP_C0)/logs/boundary_eco.log \
+	  --inputs $(TOP_C0)/slew_eco.odb $(TOP_C0)/slew_eco.spef $(TOP_C0_CORNER_INPUTS) flow/fft_top_c0/boundary_eco.tcl \
+	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/boundary_eco.tcl
+	cat $(TOP_C0)/reports/boundary_eco_after.txt
+
 # TOP_C0_FINAL_SOURCE takes an earlier round's database instead.
-TOP_C0_FINAL_SOURCE ?= slew_eco
+TOP_C0_FINAL_SOURCE ?= boundary_eco
 TOP_C0_STAGE_OF_route := fft_top_c0.route
 TOP_C0_STAGE_OF_route_eco := fft_top_c0.timing_eco
 TOP_C0_STAGE_OF_supply_eco := fft_top_c0.supply_eco
 TOP_C0_STAGE_OF_setup_eco := fft_top_c0.setup_eco
 TOP_C0_STAGE_OF_hold_eco := fft_top_c0.hold_eco
 TOP_C0_STAGE_OF_slew_eco := fft_top_c0.slew_eco
+TOP_C0_STAGE_OF_boundary_eco := fft_top_c0.boundary_eco
 
 fft_top_c0.final: $(TOP_C0_STAGE_OF_$(TOP_C0_FINAL_SOURCE))
 	$(TOP_C0_FINAL_ENV) FINAL_SOURCE=$(TOP_C0_FINAL_SOURCE) $(STAGE) --name $@ \
