@@ -339,9 +339,19 @@ outline follows the revision:
      - 188.46 to 285.39
      - 30.0%
 
-The C0 lane is 171.67 x 87.21 um. C0 is placed and globally routed at both
-levels, and it has no hand-off views yet. Its box is derived from the lane at
-C0's RTL freeze and changes only if the lane's synthesized count does.
+The C0 lane is 171.67 x 87.21 um. Its box is derived from the lane at C0's
+RTL freeze and changes only if the lane's synthesized count does.
+
+C0's views are written the same way as those of A0 and B0, by
+``make handoff-c0`` into ``build/handoff/C0/`` with a manifest: the GDS of
+both levels, the lane's LEF abstract (blocking M1 to M6, pins on M5), its
+Liberty at SS, TT and FF (one corner a session), the netlists, the SPEF of
+both levels and the SDC of both modes. C0 keeps A0's constraints files. Its
+Liberty and SPEF at SS and FF rest on the register files' typical-only views
+with the SDC's derates, and its power figures on the assumed register-file
+power, so they are estimates in the same sense as A0's. The release that
+hands C0 over (2.0) has not been made, so these views are built from the
+development checkout and are not yet a release's.
 
 The bank-column supply of C0 was estimated at the floorplan with the banks
 and the detection FIFO at 4 mW each and the chip's M8 straps every 40 um,

@@ -109,3 +109,112 @@ new register-file clock buffers had moved.
 The final lane fills 45% of its core (6,458 um2 of cells, 41,220 at
 synthesis). The flow's own final session reads +21.47 ps of setup at SS and
 +5.31 ps of hold at FF, with no slew, capacitance or fanout violation.
+
+Top
+---
+
+The top's detailed route took 20.1 minutes on the lane's clock-tree views
+and ended clean after four iterations, with 232,630 um of wire (M3 30%, M2
+25%, M4 23%, M5 and M6 9% each, M7 1%). On the routed lane's views its
+extracted timing read -9.6 ps of setup, on the power sum's residue check as
+at placement, and -4.0 ps of hold.
+
+The rounds follow A0's order, with the changes of the lane's rounds (only new
+and resized cells move, clock nets at the default rule, the router run again
+on pins without access point), and each one-corner round reads the SPEF
+before the SDC, as sign-off does, so that the port budgets count from the
+register that sign-off picks. No round adds hold uncertainty on the input
+port registers.
+
+Sign-off's static drop on a trial final made straight from the routed top
+read 1.62% on VDD against the top's 1.2%, at the register-file clock buffers
+of the pocket above the detection FIFO:
+
+::
+
+    fail drop/VDD: 1.6239 % (at most 1.2), 11.4 mV at regfile_clock_buffer_3 (22.032, 33.75)
+
+This is the pocket that A0's supply round answers, so C0 takes that round
+unchanged. It moved four buffers by 4.3 to 4.5 um to the nearest core VDD
+strap, and sign-off's drop on the next trial final read 1.06% on VDD and
+0.87% on VSS.
+
+The first SS round stopped in its setup repair with RSZ-0074 (a global route
+to 1 of 5 pins) on a net whose driver the slew loop had just resized, so the
+resized nets now get global routes before the repair. With a slew target of
+290 ps on repair_design, that round inserted 153 buffers and routed 508 nets
+again, and the reroutes left the BUFx2 ``place4581`` driving 218 um across
+the channel, with 470 ps at lane 1's pin ``in_q_res[1]``. A trial sign-off of
+the database after the hold round read:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst place4581/Y 0.3245 ns (at most 0.32)
+    fail setup/func/SS: -0.002294 ns (at least 0), g_capture[3].u_capture.u_check...g_node[11].low$_DFF_P_/QN
+         to g_capture[3].u_capture.mismatch$_SDFF_PN0_/D; 1 of 9615 endpoints miss
+
+The last SS round therefore keeps repair_design at the kit's limit and sizes
+up the driver of every pin over 290 ps, loads and ports included.
+
+Flat timing on that trial final read hold misses that the lanes' views do
+not show, all on top registers behind lane outputs:
+
+::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS lane setup  lane hold  verdict
+    func   SS           -2.3         -2.3        5.5          0.0       59.0        5.5  FAIL setup
+    func   TT          155.2          0.0       -2.9         -8.8      310.6       -2.9  record
+    func   FF          201.8          0.0       -7.5       -152.6      449.8       -7.5  FAIL hold
+    shift  FF          570.7          0.0       -2.4         -2.6     5596.8       -2.4  FAIL hold
+
+The worst path runs from a flop in lane 3's power check through the lane's
+``output70`` to ``g_capture[3].u_capture.pwr_data[26]``, where sign-off
+through the FF view read at least +2.1 ps. A last round at FF gives the 180
+top registers that a lane output reaches extra hold uncertainty of 12 ps and
+repairs their hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top round
+     - corner
+     - change
+     - nets routed again
+     - markers by iteration
+     - setup / hold after, in its own session (ps)
+   * - timing
+     - SS and FF
+     - register-file clock buffers, port buffers, 147 hold buffers, clock nets at the default rule
+     - 356
+     - 611, 94, 76, 2, 2, 0
+     - +1.4 / +7.6
+   * - supply
+     - SS and FF
+     - four register-file clock buffers moved to the core straps
+     - their nets
+     - 60, 0
+     -
+   * - setup, target 290 ps on repair_design
+     - SS
+     - 153 buffers in 86 nets, 17 buffers sized up, setup repair
+     - 508
+     - 2,533, 144, 79, 5, 5, 0
+     - -2.3 / +5.1
+   * - hold
+     - FF
+     - 17 hold buffers
+     - 34
+     - 80, 9, 6, 0
+     - +201.8 (FF) / +5.4
+   * - slew
+     - SS
+     - 15 buffers sized up, drivers of loads and ports included, setup repair
+     - 18
+     - 238, 7, 4, 0
+     - +6.7 / +4.6
+   * - boundary hold
+     - FF
+     - 155 hold buffers behind the lane outputs, at 12 ps more hold uncertainty
+     - 310
+     - 706, 199, 145, 16, 1, 1, 0
+     - +201.8 (FF) / +4.6
