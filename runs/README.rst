@@ -306,6 +306,66 @@ markers. Each record has the reports' lines, the cause and the fix.
      - not run
      - 65,085 (59%)
      - c0_placement.rst
+   * - C0 lane, detailed route
+     - ``0de869c``
+     - detailed route
+     - +20.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     -
+     - c0_route.rst
+   * - C0 lane, first round, A0's script
+     - ``0de869c``, ``20199af``
+     - timing round, stopped by DRT-1231 and then 137 markers
+     - +19.7
+     - 0
+     - -9.8
+     - 0
+     - 137
+     -
+     - c0_route.rst
+   * - C0 lane, rounds with clock nets at the default rule
+     - ``bf2de41``
+     - final, SIGNOFF PASS
+     - +21.5
+     - 0
+     - +19.8 (+10.0)
+     - 0
+     - 0
+     - 5,790 (45%)
+     - c0_route.rst
+   * - C0 top, detailed route
+     - ``32d447d``
+     - detailed route
+     - -9.6
+     - -13.3
+     - -4.0
+     - 0
+     - 0
+     -
+     - c0_route.rst
+   * - C0 top, trial final after the first SS and FF rounds
+     - ``73bd1d0``
+     - trial sign-off without drc
+     - -2.3
+     - -2.3
+     - +9.9 (+2.1)
+     - 0
+     - not run
+     - 3,787
+     - c0_route.rst
+   * - C0 top, boundary hold round, final
+     - ``0a95112``
+     - final, SIGNOFF PASS
+     - +5.8
+     - 0
+     - +4.7 (+7.3)
+     - 0
+     - 0
+     - 3,800
+     - c0_route.rst
 
 The top's area and utilization are over its whole core, lanes and macros
 included. The foot alone is at 28.4%.

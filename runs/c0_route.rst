@@ -218,3 +218,74 @@ repairs their hold.
      - 310
      - 706, 199, 145, 16, 1, 1, 0
      - +201.8 (FF) / +4.6
+
+Sign-off and own checks
+-----------------------
+
+Both levels were signed off with ``--record`` on the finals of the flow at
+``0a95112`` (lane rounds at ``bf2de41``), in the development build folder:
+
+::
+
+    SIGNOFF PASS fft_lane_c0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS fft_top_c0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+An earlier lane run of the same database read every group but ``record``,
+which failed only because ``runs/signoff.csv`` had no C0 row yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane
+     - top
+   * - setup at SS (ps)
+     - +21.5
+     - +5.8, on the residue check of lane 3's capture
+   * - hold at SS / FF, worse mode (ps)
+     - +19.8 / +10.0
+     - +4.7 / +7.3
+   * - static drop, VDD / VSS
+     - 0.46% / 0.45%
+     - 1.06% / 0.87%
+   * - power at TT (mW)
+     - 48.3
+     - 252.1 with its four lanes
+   * - wire (um)
+     - 212,355
+     - 230,800
+   * - cell area (um2)
+     - 5,790
+     - 3,800
+
+The drop, power and FF and SS timing rest on the register files'
+typical-only views and assumed power, so they are estimates. The top's drc
+ran on 232 of its 1,160 windows, and the lane's on 36 of 162, as sign-off
+draws them.
+
+``make checks-c0`` then ran every own check of C0 on the final databases and
+netlists, and each passed:
+
+::
+
+    PASS  check-x-c0                         19 s
+    PASS  check-c0-units                    180 s
+    PASS  check-fault-path-c0                13 s
+    PASS  check-vt-c0                         2 s
+    PASS  check-scan-shift-c0               201 s
+    PASS  check-flat-timing-c0              413 s
+    PASS  check-floorplan-final-c0           18 s
+    PASS  check-lane-crossing-final-c0        4 s
+    PASS  check-fault-reaction-c0          1173 s
+
+Flat timing read setup +5.8 ps at SS and hold +9.9 ps at SS and +7.5 ps at
+FF in mode func, +7.5 ps through the lanes' pins. The injections reached
+``fault_code`` in 4 cycles from every lane checker class and 3 from every top
+class, on the RTL and on the final netlists. The SLVT share is 0.6% at both
+levels, the fault path at most 4 register stages, and the routed top has
+0 um of wire on M1 to M6 inside the lanes.
+
+What was not run: ``make signoff-c0`` from a clean checkout, so no rebuild
+has shown that these stages repeat, and C0's hand-off views. Several top
+stages ran more than once while the rounds were fixed, and the finals come
+from the last run of each.

@@ -88,3 +88,21 @@ fft_top_b0,setup_slack_ns,0.008786
 fft_top_b0,synth_cells,22470
 fft_top_b0,timed_endpoints,19516
 fft_top_b0,wire_length_um,233397
+fft_top_c0,bench_cube_gap_cycles,1279
+fft_top_c0,bench_cube_range_bin_cycles,1024
+fft_top_c0,bench_drain_cycles,536
+fft_top_c0,bench_dummy_frames,1
+fft_top_c0,bench_range_bin_cycles,1024
+fft_top_c0,cell_area_um2,3800.09
+fft_top_c0,core_area_um2,110426
+fft_top_c0,die_area_um2,111884
+fft_top_c0,excepted_endpoints,672
+fft_top_c0,exceptions,10
+fft_top_c0,hold_slack_ns,0.004654
+fft_top_c0,max_delays_ns,0.943
+fft_top_c0,period_ns,0.943
+fft_top_c0,power_mw,252.137
+fft_top_c0,setup_slack_ns,0.005818
+fft_top_c0,synth_cells,22470
+fft_top_c0,timed_endpoints,19498
+fft_top_c0,wire_length_um,230797

@@ -17,8 +17,10 @@ lanes two by two in the long leg along the south edge, the channel between
 them with the lane registers and power sum at the column gap, the short leg
 on the west with the top's logic, its banks and FIFO and every port, and the
 notch left empty for the safety island. The routed lane is in
-[runs/](runs/README.rst), and so are the placed C0 lane and top
-(`runs/fft_lane_c0_place.png`, `runs/fft_top_c0_place.png`).
+[runs/](runs/README.rst), and so are the routed C0 lane and top
+(`runs/fft_lane_c0_final.png`, `runs/fft_top_c0_final.png`, from
+`make fft_lane_c0.final` at `bf2de41` and `make fft_top_c0.final` at
+`0a95112`).
 
 ## Releases and revisions
 
@@ -28,14 +30,16 @@ rebuilt by checking out `e56c450` into a clone whose `build` is an empty
 folder and running `make signoff` (275 minutes at two jobs,
 `runs/release_1_0.rst`). On `main` the A0 and B0 sources, scripts,
 configurations and make targets are as released, so `make signoff` builds
-both revisions there from the same inputs. It has not been run on `main`
-since the release.
+both revisions there from the same inputs, now beside C0. It has not been
+run on `main` since the release.
 
-Revision C0 is in development: B0's function with the lane's arithmetic
-rebuilt toward the planned size, on outlines of its own. Its changed RTL
-files stand in `rtl_c0/`, and make builds C0 from a copy of the B0 RTL with
-those files in place (`make c0-rtl`). C0 is placed and globally routed at
-both levels. Its routing, closure and sign-off are later work.
+Revision C0 is B0's function with the lane's arithmetic rebuilt toward the
+planned size, on outlines of its own. Its changed RTL files stand in
+`rtl_c0/`, and make builds C0 from a copy of the B0 RTL with those files in
+place (`make c0-rtl`). C0 is routed to GDS at both levels
+(`runs/c0_route.rst`), and `make signoff-c0` rebuilds it and runs its
+sign-off and own checks. Release 2.0, which is to hand C0 over, has not been
+made: its run of `make signoff-c0` from a clean checkout is still to come.
 
 ## RTL freeze
 
@@ -55,8 +59,11 @@ every own check of both revisions passed and the hand-off views were written
 that the recorded sign-off runs read (lane A0 at `85f45aa`, top A0 at
 `a607ef8`, both B0 levels at `4e545e5`), so the A0 and B0 figures below hold
 for the release. The C0 figures come from the commits and runs named in
-`runs/c0_placement.rst` and `runs/c0_synthesis.rst`, on the frozen C0 RTL;
-they are placement and global-route figures, not sign-off.
+`runs/c0_route.rst`, `runs/signoff.csv` and `runs/c0_synthesis.rst`, on the
+frozen C0 RTL and the flow of `0a95112`. Both C0 levels read SIGNOFF PASS in
+sign-off runs of the development checkout, and every own check of C0 passed
+on its final databases (`make checks-c0`). C0 is not yet released, so no
+rebuild from a clean checkout stands behind these figures.
 
 Figures marked (est.) rest on the register files' typical-only views,
 which the SDC derates by 1.5 at SS and by 10% at FF, or on the assumed
@@ -65,23 +72,23 @@ as the integration notes say.
 
 | target | specification | A0 | B0 | C0 | run |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | not run; `--early` SIGNOFF PARTIAL with nothing failed at both levels | runs/signoff.csv, runs/release_1_0.rst, runs/c0_placement.rst |
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | global route: lane +0.04 ps, top +0.08 ps (est.); placed: lane +0.60 ps, top -16.7 ps | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/c0_placement.rst |
-| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | global route: lane +19.9 ps SS, +6.2 ps FF; top +9.3 ps at the worse of SS and FF (est.) | as above |
-| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | not run | `make check-flat-timing`, `make check-flat-timing-b0` |
+| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | lane PASS (28 groups), top PASS (29 groups), both with `--record` | runs/signoff.csv, runs/release_1_0.rst, runs/c0_route.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +21.5 ps, top +5.8 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/c0_route.rst |
+| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | lane +19.8 ps SS, +10.0 ps FF; top +4.7 ps SS, +7.3 ps FF (est.) | as above |
+| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +5.8 ps, hold +9.9 ps SS, +7.5 ps FF (est.) | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0` |
 | ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop | | eco/README.rst |
 | ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) | | runs/eco_b0.rst |
 | equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | each rebuilt unit equal to its B0 module, port for port in every cycle, by simulation | runs/eco_b0.rst, `make check-c0-units` |
-| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | 4 cycles from a lane checker, 3 from a top checker on the RTL; worst 4 register stages in the synthesized netlists | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0`, `make check-fault-reaction-c0`, `make check-fault-path-c0` |
+| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker, on the RTL and the final netlists; worst 4 register stages in the final netlists | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0`, `make check-fault-reaction-c0`, `make check-fault-path-c0` |
 | outline | lane 16,840 um2, top box 125,000 um2 (locked goals of A0) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | lane 171.67 x 87.21 um (14,971 um2); top 392.04 x 285.39 um (111,884 um2) | runs/top_channel.rst, runs/c0_placement.rst |
 | channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | 11.88 um | runs/top_channel.rst, runs/c0_placement.rst |
 | notch of the L | about 30% of the box | 30.0% | the same | 30.0% | runs/top_channel.rst, runs/c0_placement.rst |
 | mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | 326 nets on 529 free tracks (62%), 224 long ones on 310 M4/M6 tracks (72%); no global-route overflow | runs/top_channel.rst, runs/c0_placement.rst |
-| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um of route guides on M1 to M6 inside the lanes at global route | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0` |
+| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um on M1 to M6 inside all four lanes, on the routed top's wires and on the route guides | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0` |
 | throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | 1,024 | bench `workload`, `cubes` |
-| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,139 cells, top 0.6% of 27,168 cells, at global route | `make check-vt`, `make check-vt-b0`, `make check-vt-c0` |
-| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | bank columns at the floorplan 0.93% VDD, 1.10% VSS (est.); sign-off ir not run | runs/signoff.csv, runs/c0_placement.rst |
-| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | not run | runs/signoff.csv |
+| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,404 cells, top 0.6% of 27,651 cells, on the final databases | `make check-vt`, `make check-vt-b0`, `make check-vt-c0` |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 1.06% VDD, 0.87% VSS (est.) | runs/signoff.csv, runs/c0_route.rst |
+| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | lane 48.3 mW; top 252.1 mW with its four lanes (est.) | runs/signoff.csv |
 | size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | lane 41,220 and top 22,470 at synthesis; the lane is 65% over the estimate (listed in `tb/pending`) | doc/specification.rst, eco/README.rst, runs/c0_synthesis.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | lane 100% and 100%, top 100% and 100% | the whole sign-off runs; C0: `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | lane 30 and 20, top 30 and 20 | whole sign-off runs, `make ci`; the A0 and B0 survivor is in `tb/README.rst` |
@@ -104,9 +111,15 @@ every bench run passing against model revision B0, coverage and mutants at
 both levels, a cycle-for-cycle compare of each rebuilt unit against its B0
 module (`tests/c0_units/`), the four-state check and the fault-reaction
 injections on its RTL, and the fault-path count on its synthesized
-netlists. Both levels are placed, with scan, clock tree and global route, on
-outlines derived from C0's count (`runs/c0_placement.rst`), and the rows C1
-to C3 of the design review are answered.
+netlists. Both levels are routed to GDS on outlines derived from C0's count
+and read SIGNOFF PASS under the locked C0 limits, the outline goals
+included (`runs/c0_placement.rst`, `runs/c0_route.rst`). On the final
+databases and netlists, `make checks-c0` passed every own check: flat timing
+in both modes at SS, TT and FF, the scan shift through all 24 chains in both
+clocks, the four-state check, the SLVT share, the fault-path count, the
+fault-reaction injections of every checker class, the floorplan checks, the
+top's wire inside the lanes and the unit compares. The rows C1 to C3 of the
+design review are answered.
 
 The project's own checks, each seen to fail on a bad input, are the
 four-state outputs after reset (`make check-x`, `check-x-b0`,
@@ -117,10 +130,12 @@ share (`make check-vt`), the scan shift through all 24 chains in both clocks
 and for C0 `flow/scripts/check_floorplan_c0.py` and
 `flow/scripts/top_c0_check_floorplan.py`, with the mouth's nets against the
 router's tracks and the short leg's fit), the top's wire inside the lanes
-(`make check-lane-crossing`, on route guides for C0), flat timing across the
-levels (`make check-flat-timing`), the injection runs that time the fault
-reaction of every checker class (`make check-fault-reaction`), and the C0
-unit compares (`make check-c0-units`). Static IR drop is judged by the
+(`make check-lane-crossing`), flat timing across the levels (`make
+check-flat-timing`), the injection runs that time the fault reaction of every
+checker class (`make check-fault-reaction`), and the C0 unit compares (`make
+check-c0-units`). For C0, `make checks-c0` runs them all on the final
+databases, and `tests/c0_checks.rst` records each one's failing run on a bad
+input. Static IR drop is judged by the
 sign-off command itself; `flow/scripts/drop_probe.tcl` and
 `flow/scripts/top_bank_drop.py` are only estimates.
 
@@ -164,18 +179,24 @@ Open for C0:
   mostly about 90 residue checkers, 4,454 flops with an inverter behind each
   true-polarity output, and the butterflies (`runs/c0_synthesis.rst`,
   `tb/pending`).
-- Detailed routing, the ECO rounds, the final databases, the GDS, the
-  hand-off views, the whole sign-off runs, flat timing, the scan shift
-  check, the SLVT share on final databases and the fault-reaction runs on
-  final netlists. None of these has run for C0.
-- The C0 outlines stand as goals in `signoff/fft_lane_c0.toml` and
-  `signoff/fft_top_c0.toml`; the locked limits files do not carry them yet.
-- The top's worst placed path is the power sum's residue check across the
-  channel (-16.7 ps placed), as it was in A0. The clock tree's repair clears
-  it. A register stage in that check would cost one of the top checkers'
-  three spare fault cycles, and was not taken.
+- Release 2.0. `make signoff-c0` has not run from a clean checkout, so C0's
+  results rest on the stages of the development build folder, several of
+  which ran more than once while the rounds were fixed (`runs/c0_route.rst`).
+  The hand-off views of C0 have not been written.
+- The routed rounds take the trees' double-spacing rule off the clock nets,
+  because in an ECO session the router kept 137 markers on them that it had
+  not reported in the first route. Why it accepts those wires in one session
+  and not in the other was not found.
+- Flat timing reads the hold of paths from the lanes' outputs up to 10 ps
+  worse than the lanes' FF views do. The top's last round answers it with
+  12 ps of extra hold uncertainty on the 180 registers behind the lane
+  outputs, in the flow only. The views themselves were not changed.
+- The power sum's residue check across the channel was the top's worst
+  path from placement to the first routed round (-16.7 ps placed, -9.6 ps
+  routed). The routed rounds closed it without a register stage.
 - The bank-column drop estimate assumes an M8 strap of each rail within
-  20 um of the block's south edge (`doc/integration.rst`).
+  20 um of the block's south edge (`doc/integration.rst`), which sign-off's
+  drop, fed at the top's M7 pins, does not test.
 - The rebuilt units are checked against B0 by simulation, not by a formal
   proof; only `rotation_output` was also proved equal to B0's by Yosys's
   equivalence passes, at four widths, outside `make ci`.
@@ -193,20 +214,28 @@ compares, the four-state check and the fault-reaction runs on the C0 RTL,
 the C0 lane's flow through the clock tree with its floorplan and scan check,
 the C0 top's flow through scan stitching with its floorplan check, the
 fault-path count on both C0 netlists, and the early sign-off runs of both C0
-levels. `.ci/run` from a clean clone of `fbbe25a` with an empty home
-folder passed in 28 minutes, over the 20 minutes that CI aims at; the
-commits after it change only documents and records, none of which `make ci`
-runs.
+levels. The steps run side by side in one make (`flow/ci.mk`), each flow
+stage and sign-off run at a fixed number of threads or cores. A failed step
+shows its output in one block, `make ci` lists every failed step at the end,
+and the whole log stays in `build/ci/make.log`. The longest chain is the C0
+flow, from the lane's synthesis through its clock tree and the top's
+placement and scan to the top's early sign-off run, about 11 minutes.
+`.ci/run` from a clean clone of `0a95112` with an empty home folder passed
+in 15.5 minutes on eight of the machine's 15 cores, against 27.7 minutes
+with the steps in series on seven cores.
 
-`make signoff` rebuilds both revisions to GDS, runs `signoff` on the four
-configurations, every own check on both revisions and the hand-off copy, and
-passes only when each level reads SIGNOFF PASS and every check passes. It is
+`make signoff` rebuilds all three revisions to GDS, runs `signoff` on the six
+configurations, every own check of each revision and the hand-off copies,
+and passes only when each level reads SIGNOFF PASS and every check passes.
+`make signoff-c0` does the same for C0 alone, in `build/signoff_run_c0/`. It is
 one make with two jobs (`SIGNOFF_JOBS`), so that the lane's and the top's
 stages, the ECOs and the sign-off runs overlap where their inputs allow, and
 `build/signoff_run/summary.txt` lists every step with its time and verdict.
-From an empty build folder it took 275 minutes (`runs/release_1_0.rst`).
-`make handoff` copies the GDS, LEF, Liberty, netlists, SPEF and SDC of both
-revisions with a manifest into `build/handoff/A0/` and `build/handoff/B0/`. Single stages are `make fft_lane.synth` to
+From an empty build folder it took 275 minutes before C0 joined it
+(`runs/release_1_0.rst`). Neither it nor `make signoff-c0` has run with C0.
+`make handoff` copies the GDS, LEF, Liberty, netlists, SPEF and SDC of each
+revision with a manifest into `build/handoff/A0/`, `build/handoff/B0/` and
+`build/handoff/C0/` (`make handoff-c0` for C0 alone). Single stages are `make fft_lane.synth` to
 `fft_lane.final` (through `fft_lane.groute`, `fft_lane.route`,
 `fft_lane.timing_eco` and `fft_lane.timing_eco2`) and `fft_top.synth` to
 `fft_top.final` (through `fft_top.route`, the timing ECO `fft_top.timing_eco`,
@@ -217,9 +246,13 @@ take the lane's clock-tree views (`TOP_BUILD_VIEWS`), and its ECO and final
 stages the routed lane's. Revision B0 is built by `make eco-rtl`,
 `fft_lane_b0.synth`, `fft_top_b0.synth`, `fft_lane_b0.final` and
 `fft_top_b0.final` (`eco/eco.mk`). Revision C0 is built by `make c0-rtl`,
-then `fft_lane_c0.synth` to `fft_lane_c0.groute` and
-`fft_top_c0.lane_cts_views`, `fft_top_c0.synth` to `fft_top_c0.groute`
-(`flow/c0.mk`, `flow/fft_lane_c0/lane.mk`, `flow/fft_top_c0/top.mk`), and
+then `fft_lane_c0.synth` to `fft_lane_c0.final` (through
+`fft_lane_c0.route`, `fft_lane_c0.timing_eco` and `fft_lane_c0.timing_eco2`)
+and `fft_top_c0.lane_cts_views`, `fft_top_c0.synth` to `fft_top_c0.final`
+(through `fft_top_c0.route`, `fft_top_c0.timing_eco`,
+`fft_top_c0.supply_eco`, `fft_top_c0.setup_eco`, `fft_top_c0.hold_eco`,
+`fft_top_c0.slew_eco` and `fft_top_c0.boundary_eco`) (`flow/c0.mk`,
+`flow/fft_lane_c0/lane.mk`, `flow/fft_top_c0/top.mk`), and
 `make unit-sizes-b0 unit-sizes-c0` writes the per-unit cell counts.
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with
