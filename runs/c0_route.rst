@@ -285,7 +285,8 @@ class, on the RTL and on the final netlists. The SLVT share is 0.6% at both
 levels, the fault path at most 4 register stages, and the routed top has
 0 um of wire on M1 to M6 inside the lanes.
 
-What was not run: ``make signoff-c0`` from a clean checkout, so no rebuild
-has shown that these stages repeat, and C0's hand-off views. Several top
-stages ran more than once while the rounds were fixed, and the finals come
-from the last run of each.
+``make handoff-c0`` then copied C0's views from these finals with its
+manifest (``handoff C0: PASS``). What was not run is ``make signoff-c0``
+from a clean checkout, so no rebuild has shown that these stages repeat.
+Several top stages ran more than once while the rounds were fixed, and the
+finals come from the last run of each.

@@ -182,7 +182,8 @@ Open for C0:
 - Release 2.0. `make signoff-c0` has not run from a clean checkout, so C0's
   results rest on the stages of the development build folder, several of
   which ran more than once while the rounds were fixed (`runs/c0_route.rst`).
-  The hand-off views of C0 have not been written.
+  `make handoff-c0` wrote C0's views from that build folder, with
+  `handoff C0: PASS`, so they are not yet a release's.
 - The routed rounds take the trees' double-spacing rule off the clock nets,
   because in an ECO session the router kept 137 markers on them that it had
   not reported in the first route. Why it accepts those wires in one session
