@@ -337,7 +337,7 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 5,790 (45%)
      - c0_route.rst
    * - C0 top, detailed route
-     - ``32d447d``
+     - ``0de869c``
      - detailed route
      - -9.6
      - -13.3
