@@ -27,8 +27,9 @@ fft_lane_c0.floorplan: fft_lane_c0.synth
 
 fft_lane_c0.place: fft_lane_c0.floorplan
 	$(LANE_C0_ENV) $(STAGE) --name $@ --outputs $(LANE_C0)/place.odb $(LANE_C0)/place.v --log $(LANE_C0)/logs/place.log \
-	  --inputs $(LANE_C0)/floorplan.odb $(LANE_C0_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/place.tcl $(LANE_C0_SETUP) \
-	  -- $(OPENROAD) flow/common/place.tcl
+	  --inputs $(LANE_C0)/floorplan.odb $(LANE_C0_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/common/place.tcl \
+	    flow/common/place_repeatable.tcl $(LANE_C0_SETUP) \
+	  -- env PLACE_SCRIPT=flow/common/place.tcl $(OPENROAD) flow/common/place_repeatable.tcl
 	python3 flow/scripts/cell_count.py $(LANE_C0)/place.v | tee $(LANE_C0)/reports/place_cells.txt
 	$(STAGE) --name fft_lane_c0.picture --outputs $(LANE_C0)/reports/place.png --log $(LANE_C0)/logs/picture.log \
 	  --inputs $(LANE_C0)/place.odb flow/scripts/layout_picture.py \

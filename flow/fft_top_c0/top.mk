@@ -52,8 +52,8 @@ fft_top_c0.floorplan: fft_top_c0.synth
 fft_top_c0.place: fft_top_c0.floorplan
 	$(TOP_C0_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/place.odb $(TOP_C0)/place.guide --log $(TOP_C0)/logs/place.log \
 	  --inputs $(TOP_C0)/floorplan.odb $(TOP_C0_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) $(COMMON_TCL) \
-	    $(TOP_C0_SETUP) flow/fft_top/place.tcl \
-	  -- $(OPENROAD) flow/fft_top/place.tcl
+	    $(TOP_C0_SETUP) flow/fft_top/place.tcl flow/common/place_repeatable.tcl \
+	  -- env PLACE_SCRIPT=flow/fft_top/place.tcl $(OPENROAD) flow/common/place_repeatable.tcl
 	$(OPENROAD_PYTHON) flow/scripts/top_congestion.py $(TOP_C0)/place.odb $(TOP_C0)/place.guide | tee $(TOP_C0)/reports/place_mouth.txt
 	$(STAGE) --name fft_top_c0.picture --outputs $(TOP_C0)/reports/place.png --log $(TOP_C0)/logs/picture.log \
 	  --inputs $(TOP_C0)/place.odb flow/scripts/top_picture.py flow/scripts/layout_picture.py \
@@ -82,7 +82,7 @@ fft_top_c0.groute: fft_top_c0.cts
 	$(TOP_C0_ENV) $(STAGE) --name $@ --outputs $(TOP_C0)/groute.odb $(TOP_C0)/groute.guide --log $(TOP_C0)/logs/groute.log \
 	  --inputs $(TOP_C0)/cts.odb $(TOP_C0_VIEW_FILES) $(TOP_C0_SDC) $(TOP_C0_CONSTRAINTS) flow/common/platform.tcl \
 	    $(TOP_C0_SETUP) $(TOP_C0_CLOCK) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/fft_top_c0/corners.tcl \
-	    flow/fft_top_c0/global_route.tcl \
+	    flow/fft_top_c0/global_route.tcl flow/fft_top_c0/clock_first_route.tcl \
 	  -- $(OPENROAD) flow/fft_top_c0/global_route.tcl
 	head -4 $(TOP_C0)/reports/global_route_slack.txt
 
