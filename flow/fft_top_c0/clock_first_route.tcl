@@ -1,62 +1,87 @@
-# Global routing of the C0 top with the clock nets routed ahead of the signal nets, and a guard
-# against clock nets that the route takes far round
+# Global routing of the C0 top: a guard against clock nets that the route takes far round, and a
+# second route with the clock nets ahead of the signal nets when the first one does
 
 # In the release run of c27ecf5 the channel between the lane rows was full between x 132 and 208 um,
 # and the router's overflow passes took a clock net of 100 um of pins' box (net5170, six leaf
 # buffers of the register tree) round the upper lanes: 469 um of route, 320 ps more insertion to
 # 120 registers, -321 ps of setup and -261 ps of hold at global route (runs/release_2_0.rst).
-# Routed alone, the clock nets take the direct way. So the signal nets are taken out with their
-# terminals recorded, the clock nets are routed, and the signal nets are put back, by name, and
-# routed incrementally round the clock routes, which stay as they are.
-proc clock_first_global_route {report_file congestion_file} {
-  set block [ord::get_db_block]
-  set saved {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
-      continue
-    }
-    lappend saved [list [$net getName] [$net isDoNotTouch] [$net getITerms] [$net getBTerms]]
+# Routed alone, the clock nets take the direct way. So when the first route of every net (which
+# lets the router know them all) takes a clock net round, each net's terminals are taken off and
+# the empty nets' routes removed; the clock nets get their terminals back and are routed alone, and
+# then the signal nets, round the clock routes, which stay as they are. On the tree of c27ecf5 that
+# left no clock net over the guard's limit and no overflow (-327 ps setup and -11 ps hold before
+# repair). Nets keep their names and objects throughout: nets made anew in an incremental route got
+# routes to only some of their pins (RSZ-0074 in the repair after). After the incremental routes,
+# repair_design legalizes as it goes and took minutes more, so the second route is kept for the
+# case that needs it.
+proc clock_first_terminals {nets} {
+  set records {}
+  foreach net $nets {
+    lappend records [list $net [$net getITerms] [$net getBTerms]]
   }
-  foreach record $saved {
-    lassign $record name do_not_touch iterms bterms
-    set net [$block findNet $name]
+  return $records
+}
+
+proc clock_first_take_off {records} {
+  foreach record $records {
+    lassign $record net iterms bterms
     foreach iterm $iterms {
       $iterm disconnect
     }
     foreach bterm $bterms {
       $bterm disconnect
     }
-    odb::dbNet_destroy $net
   }
-  puts "clock_first_global_route: [llength $saved] signal nets taken out"
-  tee -file $report_file [list global_route -congestion_iterations 30 -allow_congestion -verbose]
+}
 
-  global_route -start_incremental
-  foreach record $saved {
-    lassign $record name do_not_touch iterms bterms
-    set net [odb::dbNet_create $block $name]
-    if {$net eq "NULL"} {
-      error "clock_first_global_route: net $name could not be made again"
-    }
-    $net setSigType SIGNAL
+proc clock_first_put_back {records} {
+  foreach record $records {
+    lassign $record net iterms bterms
     foreach iterm $iterms {
       $iterm connect $net
     }
     foreach bterm $bterms {
       $bterm connect $net
     }
-    if {$do_not_touch} {
-      $net setDoNotTouch 1
+  }
+}
+
+proc clock_first_reroute {report_file congestion_file} {
+  set block [ord::get_db_block]
+  set clock_nets {}
+  set signal_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $net
+    } else {
+      lappend signal_nets $net
     }
   }
-  puts "clock_first_global_route: [llength $saved] signal nets put back"
+  set clocks [clock_first_terminals $clock_nets]
+  set signals [clock_first_terminals $signal_nets]
+
+  global_route -start_incremental
+  clock_first_take_off $signals
+  clock_first_take_off $clocks
+  global_route -end_incremental
+  puts "clock_first_reroute: [llength $clocks] clock nets routed alone"
+  global_route -start_incremental
+  clock_first_put_back $clocks
+  tee -append -file $report_file [list global_route -end_incremental -verbose]
+  puts "clock_first_reroute: [llength $signals] other nets routed round them"
+  global_route -start_incremental
+  clock_first_put_back $signals
   tee -append -file $report_file [list global_route -end_incremental -congestion_report_file $congestion_file -verbose]
 }
 
 # A clock net whose route guides run more than ratio times its pins' bounding box and more than
 # excess um beyond it. The one ring_clk leaf net that runs 57 um round (112 um of route for a
 # 54 um box) stays under the limits.
-proc clock_route_detours {report_file {ratio 1.8} {excess 100.0}} {
+# Returns their number, and with fail set stops the stage on any.
+proc clock_route_detours {report_file fail {ratio 1.8} {excess 100.0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set detours {}
@@ -110,7 +135,8 @@ proc clock_route_detours {report_file {ratio 1.8} {excess 100.0}} {
   if {$clock_nets == 0} {
     error "clock_route_detours: no clock net read"
   }
-  if {[llength $detours]} {
+  if {$fail && [llength $detours]} {
     error "clock_route_detours: [llength $detours] clock nets routed round, see $report_file"
   }
+  return [llength $detours]
 }

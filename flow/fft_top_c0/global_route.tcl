@@ -18,9 +18,13 @@ set congestion_report $build_dir/reports/congestion.rpt
 # With the port-register clock branches the router still had overflow after 100 extra iterations and
 # 30 minutes. It now stops after 30 and leaves the last overflow to detailed routing, and the congestion
 # report shows where it was.
+tee -file $build_dir/reports/global_route.txt [list global_route -congestion_iterations 30 -allow_congestion \
+  -congestion_report_file $congestion_report -verbose]
 source flow/fft_top_c0/clock_first_route.tcl
-clock_first_global_route $build_dir/reports/global_route.txt $congestion_report
-clock_route_detours $build_dir/reports/clock_detours_first.txt
+if {[clock_route_detours $build_dir/reports/clock_detours_first.txt 0]} {
+  clock_first_reroute $build_dir/reports/global_route.txt $congestion_report
+  clock_route_detours $build_dir/reports/clock_detours_second.txt 1
+}
 estimate_parasitics -global_routing
 report_slack $build_dir/reports/global_route_before_repair.txt
 
@@ -64,7 +68,7 @@ tee -file $build_dir/reports/global_route_area.txt -quiet report_design_area
 check_antennas -report_file $build_dir/reports/antennas.txt
 
 # The repairs' incremental routes may take a clock net round too.
-clock_route_detours $build_dir/reports/clock_detours.txt
+clock_route_detours $build_dir/reports/clock_detours.txt 1
 
 write_db $build_dir/groute.odb
 write_guides $build_dir/groute.guide
