@@ -283,7 +283,13 @@ proc port_register_pins {} {
       set nets $next
     }
   }
-  return [lsort -unique $pins]
+  # In the order of their names. Sorted as handles, whose text follows the objects' addresses, the
+  # pins went to the group nets in another order in each run (runs/release_2_0.rst).
+  set by_name [dict create]
+  foreach pin $pins {
+    dict set by_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]" $pin
+  }
+  return [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
 }
 
 proc iterm_arrival {iterm} {
