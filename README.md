@@ -39,7 +39,18 @@ planned size, on outlines of its own. Its changed RTL files stand in
 place (`make c0-rtl`). C0 is routed to GDS at both levels
 (`runs/c0_route.rst`), and `make signoff-c0` rebuilds it and runs its
 sign-off and own checks. Release 2.0, which is to hand C0 over, has not been
-made: its run of `make signoff-c0` from a clean checkout is still to come.
+made (`runs/release_2_0.rst`). Its first run from a clean clone, at
+`c27ecf5`, rebuilt the lane bit for bit but not the top, because
+`optimize_mirroring` placed the top differently from run to run. The flow now
+places without it, routes the top's clock nets ahead of the others where
+the first global route takes one round, and groups the top's port registers
+by name, so that two runs build the same databases. The run at `98d4eaa`
+signed the lane off and passed every own check that reached its turn, flat
+timing included, but the machine was shut down while the top's sign-off
+run was in progress, so it has no verdict at the top. A fifth run, at the
+same commit, started at 11:49 UTC on 2026-12-22. C0's signed-off databases
+are those of the development build, whose top placement the current flow
+no longer makes.
 
 ## RTL freeze
 
@@ -62,8 +73,11 @@ for the release. The C0 figures come from the commits and runs named in
 `runs/c0_route.rst`, `runs/signoff.csv` and `runs/c0_synthesis.rst`, on the
 frozen C0 RTL and the flow of `0a95112`. Both C0 levels read SIGNOFF PASS in
 sign-off runs of the development checkout, and every own check of C0 passed
-on its final databases (`make checks-c0`). C0 is not yet released, so no
-rebuild from a clean checkout stands behind these figures.
+on its final databases (`make checks-c0`). C0 is not yet released. The flow
+at `98d4eaa`, which repeats itself, rebuilt the lane to SIGNOFF PASS from a
+clean clone (setup +16.3 ps, hold +8.0 ps at FF, `runs/release_2_0.rst`),
+and the top to GDS, but that run ended before the top's sign-off did, so no
+rebuild from a clean checkout stands behind the top's figures yet.
 
 Figures marked (est.) rest on the register files' typical-only views,
 which the SDC derates by 1.5 at SS and by 10% at FF, or on the assumed
@@ -119,7 +133,16 @@ in both modes at SS, TT and FF, the scan shift through all 24 chains in both
 clocks, the four-state check, the SLVT share, the fault-path count, the
 fault-reaction injections of every checker class, the floorplan checks, the
 top's wire inside the lanes and the unit compares. The rows C1 to C3 of the
-design review are answered.
+design review are answered. The C0 flow repeats itself: from `98d4eaa` on,
+both levels place without `optimize_mirroring`
+(`flow/common/place_repeatable.tcl`), the top's global route stops on a
+clock net routed far round and routes the clock nets first where the first
+route took one round (`flow/fft_top_c0/clock_first_route.tcl`, seen to fail
+on `c27ecf5`'s route, `tests/c0_checks.rst`), and the top's port registers
+join their clock groups in name order. Three clean runs wrote the
+same lane databases up to global routing and the same top placement, and
+three runs of the top's clock-tree stage the same tree; no second run went
+past global routing with this flow.
 
 The project's own checks, each seen to fail on a bad input, are the
 four-state outputs after reset (`make check-x`, `check-x-b0`,
@@ -179,11 +202,18 @@ Open for C0:
   mostly about 90 residue checkers, 4,454 flops with an inverter behind each
   true-polarity output, and the butterflies (`runs/c0_synthesis.rst`,
   `tb/pending`).
-- Release 2.0. `make signoff-c0` has not run from a clean checkout, so C0's
-  results rest on the stages of the development build folder, several of
-  which ran more than once while the rounds were fixed (`runs/c0_route.rst`).
-  `make handoff-c0` wrote C0's views from that build folder, with
-  `handoff C0: PASS`, so they are not yet a release's.
+- Release 2.0 (`runs/release_2_0.rst`). From a clean clone at `98d4eaa`,
+  `make signoff-c0` rebuilt both levels, signed the lane off and passed
+  flat timing at the top (setup +3.5 ps at SS), but was cut off in the
+  top's sign-off run. The flow's own final report of that top read -40.5 ps
+  of setup at SS on paths ending at `det_data`, against +5.8 ps in the development
+  build, and its first round left 52 router markers for 15 passes (41.7
+  minutes), which later rounds cleared. C0's signed-off results rest on the
+  development build folder, and `make handoff-c0` wrote C0's views from
+  there, so they are not a release's.
+- When the top's first global route takes a clock net round, the second,
+  clock-first route makes the repair after it legalize at each step: that
+  stage took 22 minutes on the tree of `c27ecf5`, against 5 to 9.
 - The routed rounds take the trees' double-spacing rule off the clock nets,
   because in an ECO session the router kept 137 markers on them that it had
   not reported in the first route. Why it accepts those wires in one session
@@ -223,7 +253,9 @@ flow, from the lane's synthesis through its clock tree and the top's
 placement and scan to the top's early sign-off run, about 11 minutes.
 `.ci/run` from a clean clone of `0a95112` with an empty home folder passed
 in 15.5 minutes on eight of the machine's 15 cores, against 27.7 minutes
-with the steps in series on seven cores.
+with the steps in series on seven cores, and from a clean clone of
+`98d4eaa` in 12.3 minutes on all 15, while one flow session of four threads
+ran beside it.
 
 `make signoff` rebuilds all three revisions to GDS, runs `signoff` on the six
 configurations, every own check of each revision and the hand-off copies,
@@ -233,7 +265,9 @@ one make with two jobs (`SIGNOFF_JOBS`), so that the lane's and the top's
 stages, the ECOs and the sign-off runs overlap where their inputs allow, and
 `build/signoff_run/summary.txt` lists every step with its time and verdict.
 From an empty build folder it took 275 minutes before C0 joined it
-(`runs/release_1_0.rst`). Neither it nor `make signoff-c0` has run with C0.
+(`runs/release_1_0.rst`); `make signoff` has not run with C0. `make
+signoff-c0` ran from clean clones four times (`runs/release_2_0.rst`); the
+last, at `98d4eaa`, was cut off in the top's sign-off run.
 `make handoff` copies the GDS, LEF, Liberty, netlists, SPEF and SDC of each
 revision with a manifest into `build/handoff/A0/`, `build/handoff/B0/` and
 `build/handoff/C0/` (`make handoff-c0` for C0 alone). Single stages are `make fft_lane.synth` to
