@@ -228,6 +228,15 @@ Open for C0:
 - The bank-column drop estimate assumes an M8 strap of each rail within
   20 um of the block's south edge (`doc/integration.rst`), which sign-off's
   drop, fed at the top's M7 pins, does not test.
+- The items carried from release 1.0 stand in C0 as follows. Its netlist
+  injections also start from all-zero flops and memories, and since C0's top
+  RTL is B0's, the same nine top checkers take no injection. ECO B's
+  comparator is in C0's RTL with no residue check of its own (above). The
+  ECO sizes are A0's and B0's alone, since C0 was built from RTL with both
+  changes in it. C0's mutants are drawn from its own RTL text, so
+  its draw differs from A0's, and its runs catch 30 of 30 at both levels
+  (`tb/README.rst`). Whether a mutant like A0's survivor would be caught in
+  C0 was not tested.
 - The rebuilt units are checked against B0 by simulation, not by a formal
   proof; only `rotation_output` was also proved equal to B0's by Yosys's
   equivalence passes, at four widths, outside `make ci`.
