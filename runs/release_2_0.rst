@@ -1,15 +1,15 @@
 Release 2.0: make signoff-c0 from a clean checkout
 ==================================================
 
-Release 2.0, which is to hand revision C0 over, has not been made. Four
-runs of ``make signoff-c0`` from clean clones were started on 2026-12-22
-before 07:00 UTC. The first found that the C0 flow did not repeat its top,
-and three commits made the flow repeatable. The fourth, at ``98d4eaa``,
-rebuilt both levels to GDS, signed the lane off and passed every own check
-that reached its turn, but its machine was shut down during the top's
-sign-off run, and its build folder went with it. A fifth run, at the same
-commit, started at 11:49 UTC on a new machine of the same kind. A0 and B0
-are unchanged (section A0 and B0 in release 2.0), so release 1.0 stands for
+Release 2.0, which is to hand revision C0 over, has not been made. Six
+runs of ``make signoff-c0`` from clean clones were started on 2026-12-22.
+The first found that the C0 flow did not repeat its top, and three commits
+made the flow repeatable. The fourth and fifth, at ``98d4eaa``, were cut off
+when their machines were shut down. The sixth, at ``c20af38`` (whose flow
+is that of ``98d4eaa``, with only documents changed), ran to the end in 190
+minutes. It signed the lane off and passed every own check, but the top's
+sign-off run failed its ``clocks`` group on port skew. A0 and B0 are
+unchanged (section A0 and B0 in release 2.0), so release 1.0 stands for
 them.
 
 Each run below was ``make signoff-c0`` in a fresh clone of ``main`` at the
@@ -20,11 +20,164 @@ every other flow session at 4 threads. The summaries are
 ``build/signoff_run_c0/summary.txt`` as each run wrote it. Each sign-off
 step is a whole ``signoff run`` without ``--record``.
 
-Fifth run, at 98d4eaa
----------------------
+Sixth run, at c20af38: the top fails on port skew
+-------------------------------------------------
 
-Started at 11:49 UTC on 2026-12-22 in a fresh clone, as above. It had not
-ended when this record was written.
+Started at 16:07 UTC on a new machine of the same kind (15 cores, 47 GB),
+ended at 19:18 UTC with make's exit status 2::
+
+    PASS    signoff-fft_lane_c0         6 min  SIGNOFF PASS fft_lane_c0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    FAIL    signoff-fft_top_c0         17 min  SIGNOFF FAIL fft_top_c0 (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS    check-x-c0                  0 min
+    PASS    check-c0-units              2 min
+    PASS    check-fault-path-c0         0 min
+    PASS    check-vt-c0                 0 min
+    PASS    check-scan-shift-c0         3 min
+    PASS    check-flat-timing-c0        8 min
+    PASS    check-floorplan-final-c0    0 min
+    PASS    check-lane-crossing-c0      0 min
+    PASS    check-fault-reaction-c0    17 min
+    PASS    handoff-c0                  0 min
+    make signoff (release-steps-c0): 190 min, make exit 2
+
+Stage times in minutes (``build/signoff_run_c0/make.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages
+   * - lane
+     - synthesis 1.5, floorplan 0.5, placement 3.2, clock tree 1.7, global
+       route 2.0, detailed route 19.0, timing rounds 11.4 and 10.2, final
+       0.8, GDS and the three views under 0.5 each
+   * - top
+     - the lane's clock-tree views 0.2 each, synthesis 0.6, floorplan 0.7,
+       placement 1.7, clock tree 3.6, global route 4.4, detailed route
+       22.1, timing round 35.4, supply 12.9, setup at SS 25.0, hold at FF
+       11.3, slew at SS 12.0, boundary hold at FF 12.5, final 0.8, GDS 0.2
+
+Repeatability. Both final netlists equal, by SHA-1, those of the fourth
+run on the other machine (lane ``64d03cb1e937``, top ``e2393f956574``), and
+the top's detailed route ended with the same 232,258 um and 0 markers. They
+differ from those that the recorded sign-off runs of the development
+build read (lane ``212124d1fde0``, top ``ffa37c769007``), since placement no
+longer mirrors cells.
+
+Lane. SIGNOFF PASS with setup +16.3 ps at SS, hold +8.0 ps at FF, drop
+0.46% of VDD, 48.3 mW at TT, 212,415 um of wire and 5,793 um2 of cells
+(43,429 placed), the same as the fourth run, and port skew 36.0 ps.
+
+Top. Every group but ``clocks`` passed, with setup +3.5 ps at SS, hold
++5.0 ps at FF, drop 0.96% of VDD and 252.2 mW at TT. The failing items::
+
+    fail port_skew/func/SS/clk: 0.061062 ns (at most 0.04715), u_detection_fifo.queue[12]$_DFFE_PP_/CLK at 0.5811, mean 0.52; 109 of 423 port registers over
+    fail port_skew/func/TT/clk: 0.054729 ns (at most 0.04715), u_detection_fifo.queue[12]$_DFFE_PP_/CLK at 0.4475, mean 0.3928; 41 of 423 port registers over
+    fail port_skew/func/FF/clk: 0.051467 ns (at most 0.04715), u_detection_fifo.queue[12]$_DFFE_PP_/CLK at 0.372, mean 0.3205; 13 of 423 port registers over
+
+All 109 registers over the limit at SS are queue registers of the
+detection FIFO, on ten leaves of the register tree, 47 to 61 ps after the
+mean. ``det_ready`` reaches them through the FIFO's write enable, so
+sign-off counts them as port registers. The C0 top's clock-tree stage
+balances only the registers within six gates of a port (237 of them, all
+within 23.4 ps of the mean at the tree), and the queue registers are
+further in. The five on ``clknet_leaf_1_clk_regs`` sit behind a repeater
+(``wire5175``, 34.6 ps) on the long branch to the FIFO. The development
+build's sign-off passed this item on its own placement, which mirrored
+cells, so it was not seen before this run.
+
+The flow's final report read -40.5 ps of setup at SS again, on
+``det_ready`` to ``det_data[30]``. ``flow/scripts/port_budget_order.tcl``
+reads the final database both ways. With the parasitics before the SDC,
+as sign-off reads them, the port budgets count from
+``u_cfar_threshold.stage_center[113]`` (clock at 554.1 ps at SS) and the
+worst setup at SS is +3.5 ps, on the power sum's residue check, equal to
+sign-off's. With the SDC first and both corners loaded, as ``final.tcl``
+reads them, they count from a detection FIFO register 62 ps later, and the
+input paths from ``det_ready`` read -40.5 ps.
+
+The run's hand-off views were written, but they come from a top that is
+not signed off.
+
+Fix after the sixth run
+-----------------------
+
+The C0 top gets one more routed round, ``fft_top_c0.port_skew_eco``
+(``flow/fft_top_c0/port_skew_eco.tcl``), between the setup round at SS and
+the hold round at FF. It reads the setup round's database at SS with the
+parasitics before the SDC, takes as port registers every register that
+the timer finds on a path from ``cube*`` or ``det_ready`` or to
+``cube*_ready``, ``det_valid``, ``det_data`` or ``fault_code``, and stops
+if it finds fewer than 400. It found the 423 that sign-off counts. Each
+leaf whose port registers are more than 25 ps after the mean gets a buffer
+of the leaf driver's size at those registers, fed from the clock net within
+50 um that brings them nearest the mean. The hold, slew and boundary rounds
+then run as before on its database.
+
+The fix was tried on a copy of the sixth run's build folder, so that the
+stages up to the setup round were the release run's own. Its figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - port registers (ps from the mean at SS)
+     - setup at SS (ps)
+     - hold at SS, FF (ps)
+   * - setup round (release run)
+     - -23.3 to +61.1, 109 over 47.15
+     - -20.0
+     - +3.5 (SS)
+   * - port skew round, 15 leaves moved, 35 nets routed again, 0 markers
+     - -24.2 to +40.1
+     - -41.0
+     - -53.3 (SS)
+   * - slew round (after the hold round's 383 buffers)
+     -
+     - +4.7
+     - +0.9, +0.8
+   * - final
+     - +39.9 at most (sign-off), 0 over
+     - +3.7
+     - +0.9, +5.0
+
+The setup and hold figures are those of ``flow/scripts/port_budget_order.tcl``
+with the parasitics read first. Moving the FIFO's queue registers earlier
+broke hold on the scan links out of the FIFO (-53.3 ps at SS from
+``u_detection_fifo.queue[110]`` to ``u_bank_memory.read_register[61]``),
+and loading the source nets slowed the registers after them (-41.0 ps of
+setup on ``u_core_reset.reset_n_synchronized`` to a channel's
+``cfg_inject``). The later rounds repaired both. Seven of the fifteen new buffers were fed from the
+delay chains of three port register groups, whose 60 registers (``det_data``
+among them) moved from +8.3 ps at most to +40.1 ps after the mean. That
+is within the limit but leaves 7 ps, and a later version should take its
+sources outside those chains.
+
+The first version of the round looked the registers up by their escaped
+names, found 13 of them and moved nothing. It now stops below 400. That
+stop has not yet been seen to fail on a bad input.
+
+On the fixed top (``final.v`` ``81ffab3b1031``), ``signoff run
+signoff/fft_top_c0.toml`` in that copy read::
+
+    SIGNOFF PASS fft_top_c0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    port_skew/func/SS/clk pass 0.039907 ns (at most 0.04715), det_data[18]$_DFFE_PP_/CLK at 0.5599, mean 0.52; 0 of 423 port registers over
+
+Port skew is 23.2 ps at TT and 22.6 ps at FF. Setup is +3.7 ps and hold
++0.9 ps (at SS), the drop 1.07% of VDD against 0.96% before (the limit is
+1.2%), power 252.4 mW at TT, and 28,115 cells are placed against 27,871.
+The hold margin is thin. CHECKS_RESULT
+
+This is a trial on a copy, not a release. Release 2.0 needs a run of
+``make signoff-c0`` from a clean clone at a commit with the round.
+
+Fifth run, at 98d4eaa: cut off
+------------------------------
+
+Started at 11:49 UTC on 2026-12-22 on a new machine. By 12:40 the lane was
+routed in 23.1 minutes and the top's global route was done. The machine
+was shut down before 16:00 UTC with its build folder, and no summary of it
+survives.
 
 Fourth run, at 98d4eaa: cut off
 -------------------------------

@@ -113,7 +113,7 @@ TOP_C0_FINAL_VIEW_FILES = $(TOP_C0_FINAL_VIEWS)/fft_lane.lef $(addprefix $(TOP_C
 TOP_C0_FINAL_ENV = BLOCK=fft_top_c0 FLOW_SDC=$(TOP_C0_SDC) LANE_VIEWS=$(TOP_C0_FINAL_VIEWS) ROUTE_THREADS=$(TOP_C0_ROUTE_THREADS)
 TOP_C0_FINAL_LANE_STAGE ?= fft_lane_c0.final
 
-.PHONY: fft_top_c0.timing_eco fft_top_c0.supply_eco fft_top_c0.setup_eco fft_top_c0.hold_eco fft_top_c0.slew_eco fft_top_c0.boundary_eco fft_top_c0.final \
+.PHONY: fft_top_c0.timing_eco fft_top_c0.supply_eco fft_top_c0.setup_eco fft_top_c0.port_skew_eco fft_top_c0.hold_eco fft_top_c0.slew_eco fft_top_c0.boundary_eco fft_top_c0.final \
   fft_top_c0.gds fft_top_c0.final_picture
 
 # First round at both corners, as in A0: register-file clock buffers, port buffers, hold and setup
@@ -148,10 +148,19 @@ fft_top_c0.setup_eco: fft_top_c0.supply_eco
 	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/corner_eco.tcl
 	cat $(TOP_C0)/reports/setup_eco_after.txt
 
-fft_top_c0.hold_eco: fft_top_c0.setup_eco
-	$(TOP_C0_FINAL_ENV) CORNER=FF ECO_SOURCE=setup_eco ECO_OUTPUT=hold_eco $(STAGE) --name $@ \
+# Sign-off counts every register on a port path, and the tree's groups only those within six gates
+# of a port, so the late ones get buffers of their own ahead of the hold rounds.
+fft_top_c0.port_skew_eco: fft_top_c0.setup_eco
+	$(TOP_C0_FINAL_ENV) ECO_SOURCE=setup_eco ECO_OUTPUT=port_skew_eco $(STAGE) --name $@ \
+	  --outputs $(TOP_C0)/port_skew_eco.odb $(TOP_C0)/port_skew_eco.spef --log $(TOP_C0)/logs/port_skew_eco.log \
+	  --inputs $(TOP_C0)/setup_eco.odb $(TOP_C0)/setup_eco.spef $(TOP_C0_CORNER_INPUTS) flow/fft_top_c0/port_skew_eco.tcl \
+	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/port_skew_eco.tcl
+	cat $(TOP_C0)/reports/port_skew_eco_after.txt
+
+fft_top_c0.hold_eco: fft_top_c0.port_skew_eco
+	$(TOP_C0_FINAL_ENV) CORNER=FF ECO_SOURCE=port_skew_eco ECO_OUTPUT=hold_eco $(STAGE) --name $@ \
 	  --outputs $(TOP_C0)/hold_eco.odb $(TOP_C0)/hold_eco.spef --log $(TOP_C0)/logs/hold_eco.log \
-	  --inputs $(TOP_C0)/setup_eco.odb $(TOP_C0)/setup_eco.spef $(TOP_C0_CORNER_INPUTS) \
+	  --inputs $(TOP_C0)/port_skew_eco.odb $(TOP_C0)/port_skew_eco.spef $(TOP_C0_CORNER_INPUTS) \
 	  -- $(TOP_C0_ROUTE_RUN) flow/fft_top_c0/corner_eco.tcl
 	cat $(TOP_C0)/reports/hold_eco_after.txt
 
@@ -179,6 +188,7 @@ TOP_C0_STAGE_OF_route := fft_top_c0.route
 TOP_C0_STAGE_OF_route_eco := fft_top_c0.timing_eco
 TOP_C0_STAGE_OF_supply_eco := fft_top_c0.supply_eco
 TOP_C0_STAGE_OF_setup_eco := fft_top_c0.setup_eco
+TOP_C0_STAGE_OF_port_skew_eco := fft_top_c0.port_skew_eco
 TOP_C0_STAGE_OF_hold_eco := fft_top_c0.hold_eco
 TOP_C0_STAGE_OF_slew_eco := fft_top_c0.slew_eco
 TOP_C0_STAGE_OF_boundary_eco := fft_top_c0.boundary_eco

@@ -44,13 +44,16 @@ made (`runs/release_2_0.rst`). Its first run from a clean clone, at
 `optimize_mirroring` placed the top differently from run to run. The flow now
 places without it, routes the top's clock nets ahead of the others where
 the first global route takes one round, and groups the top's port registers
-by name, so that two runs build the same databases. The run at `98d4eaa`
-signed the lane off and passed every own check that reached its turn, flat
-timing included, but the machine was shut down while the top's sign-off
-run was in progress, so it has no verdict at the top. A fifth run, at the
-same commit, started at 11:49 UTC on 2026-12-22. C0's signed-off databases
-are those of the development build, whose top placement the current flow
-no longer makes.
+by name. Two runs on two machines, at `98d4eaa` and `c20af38`, then wrote
+the same final netlists at both levels. The run at `c20af38` ended in 190
+minutes. It signed the lane off and passed every own check of C0, but the
+top read SIGNOFF FAIL on port skew alone (61.1 ps at SS against 47.15 ps,
+on 109 queue registers of the detection FIFO). A new routed round,
+`fft_top_c0.port_skew_eco`, answers it. It was tried on a copy of that
+run's build folder (`runs/release_2_0.rst`), and release 2.0 needs one
+more run of `make signoff-c0` from a clean clone with it. C0's signed-off
+databases are those of the development build, whose top placement the
+current flow no longer makes.
 
 ## RTL freeze
 
@@ -74,10 +77,11 @@ for the release. The C0 figures come from the commits and runs named in
 frozen C0 RTL and the flow of `0a95112`. Both C0 levels read SIGNOFF PASS in
 sign-off runs of the development checkout, and every own check of C0 passed
 on its final databases (`make checks-c0`). C0 is not yet released. The flow
-at `98d4eaa`, which repeats itself, rebuilt the lane to SIGNOFF PASS from a
+at `c20af38`, which repeats itself, rebuilt the lane to SIGNOFF PASS from a
 clean clone (setup +16.3 ps, hold +8.0 ps at FF, `runs/release_2_0.rst`),
-and the top to GDS, but that run ended before the top's sign-off did, so no
-rebuild from a clean checkout stands behind the top's figures yet.
+and the top to GDS with setup +3.5 ps and hold +5.0 ps at sign-off, but
+that top failed sign-off on port skew, so no rebuild from a clean checkout
+stands behind the top's figures yet.
 
 Figures marked (est.) rest on the register files' typical-only views,
 which the SDC derates by 1.5 at SS and by 10% at FF, or on the assumed
@@ -139,10 +143,9 @@ both levels place without `optimize_mirroring`
 clock net routed far round and routes the clock nets first where the first
 route took one round (`flow/fft_top_c0/clock_first_route.tcl`, seen to fail
 on `c27ecf5`'s route, `tests/c0_checks.rst`), and the top's port registers
-join their clock groups in name order. Three clean runs wrote the
-same lane databases up to global routing and the same top placement, and
-three runs of the top's clock-tree stage the same tree; no second run went
-past global routing with this flow.
+join their clock groups in name order. Two clean runs of `make
+signoff-c0` on two machines (at `98d4eaa` and `c20af38`) wrote the same
+final netlists at both levels.
 
 The project's own checks, each seen to fail on a bad input, are the
 four-state outputs after reset (`make check-x`, `check-x-b0`,
@@ -202,15 +205,28 @@ Open for C0:
   mostly about 90 residue checkers, 4,454 flops with an inverter behind each
   true-polarity output, and the butterflies (`runs/c0_synthesis.rst`,
   `tb/pending`).
-- Release 2.0 (`runs/release_2_0.rst`). From a clean clone at `98d4eaa`,
-  `make signoff-c0` rebuilt both levels, signed the lane off and passed
-  flat timing at the top (setup +3.5 ps at SS), but was cut off in the
-  top's sign-off run. The flow's own final report of that top read -40.5 ps
-  of setup at SS on paths ending at `det_data`, against +5.8 ps in the development
-  build, and its first round left 52 router markers for 15 passes (41.7
-  minutes), which later rounds cleared. C0's signed-off results rest on the
-  development build folder, and `make handoff-c0` wrote C0's views from
-  there, so they are not a release's.
+- Release 2.0 (`runs/release_2_0.rst`). From a clean clone at `c20af38`,
+  `make signoff-c0` signed the lane off and passed every own check of C0,
+  flat timing included, but the top read SIGNOFF FAIL in its `clocks`
+  group: port skew 61.1 ps at SS, 54.7 ps at TT and 51.5 ps at FF against
+  47.15 ps. The C0 tree balances only the registers within six gates of a
+  port, and the detection FIFO's queue registers, which `det_ready`
+  reaches through the write enable, were left up to 61 ps after the mean.
+  The new round `fft_top_c0.port_skew_eco` moves late port registers onto
+  buffers of their own. On a copy of the release run's build the rounds from it on gave
+  SIGNOFF PASS at the top (port skew 39.9 ps, setup +3.7 ps, hold +0.9 ps). No clean run has been made with
+  it. C0's signed-off results rest on the development build folder, and
+  `make handoff-c0` wrote C0's views from there, so they are not a
+  release's.
+- The flow's final report of the C0 top reads the SDC before the
+  parasitics with both corners loaded, so its port budgets count from
+  another register than sign-off's. On the release run's top it read
+  -40.5 ps of setup at SS from `det_ready`, where the same database read
+  with the parasitics first gives +3.5 ps, as sign-off did
+  (`flow/scripts/port_budget_order.tcl`, `runs/release_2_0.rst`).
+- The port skew round feeds some late groups from the delay chains of
+  other port register groups, which moved those groups' 60 registers from
+  at most +8.3 ps to +40.1 ps after the mean at SS in its trial.
 - When the top's first global route takes a clock net round, the second,
   clock-first route makes the repair after it legalize at each step: that
   stage took 22 minutes on the tree of `c27ecf5`, against 5 to 9.
@@ -275,8 +291,9 @@ stages, the ECOs and the sign-off runs overlap where their inputs allow, and
 `build/signoff_run/summary.txt` lists every step with its time and verdict.
 From an empty build folder it took 275 minutes before C0 joined it
 (`runs/release_1_0.rst`); `make signoff` has not run with C0. `make
-signoff-c0` ran from clean clones four times (`runs/release_2_0.rst`); the
-last, at `98d4eaa`, was cut off in the top's sign-off run.
+signoff-c0` ran from clean clones six times (`runs/release_2_0.rst`). The
+last, at `c20af38`, took 190 minutes at two jobs and failed only on the
+top's port skew.
 `make handoff` copies the GDS, LEF, Liberty, netlists, SPEF and SDC of each
 revision with a manifest into `build/handoff/A0/`, `build/handoff/B0/` and
 `build/handoff/C0/` (`make handoff-c0` for C0 alone). Single stages are `make fft_lane.synth` to
@@ -294,7 +311,7 @@ then `fft_lane_c0.synth` to `fft_lane_c0.final` (through
 `fft_lane_c0.route`, `fft_lane_c0.timing_eco` and `fft_lane_c0.timing_eco2`)
 and `fft_top_c0.lane_cts_views`, `fft_top_c0.synth` to `fft_top_c0.final`
 (through `fft_top_c0.route`, `fft_top_c0.timing_eco`,
-`fft_top_c0.supply_eco`, `fft_top_c0.setup_eco`, `fft_top_c0.hold_eco`,
+`fft_top_c0.supply_eco`, `fft_top_c0.setup_eco`, `fft_top_c0.port_skew_eco`, `fft_top_c0.hold_eco`,
 `fft_top_c0.slew_eco` and `fft_top_c0.boundary_eco`) (`flow/c0.mk`,
 `flow/fft_lane_c0/lane.mk`, `flow/fft_top_c0/top.mk`), and
 `make unit-sizes-b0 unit-sizes-c0` writes the per-unit cell counts.
