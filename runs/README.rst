@@ -367,5 +367,27 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 3,800
      - c0_route.rst
 
+   * - release 2.0, sixth run, ``make signoff-c0`` on a clean checkout
+     - ``c20af38``
+     - both C0 levels to GDS; lane SIGNOFF PASS, every own check passes;
+       top SIGNOFF FAIL on port skew (61.1 ps at SS)
+     - lane +16.3, top +3.5
+     - 0
+     - lane +8.0 (FF), top +5.0 (sign-off's worst)
+     - 0
+     - 0 router markers
+     - 3,813 (top)
+     - release_2_0.rst
+   * - C0 top, port skew round, on a copy of the sixth run's build
+     - ``405832d``
+     - final, SIGNOFF PASS, port skew 39.9 ps
+     - +3.7
+     - 0
+     - +0.9 (sign-off's worst)
+     - 0
+     - 0 router markers
+     - 3,834 (top)
+     - release_2_0.rst
+
 The top's area and utilization are over its whole core, lanes and macros
 included. The foot alone is at 28.4%.

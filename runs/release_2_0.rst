@@ -166,7 +166,9 @@ signoff/fft_top_c0.toml`` in that copy read::
 Port skew is 23.2 ps at TT and 22.6 ps at FF. Setup is +3.7 ps and hold
 +0.9 ps (at SS), the drop 1.07% of VDD against 0.96% before (the limit is
 1.2%), power 252.4 mW at TT, and 28,115 cells are placed against 27,871.
-The hold margin is thin. CHECKS_RESULT
+The hold margin is thin. ``make -j4 checks-c0`` was started on that copy,
+but the machine was shut down before it ended, and no result of it
+survives: the own checks were not rerun on the fixed top there.
 
 This is a trial on a copy, not a release. Release 2.0 needs a run of
 ``make signoff-c0`` from a clean clone at a commit with the round.
