@@ -155,7 +155,8 @@ sources outside those chains.
 
 The first version of the round looked the registers up by their escaped
 names, found 13 of them and moved nothing. It now stops below 400. That
-stop has not yet been seen to fail on a bad input.
+stop was seen to fail on a bad input in the next session (73 found,
+``tests/c0_checks.rst``, section Port registers of the port skew round).
 
 On the fixed top (``final.v`` ``81ffab3b1031``), ``signoff run
 signoff/fft_top_c0.toml`` in that copy read::
