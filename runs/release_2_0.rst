@@ -174,6 +174,50 @@ survives: the own checks were not rerun on the fixed top there.
 This is a trial on a copy, not a release. Release 2.0 needs a run of
 ``make signoff-c0`` from a clean clone at a commit with the round.
 
+The final report's reading order
+--------------------------------
+
+``flow/fft_top_c0/final.tcl`` now reads the SDC after the parasitics, as
+sign-off does, so that the port budgets count from the register that
+sign-off's order picks. The final database, DEF, netlist and SPEF do not
+change: ``final.tcl`` of ``576bd3f`` and the new one, each run on the
+seventh run's routed top (``route.odb``, before the routed rounds, with the
+lane's clock-tree views), wrote byte-identical ``final.odb``, ``final.def``
+and ``final.v``, and SPEF that differ only in the ``*DATE`` line. Their
+reports differ only on the port paths (setup TNS -34.59 ps against -23.96
+ps; the worst setup, -23.96 ps, is not on a port path on that database).
+
+``flow/scripts/port_budget_order.tcl`` on the new ``final.odb`` and SPEF,
+with ``report_checks -from [get_ports det_ready]`` added:
+
+.. list-table::
+   :header-rows: 1
+
+   * - order, corners
+     - reference register (``clk``)
+     - its clock at SS (ps)
+     - worst setup from ``det_ready`` (ps)
+   * - SDC first, SS
+     - ``u_detection_fifo.u_check_read...g_node[0].high``
+     - 587.0
+     - -5.6
+   * - SDC first, SS and FF (the old ``final.tcl``)
+     - the same
+     - 587.0
+     - -5.6
+   * - parasitics first, SS (sign-off's order)
+     - ``u_power_sum.u_check_total...g_node[3].high``
+     - 532.0
+     - +49.4
+   * - parasitics first, SS and FF (the new ``final.tcl``)
+     - ``u_power_sum.u_check_total...g_node[7].low``
+     - 532.4
+     - +49.1
+
+With both corners loaded the new order picks another register than one
+corner does, 0.4 ps later at SS, so the final report's port paths can
+still read up to about half a picosecond apart from sign-off's.
+
 Fifth run, at 98d4eaa: cut off
 ------------------------------
 

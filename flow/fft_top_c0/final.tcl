@@ -3,8 +3,6 @@
 source flow/fft_top_c0/corners.tcl
 set source_stage [expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "route"}]
 read_db $build_dir/$source_stage.odb
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
 source $rc_settings
 global_connect
 
@@ -32,6 +30,12 @@ foreach corner {TT FF} {
 foreach {scene corner} {slow SS fast FF} {
   read_spef -corner $scene $build_dir/final.$corner.spef
 }
+
+# The SDC after the parasitics, as sign-off reads them: the port budgets
+# count from the register that at_mean_arrival picks when the SDC is read,
+# and on no wire parasitics it picked one 62 ps later at SS than sign-off's.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
 
 # Timing at both corners
 report_slack $build_dir/reports/final_slack.txt

@@ -218,12 +218,17 @@ Open for C0:
   it. C0's signed-off results rest on the development build folder, and
   `make handoff-c0` wrote C0's views from there, so they are not a
   release's.
-- The flow's final report of the C0 top reads the SDC before the
-  parasitics with both corners loaded, so its port budgets count from
-  another register than sign-off's. On the release run's top it read
-  -40.5 ps of setup at SS from `det_ready`, where the same database read
-  with the parasitics first gives +3.5 ps, as sign-off did
-  (`flow/scripts/port_budget_order.tcl`, `runs/release_2_0.rst`).
+- The flow's final report of the C0 top read the SDC before the
+  parasitics, so its port budgets counted from another register than
+  sign-off's: on the sixth release run's top it read -40.5 ps of setup at
+  SS from `det_ready`, where the same database read with the parasitics
+  first gives +3.5 ps, as sign-off did (`flow/scripts/port_budget_order.tcl`).
+  `flow/fft_top_c0/final.tcl` now reads the SDC after the parasitics, with
+  the same final database, netlist and SPEF. With both corners loaded it
+  picks a reference register 0.4 ps from the one that sign-off's order
+  picks, on the seventh run's routed top before its rounds
+  (`runs/release_2_0.rst`, section The final report's reading order). It
+  has not yet run on a final top.
 - The port skew round feeds some late groups from the delay chains of
   other port register groups, which moved those groups' 60 registers from
   at most +8.3 ps to +40.1 ps after the mean at SS in its trial.
