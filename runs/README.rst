@@ -388,6 +388,18 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 0 router markers
      - 3,834 (top)
      - release_2_0.rst
+   * - release 2.0, seventh run, ``make signoff-c0`` on a clean checkout,
+       on a machine 1.9 to 2.7 times slower
+     - ``576bd3f``
+     - lane to GDS, SIGNOFF PASS, ``final.v`` as before; top cut off in
+       the port skew round at the session's end
+     - lane +16.3, top -20.0 after the setup round
+     - lane 0, top -20.6
+     - lane +8.0 (FF), top +3.5 after the setup round
+     - 0
+     - 0 router markers
+     - lane 5,793; top not read
+     - release_2_0.rst
 
 The top's area and utilization are over its whole core, lanes and macros
 included. The foot alone is at 28.4%.

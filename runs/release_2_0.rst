@@ -1,16 +1,20 @@
 Release 2.0: make signoff-c0 from a clean checkout
 ==================================================
 
-Release 2.0, which is to hand revision C0 over, has not been made. Six
+Release 2.0, which is to hand revision C0 over, has not been made. Seven
 runs of ``make signoff-c0`` from clean clones were started on 2026-12-22.
 The first found that the C0 flow did not repeat its top, and three commits
 made the flow repeatable. The fourth and fifth, at ``98d4eaa``, were cut off
 when their machines were shut down. The sixth, at ``c20af38`` (whose flow
 is that of ``98d4eaa``, with only documents changed), ran to the end in 190
 minutes. It signed the lane off and passed every own check, but the top's
-sign-off run failed its ``clocks`` group on port skew. A0 and B0 are
-unchanged (section A0 and B0 in release 2.0), so release 1.0 stands for
-them.
+sign-off run failed its ``clocks`` group on port skew. The port skew round
+that answers it passed sign-off on a copy of that run's build. The seventh,
+at ``576bd3f`` with that round, ran on a machine whose cores took 1.9 to 2.7
+times as long for each stage, and it could not end within its session: it
+repeated the lane bit for bit and signed it off, and was stopped at the
+session's end in the top's routed rounds. A0 and B0 are unchanged
+(section A0 and B0 in release 2.0), so release 1.0 stands for them.
 
 Each run below was ``make signoff-c0`` in a fresh clone of ``main`` at the
 named commit, with ``build`` an empty folder, ``SIGNOFF_JOBS=2``, an empty
@@ -19,6 +23,65 @@ counts (lane 8 threads on cores 0 to 7, top 7 threads on cores 8 to 14),
 every other flow session at 4 threads. The summaries are
 ``build/signoff_run_c0/summary.txt`` as each run wrote it. Each sign-off
 step is a whole ``signoff run`` without ``--record``.
+
+Seventh run, at 576bd3f: cut off in the top's routed rounds
+-----------------------------------------------------------
+
+Started at 21:01 UTC on 2026-12-22 on a new machine of the same kind (15
+cores, 47 GB), whose cores are 2.0 GHz Xeon cores. Every stage took 1.9 to
+2.7 times as long as in the sixth run: the lane's detailed route 47.8
+minutes against 19.0, the top's 59.4 against 22.1, the top's first routed
+round 94.8 against 35.4. At that rate the whole run needs about 8 hours,
+more than a session can give it, so it was stopped when the session
+closed. For its first 25 minutes ``.ci/run`` ran beside it, and later one
+more ``.ci/run`` and a few short probe sessions at low priority (section
+The final report's reading order); the thread counts of the run's own
+sessions were the pinned ones.
+
+How far it got. The lane ran to its final database, GDS and views, and
+its sign-off run read SIGNOFF PASS. Of the own checks, the unit compares
+and the four-state check passed; the others need the final top. The top
+ran through the setup round at SS, and at 02:17 UTC on 2026-12-23 it
+entered the port skew round, where the session's end stopped it. Its
+setup round read setup -19.97 ps and hold +3.48 ps at SS, as in the sixth
+run (-20.0 and +3.5). The port skew round found the same 423 port
+registers, the worst 61.1 ps after the mean and 109 over the limit, and
+moved the same 15 leaves, seven of them onto the delay chains of
+``port_clock_0``, ``port_clock_2`` and ``port_clock_3``, as in its trial
+on the sixth run's build.
+
+Stage times in minutes (``build/signoff_run_c0/make.log``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - stages
+   * - lane
+     - synthesis 3.5, floorplan 1.3, placement 6.7, scan 0.2, clock tree
+       4.0, global route 3.9, detailed route 47.8, extraction 0.9, timing
+       rounds 27.4 and 26.5, final 2.0, GDS 0.2, views 1.0, 0.7 and 0.6
+   * - top
+     - the lane's clock-tree views 0.5, 0.4 and 0.4, synthesis 1.3,
+       floorplan 1.3, placement 3.8, scan 0.3, clock tree 7.4, global route
+       10.8 (one route, no clock net over the guard's limit), detailed
+       route 59.4, extraction 0.8, timing round 94.8, supply round 32.3,
+       setup round 58.2, port skew round stopped
+
+The steps that ended::
+
+    PASS    check-c0-units              6 min
+    PASS    check-x-c0                  0 min
+    PASS    signoff-fft_lane_c0        15 min  SIGNOFF PASS fft_lane_c0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+No ``summary.txt`` was written, since the run did not end.
+
+Repeatability. The lane's ``final.v`` is ``64d03cb1e937``, as in the
+fourth and sixth runs on two other machines, and its sign-off figures are
+the sixth run's: setup +16.3 ps at SS, hold +8.0 ps at FF, port skew
+36.0 ps, drop 0.46% of VDD, 48.3 mW at TT, 212,415 um of wire, 5,793 um2 of
+cells and 43,429 placed. The top's detailed route ended with 232,258 um and
+0 markers, as in the fourth and sixth runs.
 
 Sixth run, at c20af38: the top fails on port skew
 -------------------------------------------------

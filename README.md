@@ -50,10 +50,16 @@ minutes. It signed the lane off and passed every own check of C0, but the
 top read SIGNOFF FAIL on port skew alone (61.1 ps at SS against 47.15 ps,
 on 109 queue registers of the detection FIFO). A new routed round,
 `fft_top_c0.port_skew_eco`, answers it. It was tried on a copy of that
-run's build folder (`runs/release_2_0.rst`), and release 2.0 needs one
-more run of `make signoff-c0` from a clean clone with it. C0's signed-off
-databases are those of the development build, whose top placement the
-current flow no longer makes.
+run's build folder, where the top then read SIGNOFF PASS
+(`runs/release_2_0.rst`). The seventh run, at `576bd3f` with that round,
+ran on a machine whose cores took 1.9 to 2.7 times as long for each stage:
+it rebuilt the lane bit for bit and signed it off, routed the top as
+before, and was stopped at its session's end in the top's routed rounds,
+since on that machine the whole run needs about 8 hours. Release 2.0 still
+needs one run of `make signoff-c0` from a clean clone that ends, which on
+the machine of the sixth run takes about 3 hours 20 minutes. C0's
+signed-off databases are those of the development build, whose top
+placement the current flow no longer makes.
 
 ## RTL freeze
 
@@ -81,7 +87,8 @@ at `c20af38`, which repeats itself, rebuilt the lane to SIGNOFF PASS from a
 clean clone (setup +16.3 ps, hold +8.0 ps at FF, `runs/release_2_0.rst`),
 and the top to GDS with setup +3.5 ps and hold +5.0 ps at sign-off, but
 that top failed sign-off on port skew, so no rebuild from a clean checkout
-stands behind the top's figures yet.
+stands behind the top's figures yet. The seventh run, at `576bd3f`, signed
+the same lane off again and was cut off before the top's sign-off.
 
 Figures marked (est.) rest on the register files' typical-only views,
 which the SDC derates by 1.5 at SS and by 10% at FF, or on the assumed
@@ -213,9 +220,11 @@ Open for C0:
   port, and the detection FIFO's queue registers, which `det_ready`
   reaches through the write enable, were left up to 61 ps after the mean.
   The new round `fft_top_c0.port_skew_eco` moves late port registers onto
-  buffers of their own. On a copy of the release run's build the rounds from it on gave
-  SIGNOFF PASS at the top (port skew 39.9 ps, setup +3.7 ps, hold +0.9 ps). No clean run has been made with
-  it. C0's signed-off results rest on the development build folder, and
+  buffers of their own. On a copy of the release run's build the rounds
+  from it on gave SIGNOFF PASS at the top (port skew 39.9 ps, setup +3.7
+  ps, hold +0.9 ps); the own checks were not rerun on that copy. The one
+  clean run with it, at `576bd3f`, was cut off in the top's routed rounds
+  on a slower machine (above). C0's signed-off results rest on the development build folder, and
   `make handoff-c0` wrote C0's views from there, so they are not a
   release's.
 - The flow's final report of the C0 top read the SDC before the
@@ -285,7 +294,14 @@ placement and scan to the top's early sign-off run, about 11 minutes.
 in 15.5 minutes on eight of the machine's 15 cores, against 27.7 minutes
 with the steps in series on seven cores, and from a clean clone of
 `98d4eaa` in 12.3 minutes on all 15, while one flow session of four threads
-ran beside it.
+ran beside it. On a later machine of the same kind, whose 2.0 GHz cores ran
+the flow's stages 1.9 to 2.7 times slower, it passed from clean clones of
+`576bd3f` in 25.2 minutes and of `b9318dc` in 28.5 minutes, each beside a
+release run's flow sessions. There the C0 flow chain took about 27 minutes
+(the lane's synthesis 5.0, placement 8.7 and clock tree 4.0, the top's
+placement 3.5) and the top's mutant run 14 minutes, so CI stays above the
+requirements' 20 minutes on such a machine, and the chain's stages, which
+run at pinned thread counts for repeatable results, were not split further.
 
 `make signoff` rebuilds all three revisions to GDS, runs `signoff` on the six
 configurations, every own check of each revision and the hand-off copies,
