@@ -391,8 +391,8 @@ markers. Each record has the reports' lines, the cause and the fix.
    * - release 2.0, seventh run, ``make signoff-c0`` on a clean checkout,
        on a machine 1.9 to 2.7 times slower
      - ``576bd3f``
-     - lane to GDS, SIGNOFF PASS, ``final.v`` as before; top cut off in
-       the port skew round at the session's end
+     - lane to GDS, SIGNOFF PASS, ``final.v`` as before; top through the
+       port skew round, cut off in the hold round at the session's end
      - lane +16.3, top -20.0 after the setup round
      - lane 0, top -20.6
      - lane +8.0 (FF), top +3.5 after the setup round

@@ -13,7 +13,7 @@ that answers it passed sign-off on a copy of that run's build. The seventh,
 at ``576bd3f`` with that round, ran on a machine whose cores took 1.9 to 2.7
 times as long for each stage, and it could not end within its session: it
 repeated the lane bit for bit and signed it off, and was stopped at the
-session's end in the top's routed rounds. A0 and B0 are unchanged
+session's end in the top's hold round. A0 and B0 are unchanged
 (section A0 and B0 in release 2.0), so release 1.0 stands for them.
 
 Each run below was ``make signoff-c0`` in a fresh clone of ``main`` at the
@@ -24,8 +24,8 @@ every other flow session at 4 threads. The summaries are
 ``build/signoff_run_c0/summary.txt`` as each run wrote it. Each sign-off
 step is a whole ``signoff run`` without ``--record``.
 
-Seventh run, at 576bd3f: cut off in the top's routed rounds
------------------------------------------------------------
+Seventh run, at 576bd3f: cut off in the top's hold round
+--------------------------------------------------------
 
 Started at 21:01 UTC on 2026-12-22 on a new machine of the same kind (15
 cores, 47 GB), whose cores are 2.0 GHz Xeon cores. Every stage took 1.9 to
@@ -41,14 +41,16 @@ sessions were the pinned ones.
 How far it got. The lane ran to its final database, GDS and views, and
 its sign-off run read SIGNOFF PASS. Of the own checks, the unit compares
 and the four-state check passed; the others need the final top. The top
-ran through the setup round at SS, and at 02:17 UTC on 2026-12-23 it
-entered the port skew round, where the session's end stopped it. Its
+ran through the port skew round, and at 02:38 UTC on 2026-12-23 it
+entered the hold round at FF, where the session's end stopped it. Its
 setup round read setup -19.97 ps and hold +3.48 ps at SS, as in the sixth
 run (-20.0 and +3.5). The port skew round found the same 423 port
 registers, the worst 61.1 ps after the mean and 109 over the limit, and
 moved the same 15 leaves, seven of them onto the delay chains of
 ``port_clock_0``, ``port_clock_2`` and ``port_clock_3``, as in its trial
-on the sixth run's build.
+on the sixth run's build. It ended as the trial did: port registers -24.2
+to +40.1 ps from the mean, setup -41.04 ps and hold -53.34 ps at SS, and
+0 router markers.
 
 Stage times in minutes (``build/signoff_run_c0/make.log``):
 
@@ -66,7 +68,7 @@ Stage times in minutes (``build/signoff_run_c0/make.log``):
        floorplan 1.3, placement 3.8, scan 0.3, clock tree 7.4, global route
        10.8 (one route, no clock net over the guard's limit), detailed
        route 59.4, extraction 0.8, timing round 94.8, supply round 32.3,
-       setup round 58.2, port skew round stopped
+       setup round 58.2, port skew round 28.8, hold round stopped
 
 The steps that ended::
 

@@ -54,7 +54,8 @@ run's build folder, where the top then read SIGNOFF PASS
 (`runs/release_2_0.rst`). The seventh run, at `576bd3f` with that round,
 ran on a machine whose cores took 1.9 to 2.7 times as long for each stage:
 it rebuilt the lane bit for bit and signed it off, routed the top as
-before, and was stopped at its session's end in the top's routed rounds,
+before, repeated the port skew round's trial, and was stopped at its
+session's end in the top's hold round,
 since on that machine the whole run needs about 8 hours. Release 2.0 still
 needs one run of `make signoff-c0` from a clean clone that ends, which on
 the machine of the sixth run takes about 3 hours 20 minutes. C0's
@@ -223,8 +224,9 @@ Open for C0:
   buffers of their own. On a copy of the release run's build the rounds
   from it on gave SIGNOFF PASS at the top (port skew 39.9 ps, setup +3.7
   ps, hold +0.9 ps); the own checks were not rerun on that copy. The one
-  clean run with it, at `576bd3f`, was cut off in the top's routed rounds
-  on a slower machine (above). C0's signed-off results rest on the development build folder, and
+  clean run with it, at `576bd3f`, repeated that round's trial figures
+  and was cut off in the next round, the hold round, on a slower machine
+  (above). C0's signed-off results rest on the development build folder, and
   `make handoff-c0` wrote C0's views from there, so they are not a
   release's.
 - The flow's final report of the C0 top read the SDC before the
