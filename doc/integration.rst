@@ -349,9 +349,11 @@ Liberty at SS, TT and FF (one corner a session), the netlists, the SPEF of
 both levels and the SDC of both modes. C0 keeps A0's constraints files. Its
 Liberty and SPEF at SS and FF rest on the register files' typical-only views
 with the SDC's derates, and its power figures on the assumed register-file
-power, so they are estimates in the same sense as A0's. The release that
-hands C0 over (2.0) has not been made, so these views are built from the
-development checkout and are not yet a release's.
+power, so they are estimates in the same sense as A0's. Release 2.0
+hands C0 over: its views are those that ``make signoff-c0`` writes from a
+clean checkout of the release commit (README, section Releases and
+revisions), and the release run's manifests, with the SHA-256 of each view,
+are kept in ``runs/`` beside its record.
 
 The bank-column supply of C0 was estimated at the floorplan with the banks
 and the detection FIFO at 4 mW each and the chip's M8 straps every 40 um,

@@ -400,6 +400,19 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 0 router markers
      - lane 5,793; top not read
      - release_2_0.rst
+   * - release 2.0, seventh run ended: the same command again in the same
+       clone and build folder, keeping the 33 stages whose inputs were
+       unchanged
+     - ``ee9fa9f``
+     - both C0 levels to GDS, SIGNOFF PASS at both, every own check passes,
+       hand-off views written; top ``final.v`` equal to the trial's
+     - lane +16.3, top +3.7
+     - 0
+     - lane +8.0 (FF), top +0.9 (sign-off's worst)
+     - 0
+     - 0 router markers
+     - lane 5,793; top 3,834
+     - release_2_0.rst
 
 The top's area and utilization are over its whole core, lanes and macros
 included. The foot alone is at 28.4%.

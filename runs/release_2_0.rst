@@ -1,20 +1,29 @@
 Release 2.0: make signoff-c0 from a clean checkout
 ==================================================
 
-Release 2.0, which is to hand revision C0 over, has not been made. Seven
-runs of ``make signoff-c0`` from clean clones were started on 2026-12-22.
-The first found that the C0 flow did not repeat its top, and three commits
-made the flow repeatable. The fourth and fifth, at ``98d4eaa``, were cut off
-when their machines were shut down. The sixth, at ``c20af38`` (whose flow
-is that of ``98d4eaa``, with only documents changed), ran to the end in 190
-minutes. It signed the lane off and passed every own check, but the top's
-sign-off run failed its ``clocks`` group on port skew. The port skew round
-that answers it passed sign-off on a copy of that run's build. The seventh,
-at ``576bd3f`` with that round, ran on a machine whose cores took 1.9 to 2.7
-times as long for each stage, and it could not end within its session: it
-repeated the lane bit for bit and signed it off, and was stopped at the
-session's end in the top's hold round. A0 and B0 are unchanged
-(section A0 and B0 in release 2.0), so release 1.0 stands for them.
+Release 2.0 hands revision C0 over. It is commit ``ee9fa9f``, the commit
+that its release run built. The commits after it add this record, the
+README's release text, the integration notes' paragraph on C0's views and
+two pictures; they change no file that a stage, a sign-off run or an own
+check reads (section The release commit).
+
+Seven runs of ``make signoff-c0`` from clean clones were started from
+2026-12-22 on. The first found that the C0 flow did not repeat its top,
+and three commits made the flow repeatable. The fourth and fifth, at
+``98d4eaa``, were cut off when their machines were shut down. The sixth, at
+``c20af38`` (whose flow is that of ``98d4eaa``, with only documents
+changed), ran to the end in 190 minutes. It signed the lane off and passed
+every own check, but the top's sign-off run failed its ``clocks`` group on
+port skew. The port skew round that answers it passed sign-off on a copy of
+that run's build. The seventh, started at ``576bd3f`` with that round, ran
+on a machine whose cores took 1.9 to 2.7 times as long for each stage. Its
+session ended in the top's hold round. In the next session the same
+command ran again in the same clone and build folder at ``ee9fa9f``, kept
+every stage whose inputs were unchanged and ran the rest: both C0 levels
+read SIGNOFF PASS, every own check of C0 passed and the hand-off views were
+written (section Seventh run, ended at ee9fa9f: release 2.0). A0 and B0 are
+unchanged (section A0 and B0 in release 2.0), so release 1.0 stands for
+them.
 
 Each run below was ``make signoff-c0`` in a fresh clone of ``main`` at the
 named commit, with ``build`` an empty folder, ``SIGNOFF_JOBS=2``, an empty
@@ -24,8 +33,166 @@ every other flow session at 4 threads. The summaries are
 ``build/signoff_run_c0/summary.txt`` as each run wrote it. Each sign-off
 step is a whole ``signoff run`` without ``--record``.
 
-Seventh run, at 576bd3f: cut off in the top's hold round
---------------------------------------------------------
+Seventh run, ended at ee9fa9f: release 2.0
+------------------------------------------
+
+The seventh run's first part (next section) began at 21:01 UTC on
+2026-12-22 in a fresh clone of ``576bd3f`` with an empty build folder, and
+its session's end stopped it in the top's hold round at FF, after the port
+skew round had written its database. At 03:09 UTC on 2026-12-23, on the
+same machine and in the same clone and build folder, the clone was moved
+to ``ee9fa9f`` and ``make signoff-c0`` ran again with the same settings
+(``SIGNOFF_JOBS=2``, a new empty ``HOME``, nothing else set). It ended at
+05:49 UTC after 159 minutes with make's exit status 0.
+
+Why in two parts. On this machine the whole run needs about 8.3 hours of
+run time (5.6 hours of the first part, 2.65 of the second), and a session
+ends at 8 hours and must land its work before that. A run from an empty
+folder cannot end within one session here; on the sixth run's machine it
+took 190 minutes.
+
+What the second part kept and what it ran. The flow's stages are redone
+when the content of their inputs changes (``flow/scripts/stage.py``). Of
+the flow files, ``ee9fa9f`` differs from ``576bd3f`` only in
+``flow/fft_top_c0/final.tcl`` (section The final report's reading order);
+the other changed files are ``README.md``, ``runs/`` and
+``tests/c0_checks.rst``, which no stage reads. ``make.log`` lists 33 stages
+as ``up to date``: every lane stage from synthesis to GDS, pictures and
+routed views, and every top stage from the lane's clock-tree views through
+the port skew round. It ran the top's hold round at FF (35.5 minutes), slew
+round at SS (33.9), boundary hold round at FF (30.7), final (1.7), picture
+(0.1) and GDS (0.4). ``flow/scripts/signoff.sh`` empties the log folder, so
+every sign-off run, own check and hand-off copy below ran in the second
+part, at ``ee9fa9f``. Nothing else wrote into the build folder: the first
+part's probes (section The final report's reading order) read its routed
+top through links and wrote their results in folders of their own.
+
+Its summary (``build/signoff_run_c0/summary.txt``)::
+
+    PASS    signoff-fft_lane_c0        16 min  SIGNOFF PASS fft_lane_c0: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    PASS    signoff-fft_top_c0         37 min  SIGNOFF PASS fft_top_c0: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    PASS    check-x-c0                  0 min
+    PASS    check-c0-units              7 min
+    PASS    check-fault-path-c0         0 min
+    PASS    check-vt-c0                 0 min
+    PASS    check-scan-shift-c0         5 min
+    PASS    check-flat-timing-c0       11 min
+    PASS    check-floorplan-final-c0    0 min
+    PASS    check-lane-crossing-c0      0 min
+    PASS    check-fault-reaction-c0    30 min
+    PASS    handoff-c0                  0 min
+    make signoff (release-steps-c0): 159 min, make exit 0
+
+Repeatability. The final netlists equal, by SHA-1, those named before:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - ``final.v`` (SHA-1)
+     - the same netlist in
+   * - lane
+     - ``64d03cb1e937``
+     - the fourth and sixth runs, uninterrupted from empty folders on two
+       other machines, and the seventh run's first part
+   * - top
+     - ``81ffab3b1031``
+     - the port skew round's trial on the copy of the sixth run's build,
+       whose sign-off read SIGNOFF PASS with the same figures as below
+
+The top's netlist differs from the sixth run's (``e2393f956574``) by the
+port skew round's 15 buffers and the repairs of the rounds after it. Both
+differ from the netlists that the recorded sign-off runs of the development
+build read (lane ``212124d1fde0``, top ``ffa37c769007``), since placement no
+longer mirrors cells. The figures of release 2.0 are therefore this run's,
+not the development build's.
+
+Lane (``signoff run`` in ``build/signoff_run_c0/signoff-fft_lane_c0.log``):
+setup +16.3 ps at SS, hold +22.4 ps at SS and +8.0 ps at FF, port skew 36.0
+ps, clock skew 57.1 ps, drop 0.46% of VDD and 0.45% of VSS (limit 0.8%),
+48.3 mW at TT, 212,415 um of wire, 5,793 um2 of cells and 43,429 placed,
+41,220 at synthesis.
+
+Top (``build/signoff_run_c0/signoff-fft_top_c0.log`` and
+``build/signoff/fft_top_c0/report.json``): setup +3.7 ps at SS (func), hold
++0.9 ps at SS in the shift mode and +24.7, +13.4 and +5.0 ps at SS, TT and
+FF in the func mode, port skew 39.9 ps at SS, 23.2 ps at TT and 22.6 ps at
+FF against 47.15 ps (0 of 423 port registers over), clock skew 115.2 ps,
+drop 1.07% of VDD and 1.01% of VSS (limit 1.2%), 252.4 mW at TT with its
+four lanes, 230,999 um of wire, 3,834 um2 of cells and 28,115 placed,
+22,470 at synthesis. The drop and power are estimates, as the integration
+notes say. The hold margin (+0.9 ps) and the port skew margin (7.2 ps) are
+thin.
+
+The flow's final report of the top (``build/fft_top_c0/reports/final_slack.txt``),
+which now reads the SDC after the parasitics, gives setup +3.75 ps and hold
++1.21 ps, where the sixth run's final report, with the old order, read
+-40.5 ps of setup on the port paths.
+
+The own checks, from their logs in ``build/signoff_run_c0/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - flat timing (``check-flat-timing-c0``)
+     - func SS setup +3.7 ps, hold +6.3 ps; func FF hold +5.0 ps; shift SS
+       setup +152.8 ps, hold +17.3 ps; shift FF hold +5.0 ps; TT recorded
+       (func setup +134.6, hold +6.5 ps); no negative TNS
+   * - scan shift (``check-scan-shift-c0``)
+     - all 24 chains in both clocks, 0 wrong bits
+   * - four-state (``check-x-c0``)
+     - ``fault_code`` 00000000, cube ready 1111, ``det_valid`` 0 after
+       reset, clk cycles 4 to 603 and ring_clk cycles 4 to 58 judged
+   * - SLVT share (``check-vt-c0``)
+     - lane 241 of 43,429 cells (0.6%), top 237 of 28,115 (0.8%), limit 25%
+   * - fault path (``check-fault-path-c0``)
+     - worst 4 register stages, limit 6
+   * - fault reaction (``check-fault-reaction-c0``)
+     - on the RTL and both final netlists: 4 cycles from every lane checker
+       class, 3 from the top's, worst 4 against 6
+   * - floorplan (``check-floorplan-final-c0``)
+     - every item passed; bank drop estimate 0.93% VDD and 1.10% VSS with
+       the M6 mesh
+   * - lane crossing (``check-lane-crossing-c0``)
+     - 0 um of top guides on M1 to M6 inside the four lanes
+   * - unit compares (``check-c0-units``)
+     - 6 passed, 0 failed
+   * - hand-off (``handoff-c0``)
+     - the views of both levels and their manifests in ``build/handoff/C0/``
+
+Stage times of the second part in minutes (``make.log``): the top's hold
+round 35.5, slew round 33.9, boundary round 30.7, final 1.7, picture 0.1,
+GDS 0.4; those of the first part are in the next section. The hold round
+that the first part's session end stopped had written nothing, and it ran
+again from its start.
+
+The pictures of the released layouts are ``runs/fft_lane_c0_release_2_0.png``
+and ``runs/fft_top_c0_release_2_0.png``, copies of
+``build/fft_lane_c0/reports/final.png`` and
+``build/fft_top_c0/reports/final.png`` of this run.
+
+The hand-off manifests of this run, as ``flow/scripts/handoff.py`` wrote
+them, are ``runs/release_2_0_manifest_lane.tsv`` and
+``runs/release_2_0_manifest_top.tsv``.
+
+The release commit
+------------------
+
+Release 2.0 is ``ee9fa9f``. The commits after it change only records::
+
+    $ git diff --stat ee9fa9f HEAD -- . ':!README.md' ':!runs' ':!doc/integration.rst'
+    $
+
+(run on the commit that adds this record).
+
+To rebuild it: clone the repository, ``git checkout ee9fa9f``, leave
+``build`` an empty folder (or a link to an empty one) and run ``make
+signoff-c0``; ``build/signoff_run_c0/summary.txt`` lists every step.
+
+Seventh run, first part at 576bd3f: stopped in the top's hold round
+-------------------------------------------------------------------
 
 Started at 21:01 UTC on 2026-12-22 on a new machine of the same kind (15
 cores, 47 GB), whose cores are 2.0 GHz Xeon cores. Every stage took 1.9 to
@@ -451,7 +618,7 @@ A0 and B0 in release 2.0
 A0 and B0 are built from the same inputs as in release 1.0, so release 1.0's
 run (``runs/release_1_0.rst``) stands for them. On the release commit::
 
-    $ git diff --stat e56c450 98d4eaa -- rtl eco constraints model tests/cases \
+    $ git diff --stat e56c450 ee9fa9f -- rtl eco constraints model tests/cases \
         designs/fft_lane.json designs/fft_lane_b0.json designs/fft_top.json designs/fft_top_b0.json \
         flow/stages.mk flow/signoff.mk flow/fft_lane flow/fft_top flow/common \
         ':!flow/common/timing_eco_c0.tcl' ':!flow/common/route_access.tcl' ':!flow/common/place_repeatable.tcl' \

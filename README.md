@@ -36,31 +36,31 @@ run on `main` since the release.
 Revision C0 is B0's function with the lane's arithmetic rebuilt toward the
 planned size, on outlines of its own. Its changed RTL files stand in
 `rtl_c0/`, and make builds C0 from a copy of the B0 RTL with those files in
-place (`make c0-rtl`). C0 is routed to GDS at both levels
-(`runs/c0_route.rst`), and `make signoff-c0` rebuilds it and runs its
-sign-off and own checks. Release 2.0, which is to hand C0 over, has not been
-made (`runs/release_2_0.rst`). Its first run from a clean clone, at
-`c27ecf5`, rebuilt the lane bit for bit but not the top, because
-`optimize_mirroring` placed the top differently from run to run. The flow now
-places without it, routes the top's clock nets ahead of the others where
-the first global route takes one round, and groups the top's port registers
-by name. Two runs on two machines, at `98d4eaa` and `c20af38`, then wrote
-the same final netlists at both levels. The run at `c20af38` ended in 190
-minutes. It signed the lane off and passed every own check of C0, but the
-top read SIGNOFF FAIL on port skew alone (61.1 ps at SS against 47.15 ps,
-on 109 queue registers of the detection FIFO). A new routed round,
-`fft_top_c0.port_skew_eco`, answers it. It was tried on a copy of that
-run's build folder, where the top then read SIGNOFF PASS
-(`runs/release_2_0.rst`). The seventh run, at `576bd3f` with that round,
-ran on a machine whose cores took 1.9 to 2.7 times as long for each stage:
-it rebuilt the lane bit for bit and signed it off, routed the top as
-before, repeated the port skew round's trial, and was stopped at its
-session's end in the top's hold round,
-since on that machine the whole run needs about 8 hours. Release 2.0 still
-needs one run of `make signoff-c0` from a clean clone that ends, which on
-the machine of the sixth run takes about 3 hours 20 minutes. C0's
-signed-off databases are those of the development build, whose top
-placement the current flow no longer makes.
+place (`make c0-rtl`).
+
+Release 2.0 holds revision C0 and is commit `ee9fa9f`, the commit that its
+release run built; the commits after it change only records (README,
+`runs/`, `doc/integration.rst`). It is rebuilt by checking out `ee9fa9f`
+into a clone whose `build` is an empty folder and running `make
+signoff-c0`, which rebuilds both C0 levels to GDS, runs `signoff run` on
+both, every own check of C0 and the hand-off copies, and writes
+`build/signoff_run_c0/summary.txt`. In the release run both levels read
+SIGNOFF PASS, every own check passed and the views were written
+(`runs/release_2_0.rst`, section Seventh run, ended at ee9fa9f). That run
+started from an empty build folder at `576bd3f` and was stopped by its
+session's end in the top's hold round, since on its machine, whose 2.0 GHz
+cores ran each stage 1.9 to 2.7 times slower than the sixth run's, the
+whole run needs about 8.3 hours. In the next session the same command ran
+again at `ee9fa9f` in the same clone and build folder: it kept the 33
+stages whose inputs' content was unchanged (of the flow, only the top's
+`final.tcl` differs), ran the top's last three rounds, final and GDS, and
+ran every sign-off run and own check anew, in 159 minutes. Its final
+netlists equal by hash the lane of two uninterrupted runs from empty
+folders on other machines and the top of the port skew round's trial. On
+the sixth run's machine a whole run, before the port skew round was
+added, took 190 minutes. The routed C0 lane
+and top of the release are `runs/fft_lane_c0_release_2_0.png` and
+`runs/fft_top_c0_release_2_0.png`.
 
 ## RTL freeze
 
@@ -79,17 +79,17 @@ every own check of both revisions passed and the hand-off views were written
 (`runs/release_1_0.rst`). Its final netlists equal, hash for hash, those
 that the recorded sign-off runs read (lane A0 at `85f45aa`, top A0 at
 `a607ef8`, both B0 levels at `4e545e5`), so the A0 and B0 figures below hold
-for the release. The C0 figures come from the commits and runs named in
-`runs/c0_route.rst`, `runs/signoff.csv` and `runs/c0_synthesis.rst`, on the
-frozen C0 RTL and the flow of `0a95112`. Both C0 levels read SIGNOFF PASS in
-sign-off runs of the development checkout, and every own check of C0 passed
-on its final databases (`make checks-c0`). C0 is not yet released. The flow
-at `c20af38`, which repeats itself, rebuilt the lane to SIGNOFF PASS from a
-clean clone (setup +16.3 ps, hold +8.0 ps at FF, `runs/release_2_0.rst`),
-and the top to GDS with setup +3.5 ps and hold +5.0 ps at sign-off, but
-that top failed sign-off on port skew, so no rebuild from a clean checkout
-stands behind the top's figures yet. The seventh run, at `576bd3f`, signed
-the same lane off again and was cut off before the top's sign-off.
+for the release. C0 is signed off at both levels as release 2.0: the C0
+figures below are those of its release run at `ee9fa9f`
+(`runs/release_2_0.rst`, section Seventh run, ended at ee9fa9f), where
+both levels read SIGNOFF PASS and every own check of C0 passed on the
+final databases and netlists. Where a C0 figure comes from another run,
+its row names it (the size and coverage rows, and the design-review rows
+of `runs/c0_synthesis.rst` and `runs/c0_placement.rst`). The development
+build's sign-off runs, recorded with `--record` in `runs/signoff.csv`
+and `runs/c0_route.rst` at `0a95112`, read SIGNOFF PASS on a top that
+placement then made with mirrored cells; the flow no longer makes that
+top, and the release's figures replace theirs here.
 
 Figures marked (est.) rest on the register files' typical-only views,
 which the SDC derates by 1.5 at SS and by 10% at FF, or on the assumed
@@ -98,10 +98,10 @@ as the integration notes say.
 
 | target | specification | A0 | B0 | C0 | run |
 |---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | lane PASS (28 groups), top PASS (29 groups), both with `--record` | runs/signoff.csv, runs/release_1_0.rst, runs/c0_route.rst |
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +21.5 ps, top +5.8 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/c0_route.rst |
-| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | lane +19.8 ps SS, +10.0 ps FF; top +4.7 ps SS, +7.3 ps FF (est.) | as above |
-| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +5.8 ps, hold +9.9 ps SS, +7.5 ps FF (est.) | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0` |
+| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | release 2.0: lane PASS (28 groups), top PASS (29 groups) | runs/signoff.csv, runs/release_1_0.rst, runs/release_2_0.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +16.3 ps, top +3.7 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/release_2_0.rst |
+| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | lane +22.4 ps SS, +8.0 ps FF; top +0.9 ps at sign-off's worst corner (shift mode, SS), func +24.7 ps SS, +5.0 ps FF (est.) | as above |
+| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +3.7 ps, hold +6.3 ps SS, +5.0 ps FF (est.) | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0` |
 | ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop | | eco/README.rst |
 | ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) | | runs/eco_b0.rst |
 | equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | each rebuilt unit equal to its B0 module, port for port in every cycle, by simulation | runs/eco_b0.rst, `make check-c0-units` |
@@ -112,9 +112,9 @@ as the integration notes say.
 | mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | 326 nets on 529 free tracks (62%), 224 long ones on 310 M4/M6 tracks (72%); no global-route overflow | runs/top_channel.rst, runs/c0_placement.rst |
 | top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um on M1 to M6 inside all four lanes, on the routed top's wires and on the route guides | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0` |
 | throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | 1,024 | bench `workload`, `cubes` |
-| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,404 cells, top 0.6% of 27,651 cells, on the final databases | `make check-vt`, `make check-vt-b0`, `make check-vt-c0` |
-| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 1.06% VDD, 0.87% VSS (est.) | runs/signoff.csv, runs/c0_route.rst |
-| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | lane 48.3 mW; top 252.1 mW with its four lanes (est.) | runs/signoff.csv |
+| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,429 cells, top 0.8% of 28,115 cells, on the final databases | `make check-vt`, `make check-vt-b0`, `make check-vt-c0` |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 1.07% VDD, 1.01% VSS (est.) | runs/signoff.csv, runs/release_2_0.rst |
+| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | lane 48.3 mW; top 252.4 mW with its four lanes (est.) | runs/signoff.csv, runs/release_2_0.rst |
 | size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | lane 41,220 and top 22,470 at synthesis; the lane is 65% over the estimate (listed in `tb/pending`) | doc/specification.rst, eco/README.rst, runs/c0_synthesis.rst |
 | coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | lane 100% and 100%, top 100% and 100% | the whole sign-off runs; C0: `make ci` |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | lane 30 and 20, top 30 and 20 | whole sign-off runs, `make ci`; the A0 and B0 survivor is in `tb/README.rst` |
@@ -153,7 +153,18 @@ route took one round (`flow/fft_top_c0/clock_first_route.tcl`, seen to fail
 on `c27ecf5`'s route, `tests/c0_checks.rst`), and the top's port registers
 join their clock groups in name order. Two clean runs of `make
 signoff-c0` on two machines (at `98d4eaa` and `c20af38`) wrote the same
-final netlists at both levels.
+final netlists at both levels. The top's port skew round
+(`fft_top_c0.port_skew_eco`) moves the port registers that the tree left
+late onto buffers of their own, and the top's final report reads the SDC
+after the parasitics, as sign-off does.
+
+Release 2.0, commit `ee9fa9f`: `make signoff-c0` from a clean clone with an
+empty build folder, ended in a second part in the same build folder (above),
+gave SIGNOFF PASS at both C0 levels (lane 28 groups, top 29), passed every
+own check of C0 on the final databases and netlists and wrote C0's hand-off
+views and manifests (`runs/release_2_0.rst`, section Seventh run, ended at
+ee9fa9f). The top's final report on that top read setup +3.75 ps and hold
++1.21 ps, where sign-off read +3.7 ps and +0.9 ps.
 
 The project's own checks, each seen to fail on a bad input, are the
 four-state outputs after reset (`make check-x`, `check-x-b0`,
@@ -213,36 +224,23 @@ Open for C0:
   mostly about 90 residue checkers, 4,454 flops with an inverter behind each
   true-polarity output, and the butterflies (`runs/c0_synthesis.rst`,
   `tb/pending`).
-- Release 2.0 (`runs/release_2_0.rst`). From a clean clone at `c20af38`,
-  `make signoff-c0` signed the lane off and passed every own check of C0,
-  flat timing included, but the top read SIGNOFF FAIL in its `clocks`
-  group: port skew 61.1 ps at SS, 54.7 ps at TT and 51.5 ps at FF against
-  47.15 ps. The C0 tree balances only the registers within six gates of a
-  port, and the detection FIFO's queue registers, which `det_ready`
-  reaches through the write enable, were left up to 61 ps after the mean.
-  The new round `fft_top_c0.port_skew_eco` moves late port registers onto
-  buffers of their own. On a copy of the release run's build the rounds
-  from it on gave SIGNOFF PASS at the top (port skew 39.9 ps, setup +3.7
-  ps, hold +0.9 ps); the own checks were not rerun on that copy. The one
-  clean run with it, at `576bd3f`, repeated that round's trial figures
-  and was cut off in the next round, the hold round, on a slower machine
-  (above). C0's signed-off results rest on the development build folder, and
-  `make handoff-c0` wrote C0's views from there, so they are not a
-  release's.
-- The flow's final report of the C0 top read the SDC before the
-  parasitics, so its port budgets counted from another register than
-  sign-off's: on the sixth release run's top it read -40.5 ps of setup at
-  SS from `det_ready`, where the same database read with the parasitics
-  first gives +3.5 ps, as sign-off did (`flow/scripts/port_budget_order.tcl`).
-  `flow/fft_top_c0/final.tcl` now reads the SDC after the parasitics, with
-  the same final database, netlist and SPEF. With both corners loaded it
-  picks a reference register 0.4 ps from the one that sign-off's order
-  picks, on the seventh run's routed top before its rounds
-  (`runs/release_2_0.rst`, section The final report's reading order). It
-  has not yet run on a final top.
+- Release 2.0's run ended in two parts in one build folder, since on the
+  machine that ran it a whole run needs about 8.3 hours, more than a
+  session. No single uninterrupted run with the port skew round has ended
+  from an empty folder; the lane's final netlist equals that of two
+  uninterrupted runs on other machines, and the top's that of the port skew
+  round's trial on the sixth run's build (`runs/release_2_0.rst`).
+- The top's margins at sign-off are thin: hold +0.9 ps at SS in the shift
+  mode and port skew 39.9 ps against 47.15 ps at SS (release 2.0).
+- The final report of the top, with both corners loaded, picks a
+  reference register for the port budgets 0.4 ps from the one that
+  sign-off's order picks (`runs/release_2_0.rst`, section The final
+  report's reading order), so its port paths can read up to about half a
+  picosecond apart from sign-off's.
 - The port skew round feeds some late groups from the delay chains of
   other port register groups, which moved those groups' 60 registers from
-  at most +8.3 ps to +40.1 ps after the mean at SS in its trial.
+  at most +8.3 ps to +40.1 ps after the mean at SS in its trial and in
+  release 2.0's run.
 - When the top's first global route takes a clock net round, the second,
   clock-first route makes the repair after it legalize at each step: that
   stage took 22 minutes on the tree of `c27ecf5`, against 5 to 9.
@@ -314,9 +312,11 @@ stages, the ECOs and the sign-off runs overlap where their inputs allow, and
 `build/signoff_run/summary.txt` lists every step with its time and verdict.
 From an empty build folder it took 275 minutes before C0 joined it
 (`runs/release_1_0.rst`); `make signoff` has not run with C0. `make
-signoff-c0` ran from clean clones six times (`runs/release_2_0.rst`). The
-last, at `c20af38`, took 190 minutes at two jobs and failed only on the
-top's port skew.
+signoff-c0` ran from clean clones seven times (`runs/release_2_0.rst`). The
+sixth, at `c20af38`, took 190 minutes at two jobs and failed only on the
+top's port skew. The seventh, release 2.0's, needed about 8.3 hours on a
+machine with slower cores and ended in a second part (159 minutes) at
+`ee9fa9f`, with every step passing.
 `make handoff` copies the GDS, LEF, Liberty, netlists, SPEF and SDC of each
 revision with a manifest into `build/handoff/A0/`, `build/handoff/B0/` and
 `build/handoff/C0/` (`make handoff-c0` for C0 alone). Single stages are `make fft_lane.synth` to
