@@ -297,11 +297,15 @@ with the steps in series on seven cores, and from a clean clone of
 ran beside it. On a later machine of the same kind, whose 2.0 GHz cores ran
 the flow's stages 1.9 to 2.7 times slower, it passed from clean clones of
 `576bd3f` in 25.2 minutes and of `b9318dc` in 28.5 minutes, each beside a
-release run's flow sessions. There the C0 flow chain took about 27 minutes
-(the lane's synthesis 5.0, placement 8.7 and clock tree 4.0, the top's
-placement 3.5) and the top's mutant run 14 minutes, so CI stays above the
-requirements' 20 minutes on such a machine, and the chain's stages, which
-run at pinned thread counts for repeatable results, were not split further.
+release run's flow sessions, and from a clean clone of `617a6e7` in 22.0
+minutes with nothing else running (installs included). Alone, the C0 flow
+chain took about 21 minutes of that (the lane's synthesis 3.3, floorplan
+0.8, placement 6.1 and clock tree 3.4, the lane's clock-tree views, whose
+SS Liberty the top's synthesis reads, then the top's synthesis 0.9,
+floorplan 1.5, placement 3.8 and scan, and its early sign-off run), so CI
+stays above the requirements' 20 minutes on such a machine. The chain's
+stages run at pinned thread counts for repeatable results and were not
+split further.
 
 `make signoff` rebuilds all three revisions to GDS, runs `signoff` on the six
 configurations, every own check of each revision and the hand-off copies,
