@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+"""Writes the revision D0 designs from the C0 designs, whose RTL and benches D0 keeps, with D0's flow.
+
+designs/update.py writes the C0 designs from the RTL lists; run it first."""
+
+import argparse
+import json
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--check", action="store_true", help="only report designs that are out of date")
+    args = parser.parse_args()
+    stale = []
+    for level in ("fft_lane", "fft_top"):
+        path = ROOT / "designs" / f"{level}_d0.json"
+        old = path.read_text() if path.is_file() else ""
+        design = json.loads((ROOT / "designs" / f"{level}_c0.json").read_text())
+        design["flow"]["config"] = f"flow/{level}_d0/setup.tcl"
+        new = json.dumps(design, indent=2) + "\n"
+        if new != old:
+            stale.append(path.relative_to(ROOT))
+            if not args.check:
+                path.write_text(new)
+    for path in stale:
+        print(f"{path}: {'out of date' if args.check else 'rewritten'}")
+    sys.exit(1 if args.check and stale else 0)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,3 @@
+# fft_lane revision D0 clock tree settings
+
+source flow/fft_lane/clock.tcl

@@ -1,0 +1,3 @@
+# fft_lane revision D0 routing settings
+
+source flow/fft_lane/routing.tcl
