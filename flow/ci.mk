@@ -1,6 +1,8 @@
 # Checks that run on every landing
-# Revision C0 is the design in development. A0 and B0 are released, and make signoff covers them in
-# full; here their benches still run, so that a change to a shared file shows at once.
+# Revision D0 is the design in development, and CI places its lane. A0, B0 and C0 are released, and
+# make signoff and make signoff-c0 rebuild their flows in full; here their RTL-level groups still run,
+# so that a change to a shared file shows at once. D0's RTL is C0's, so C0's coverage and mutants
+# stand for both.
 
 .PHONY: ci ci-steps
 
@@ -10,18 +12,24 @@
 CI_JOBS ?= 12
 CI_LOG := build/ci/make.log
 
+# The top is not placed in CI. It is synthesized against the views of the scan-stitched lane, which
+# give its synthesis the same pins, and its netlist is held to its constraints.
+CI_TOP_D0 = TOP_D0_VIEWS=$(LANE_D0_SCAN_VIEWS) TOP_D0_VIEW_STAGE=fft_lane_d0.scan_views
+
 # pytest exits 5 when it finds no test, which fails the recipe like any other error.
 ci:
 	python3 designs/update.py --check
+	python3 designs/update_d0.py --check
 	python3 -m pytest -q model
 	@mkdir -p $(dir $(CI_LOG))
-	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target --keep-going --no-print-directory ci-steps 2>&1 | tee $(CI_LOG) \
+	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target --keep-going --no-print-directory ci-steps $(CI_TOP_D0) 2>&1 | tee $(CI_LOG) \
 	  || { echo "make ci: failed steps"; grep -F '***' $(CI_LOG); exit 1; }
 
 CI_RELEASED := fft_lane fft_top fft_lane_b0 fft_top_b0
 
-ci-steps: ci-early.fft_top_c0 ci-c0.fft_top_c0 ci-c0.fft_lane_c0 check-fault-reaction-c0 check-c0-units check-x-c0 \
-  $(addprefix ci-bench.,$(CI_RELEASED)) fft_lane_c0.check ci-early.fft_lane_c0 fft_top_c0.check ci-fault-path-c0
+ci-steps: ci-early.fft_top_d0 ci-c0.fft_top_c0 ci-c0.fft_lane_c0 check-fault-reaction-c0 check-c0-units check-x-c0 \
+  $(addprefix ci-bench.,$(CI_RELEASED)) $(addprefix ci-lock.,fft_lane_d0 fft_top_d0) fft_lane_d0.check ci-early.fft_lane_d0 \
+  ci-fault-path-d0
 
 # Verilator's make, started by the unit compares, would join our job server and fill every free
 # slot with compiles.
@@ -37,8 +45,8 @@ CI_BENCH_CORES := 1
 CI_MUTANT_CORES := 3
 CI_EARLY_CORES := 6
 
-.PHONY: $(addprefix ci-bench.,$(CI_RELEASED)) ci-c0.fft_lane_c0 ci-c0.fft_top_c0 ci-early.fft_lane_c0 ci-early.fft_top_c0 \
-  ci-fault-path-c0
+.PHONY: $(addprefix ci-bench.,$(CI_RELEASED)) ci-c0.fft_lane_c0 ci-c0.fft_top_c0 $(addprefix ci-lock.,fft_lane_d0 fft_top_d0) \
+  ci-early.fft_lane_d0 ci-early.fft_top_d0 ci-fault-path-d0
 
 # Every step that reads build/eco/rtl_b0 or build/c0/rtl waits for c0-rtl, which empties its folder.
 $(addprefix ci-bench.,$(CI_RELEASED)): ci-bench.%: c0-rtl
@@ -47,12 +55,16 @@ $(addprefix ci-bench.,$(CI_RELEASED)): ci-bench.%: c0-rtl
 ci-c0.fft_lane_c0 ci-c0.fft_top_c0: ci-c0.%: c0-rtl
 	signoff run -j $(CI_MUTANT_CORES) signoff/$*.toml --only lock,design,bench,coverage,mutants
 
-ci-early.fft_lane_c0: fft_lane_c0.scan
-	signoff run -j $(CI_EARLY_CORES) signoff/fft_lane_c0.toml --out build/signoff/fft_lane_c0_early --early $(LANE_C0)/scan.odb
+$(addprefix ci-lock.,fft_lane_d0 fft_top_d0): ci-lock.%: c0-rtl
+	signoff run -j $(CI_BENCH_CORES) signoff/$*.toml --out build/signoff/$*_lock --only lock,design
 
-ci-early.fft_top_c0: fft_top_c0.scan
-	signoff run -j $(CI_EARLY_CORES) signoff/fft_top_c0.toml --out build/signoff/fft_top_c0_early --early $(TOP_C0)/scan.odb -D lane_views=$(TOP_C0_VIEWS)
+ci-early.fft_lane_d0: fft_lane_d0.scan
+	signoff run -j $(CI_EARLY_CORES) signoff/fft_lane_d0.toml --out build/signoff/fft_lane_d0_early --early $(LANE_D0)/scan.odb
+
+ci-early.fft_top_d0: fft_top_d0.synth
+	signoff run -j $(CI_EARLY_CORES) signoff/fft_top_d0.toml --out build/signoff/fft_top_d0_early --early $(TOP_D0)/synth.v \
+	  -D lane_views=$(LANE_D0_SCAN_VIEWS)
 
 # Fault-path count on both synthesized netlists
-ci-fault-path-c0: fft_lane_c0.synth fft_top_c0.synth
-	$(MAKE) --no-print-directory check-fault-path-c0
+ci-fault-path-d0: fft_lane_d0.synth fft_top_d0.synth
+	$(MAKE) --no-print-directory check-fault-path-d0

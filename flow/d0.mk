@@ -31,3 +31,40 @@ freeze-d0: fft_lane_d0.floorplan fft_top_d0.floorplan
 	signoff run signoff/fft_top_d0.toml --out build/signoff/fft_top_d0_freeze --only lock,design,bench,rtl \
 	  -D odb=$(TOP_D0)/floorplan.odb -D lane_views=$(TOP_D0_VIEWS)
 	$(MAKE) check-fault-path-d0
+
+# Flat timing before routing: the placed lane and the globally routed top, both with placement
+# parasitics, linked flat, in both modes at SS, TT and FF
+D0_FLAT_TOP_STAGE ?= groute
+D0_FLAT_LANE_STAGE ?= cts
+D0_FLAT = build/checks/flat_timing_d0
+
+.PHONY: d0-placed-parasitics check-view-hold-d0
+
+d0-placed-parasitics:
+	for corner in $(CORNERS); do \
+	  BLOCK=fft_lane_d0 CORNER=$$corner PARASITICS_STAGE=$(D0_FLAT_LANE_STAGE) $(OPENROAD) flow/d0/placed_parasitics.tcl \
+	    > $(LANE_D0)/logs/$(D0_FLAT_LANE_STAGE)_spef_$$corner.log & \
+	  BLOCK=fft_top_d0 LANE_VIEWS=$(TOP_D0_VIEWS) CORNER=$$corner PARASITICS_STAGE=$(D0_FLAT_TOP_STAGE) \
+	    $(OPENROAD) flow/d0/placed_parasitics.tcl > $(TOP_D0)/logs/$(D0_FLAT_TOP_STAGE)_spef_$$corner.log & \
+	done; \
+	wait
+
+check-flat-timing-d0: d0-placed-parasitics
+	python3 flow/scripts/flat_timing.py --block fft_top_d0 --top-db $(TOP_D0)/$(D0_FLAT_TOP_STAGE).odb \
+	  --top-netlist $(TOP_D0)/$(D0_FLAT_TOP_STAGE).v --lane-netlist $(LANE_D0)/$(D0_FLAT_LANE_STAGE).v \
+	  --top-spef '$(TOP_D0)/$(D0_FLAT_TOP_STAGE).{corner}.spef' --lane-spef '$(LANE_D0)/$(D0_FLAT_LANE_STAGE).{corner}.spef' \
+	  --lane-views $(TOP_D0_VIEWS) --out $(D0_FLAT)
+
+# Hold of the paths from the lanes' outputs at FF, through the lane's view and flat, on the SDC that
+# the flat check resolved
+check-view-hold-d0:
+	for read in view flat; do \
+	  CORNER=FF BOUNDARY_READ=$$read LANE_VIEW=$(TOP_D0_VIEWS)/fft_lane_FF.lib TOP_NETLIST=$(TOP_D0)/$(D0_FLAT_TOP_STAGE).v \
+	    LANE_NETLIST=$(LANE_D0)/$(D0_FLAT_LANE_STAGE).v TOP_SPEF=$(TOP_D0)/$(D0_FLAT_TOP_STAGE).FF.spef \
+	    LANE_SPEF=$(LANE_D0)/$(D0_FLAT_LANE_STAGE).FF.spef TOP_SDC=$(D0_FLAT)/func_FF/top.sdc \
+	    BOUNDARY_OUT=$(D0_FLAT)/boundary_hold_$$read.txt sta -threads 4 -no_init -exit flow/d0/boundary_hold.tcl \
+	    > $(D0_FLAT)/boundary_hold_$$read.log & \
+	done; \
+	wait
+	python3 flow/d0/view_against_flat.py $(D0_FLAT)/boundary_hold_view.txt $(D0_FLAT)/boundary_hold_flat.txt \
+	  | tee $(D0_FLAT)/view_against_flat.txt

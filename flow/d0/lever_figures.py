@@ -9,22 +9,28 @@ from pathlib import Path
 import odb
 
 
-def first_number(path, pattern):
-    match = re.search(pattern, Path(path).read_text(), re.M)
-    if not match:
+def last_number(path, pattern):
+    found = re.findall(pattern, Path(path).read_text(), re.M)
+    if not found:
         sys.exit(f"lever_figures: no '{pattern}' in {path}")
-    return float(match.group(1))
+    return float(found[-1])
 
 
-def endpoint_slack(path, group):
-    text = Path(path).read_text()
-    section = text.split(group, 1)
-    if len(section) < 2:
-        sys.exit(f"lever_figures: no {group} in {path}")
-    match = re.search(r"^\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", section[1], re.M)
-    if not match:
-        sys.exit(f"lever_figures: no endpoint under {group} in {path}")
-    return float(match.group(1))
+def endpoint_slack(path, kind):
+    """Worst slack of the endpoints listed under every group header of one kind (max_delay or min_delay)."""
+    current = None
+    slacks = []
+    for line in Path(path).read_text().splitlines():
+        header = re.match(r"^(max_delay|min_delay)/\S+ group", line)
+        if header:
+            current = header.group(1)
+            continue
+        match = re.match(r"^\S+ \(\S+\)\s+\S+\s+\S+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)", line)
+        if match and current == kind:
+            slacks.append(float(match.group(1)))
+    if not slacks:
+        sys.exit(f"lever_figures: no {kind} endpoint in {path}")
+    return min(slacks)
 
 
 def placed_figures(database_path):
@@ -37,7 +43,7 @@ def placed_figures(database_path):
     hold_buffers = 0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.isBlock() or master.getName().startswith(("TAPCELL", "FILLER", "DECAP")):
+        if master.isBlock() or master.getName().startswith(("TAPCELL", "FILLER", "DECAP", "fakeregfile")):
             continue
         cells += 1
         area += master.getWidth() * master.getHeight() / dbu / dbu
@@ -48,13 +54,13 @@ def placed_figures(database_path):
 def main():
     build = Path(sys.argv[1])
     reports = build / "reports"
-    synth_cells = first_number(reports / "synth_cells.txt", r"^cells (\d+)")
-    synth_area = first_number(reports / "synth_stat.txt", r"Chip area for top module '\\\S+': ([\d.]+)")
-    place_cells = first_number(reports / "place_cells.txt", r"^cells (\d+)")
-    place_setup = first_number(reports / "place_slack.txt", r"^worst slack max (-?[\d.]+)")
+    synth_cells = last_number(reports / "synth_cells.txt", r"^cells (\d+)")
+    synth_area = last_number(reports / "synth_stat.txt", r"Chip area for (?:top )?module '\\\S+': ([\d.]+)")
+    place_cells = placed_figures(build / "place.odb")[0]
+    place_setup = last_number(reports / "place_slack.txt", r"^worst slack max (-?[\d.]+)")
     cts_cells, cts_area, hold_buffers = placed_figures(build / "cts.odb")
-    setup_ss = endpoint_slack(reports / "cts_paths_slow.txt", "max_delay/setup")
-    hold_ff = endpoint_slack(reports / "cts_paths_fast.txt", "min_delay/hold")
+    setup_ss = endpoint_slack(reports / "cts_paths_slow.txt", "max_delay")
+    hold_ff = endpoint_slack(reports / "cts_paths_fast.txt", "min_delay")
     print("synth_cells synth_area_um2 place_cells place_setup_ps cts_cells cts_area_um2 hold_buffers cts_setup_ss_ps cts_hold_ff_ps")
     print(f"{synth_cells:.0f} {synth_area:.1f} {place_cells:.0f} {place_setup:.1f} {cts_cells} {cts_area:.1f} {hold_buffers} "
           f"{setup_ss:.1f} {hold_ff:.1f}")

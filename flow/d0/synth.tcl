@@ -7,8 +7,8 @@ source flow/$block/setup.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$block"}]
 file mkdir $build_dir/reports
 
-# D0_LEVERS names a subset of the three levers, for the synthesis record.
-set levers {adder target polarity}
+# D0_LEVERS names a set of the three levers, for the synthesis record.
+set levers {adder target}
 if {[info exists ::env(D0_LEVERS)]} {
   set levers $::env(D0_LEVERS)
 }

@@ -10,8 +10,10 @@ LANE_D0_ROUTING := flow/fft_lane/routing.tcl flow/fft_lane_d0/routing.tcl
 .PHONY: fft_lane_d0.synth fft_lane_d0.floorplan fft_lane_d0.place fft_lane_d0.scan fft_lane_d0.cts fft_lane_d0.groute \
   fft_lane_d0.check fft_lane_d0.early
 
-# D0_LEVERS may name a subset of the synthesis levers, for the synthesis record.
-D0_LEVERS ?= adder target polarity
+# D0_LEVERS may name another set of the synthesis levers, for the synthesis record. The polarity
+# lever stores most registers inverted, and sign-off's proof against the RTL then finds their next
+# states inverted (3,619 of 4,025 registers), so D0 is built without it.
+D0_LEVERS ?= adder target
 D0_SYNTH_INPUTS = flow/common/platform.tcl flow/d0/synth.tcl flow/d0/abc_target.script
 
 fft_lane_d0.synth: c0-rtl
