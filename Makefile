@@ -61,4 +61,3 @@ ci-flow: fft_lane.place
 -include flow/signoff.mk
 -include eco/eco.mk
 -include flow/c0.mk
--include flow/d0.mk

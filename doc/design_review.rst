@@ -359,3 +359,79 @@ growth allowance. The three files are 617 um2, and the outline is derived as
 island keeps A0's notch when the block shrinks. The requirements give the
 notch only as about 30% of the box, so C0 keeps that share, and the
 integration notes give the notch's extent in each revision.
+
+Revision D0
+-----------
+
+Revision D0 keeps C0's RTL and changes its synthesis for area (the adder
+map, a delay target for ABC and the flop output polarity), then derives both
+outlines again from the smaller netlist (the specification's Revision D0
+section). One reviewer who had no part in the change worked cases through
+it against the requirements and the rest of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - One ABC delay target for every cone. Mapping treats a kept module's
+       ports and the top's ports as free, so a cycle split by a kept
+       rounding module gets the whole logic budget twice. In BF7 and BF8 an
+       18-bit add relaxed to 520 ps and its 17-bit increment to 380 ps each
+       meet a 730 ps target, and together make 900 ps before any wire. The
+       ``det_ready`` cone to the FIFO's queue registers has about 440 ps
+       after its 425 ps budget, and the target keeps no wire allowance.
+     - high
+     - The target allows for the wire share of C0's placed paths (1.087)
+       and for ABC's own delay scale (1.31 against OpenSTA). BF7 and BF8
+       are kept through mapping and take 91% of the cycle, their roundings
+       9%, as in C0's mapped worst path. The detection FIFO is mapped
+       against what ``det_ready``'s budget leaves (520 ps in ABC's units).
+       A lever stays only where placed timing allows it.
+     - ``runs/d0_synthesis.rst`` (derivation, the worst paths of each lever
+       set); placed setup -7.4 ps at the top and +3.4 ps in the lane, and
+       the FIFO's queue registers at +5.0 ps after global route
+       (``runs/d0_placement.rst``)
+   * - D2
+     - The estimate priced the removed cells at C0's average of 0.127 um2,
+       but they are the library's smallest. The lane's logic would then be
+       about 4,270 um2, not 3,930, and an outline drawn from the count would
+       hold the netlist at 49.5% instead of 46%.
+     - medium
+     - The core is computed from the netlist's Liberty cell area, and the
+       estimates are corrected to about 157 x 80 um for the lane.
+     - The lane floorplan check's utilization at the freeze, 46.0% on
+       4,652.9 um2 of logic (``runs/d0_placement.rst``)
+   * - D3
+     - The polarity lever leaves flop-to-flop hops with no cell, each of
+       which loses an inverter's delay of hold slack at FF, and every hop
+       that then needs a hold buffer gives back the area saved. Judged at SS
+       setup alone, this is not seen.
+     - low
+     - The levers are judged by cells after the clock tree and hold repair
+       and by hold at FF.
+     - The lever table of ``runs/d0_synthesis.rst``. The polarity lever
+       needed fewer hold buffers than the same set without it (1,673
+       against 1,739), but it fails sign-off's proof against the RTL and is
+       left out, so no hop loses its cell in D0
+   * - D4
+     - The pin-pitch check of the shorter north edge counted M4 and M6,
+       which run along that edge, so it counted tracks that no north-edge
+       pin can use and could not catch a crowded group.
+     - low
+     - The check counts the pin layer M5, for the densest group at the
+       column-gap end and for the whole edge.
+     - ``flow/d0/lane_check_floorplan.py``, passing on the D0 lane and
+       failing on five bad copies of a lane floorplan
+       (``tests/d0_checks.rst``)
+
+One point was not adopted. The reviewer held that the SLVT limit of 25%
+falls with the cell count, so a lane at 22% SLVT in C0 would exceed it in
+D0. C0's final lane held 0.6% SLVT cells, and synthesis maps to LVT and RVT
+only. On the globally routed D0 databases repair has added 72 SLVT cells to
+the lane (0.2%) and 73 to the top (0.3%) (``make check-vt-d0``).

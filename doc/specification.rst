@@ -712,3 +712,68 @@ failed. The bank columns bind first: a lane lower than about 71.4 um (about
 26,500 cells at 2:1) would leave them no room under the mouth. The mouth
 carries the same nets as in A0, 326 against 529 free tracks (62%) and 224
 long ones against 310 free M4 and M6 tracks (72%).
+
+Revision D0
+-----------
+
+Revision D0 is C0's RTL as frozen at ``62bb8f8``, unchanged, synthesized
+for area at both levels and placed on outlines derived again. Everything
+seen at the ports and ring registers is C0's, cycle for cycle, so the same
+testbench and vectors judge it, and sign-off's proof ties each D0 netlist
+to that RTL. ``BF_WIDTH`` stays 17.
+
+D0's synthesis (``flow/d0/synth.tcl``) differs from C0's in two ways. The
+adders' carry logic takes Yosys's default Brent-Kung map, with Kogge-Stone
+kept for no adder, since no adder is on a limiting placed path. ABC maps
+against a delay target of 935 ps in its own units, derived from the period,
+the wire share of C0's placed paths and ABC's delay scale, with one
+structural pass instead of the speed script's five. BF7 and BF8, which add
+and round in one cycle, and the detection FIFO, which ``det_ready`` reaches
+425 ps into the cycle, are mapped against their own shares of the cycle.
+Flops are mapped as in C0. The synthesis record gives the derivation and
+each lever's effect.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - own cells at synthesis, D0
+     - Liberty cell area, um2
+     - flops
+   * - ``fft_lane``
+     - 34,713
+     - 4,652.9
+     - 4,454
+   * - ``fft_top``
+     - 18,426
+     - 2,677.7
+     - 4,574
+
+The lane stays 39% above the requirements' estimate of about 25,000 cells,
+and D0's planned size is its synthesized count.
+
+D0 floorplan
+~~~~~~~~~~~~
+
+The outlines are derived as C0's, from the netlist's Liberty cell area. The
+lane's core at 46% is ``(4652.9 * 1.15 + 617) / 0.46 = 12,973`` um2, which
+is 160.76 x 80.73 um at 2:1, and with the 1.08 um margin the lane is 162.92
+x 82.89 um (13,505 um2). The register files, pins and grid are placed as in
+A0 and C0. The north edge is 8.75 um shorter than C0's and keeps its 101
+pins on M5 at C0's pitch of 0.192 um, so each pin has four M5 tracks, and
+the floorplan check counts the M5 tracks for the whole edge and for the
+east group at the column gap.
+
+The top follows from the lane: the channel stays 11.88 um, the columns 2.12
+um apart and the short leg 45.50 um wide, with the height that puts the
+notch at 30% of the box. The box is 374.54 x 273.24 um (102,340 um2), and
+the notch spans x 45.50 to 374.54 and y 179.82 to 273.24 um (30.0%). The
+bank columns with their halos reach 72.48 um, below the mouth at 83.97 um,
+and the top's 18,426 cells with the 15% allowance need 35.5% of the short
+leg's rows, so the leg does not widen. The mouth carries 329 nets against
+529 free tracks (62%) and 227 long ones against 310 free M4 and M6 tracks
+(73%).
+
+The top's clock tree balances every register that the timer finds on a path
+from or to a clk-domain port, 423 of them, the detection FIFO's queue
+registers behind ``det_ready`` included, from its first build.

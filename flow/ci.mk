@@ -4,6 +4,9 @@
 # so that a change to a shared file shows at once. D0's RTL is C0's, so C0's coverage and mutants
 # stand for both.
 
+# D0's stages, which CI builds
+-include flow/d0.mk
+
 .PHONY: ci ci-steps
 
 # The steps run side by side in one make. Make does not favour the C0 flow when a job slot frees, so

@@ -32,19 +32,22 @@ freeze-d0: fft_lane_d0.floorplan fft_top_d0.floorplan
 	  -D odb=$(TOP_D0)/floorplan.odb -D lane_views=$(TOP_D0_VIEWS)
 	$(MAKE) check-fault-path-d0
 
-# Flat timing before routing: the placed lane and the globally routed top, both with placement
+# Flat timing before routing: the lane's clock tree and the globally routed top, both with placement
 # parasitics, linked flat, in both modes at SS, TT and FF
 D0_FLAT_TOP_STAGE ?= groute
 D0_FLAT_LANE_STAGE ?= cts
 D0_FLAT = build/checks/flat_timing_d0
+# The lane's clock wires as its views were written (platform), or as its tree was built (tree)
+D0_FLAT_LANE_CLOCK_RC ?= platform
 
 .PHONY: d0-placed-parasitics check-view-hold-d0
 
 d0-placed-parasitics:
 	for corner in $(CORNERS); do \
-	  BLOCK=fft_lane_d0 CORNER=$$corner PARASITICS_STAGE=$(D0_FLAT_LANE_STAGE) $(OPENROAD) flow/d0/placed_parasitics.tcl \
+	  BLOCK=fft_lane_d0 CORNER=$$corner PARASITICS_STAGE=$(D0_FLAT_LANE_STAGE) PARASITICS_CLOCK_RC=$(D0_FLAT_LANE_CLOCK_RC) \
+	    $(OPENROAD) flow/d0/placed_parasitics.tcl \
 	    > $(LANE_D0)/logs/$(D0_FLAT_LANE_STAGE)_spef_$$corner.log & \
-	  BLOCK=fft_top_d0 LANE_VIEWS=$(TOP_D0_VIEWS) CORNER=$$corner PARASITICS_STAGE=$(D0_FLAT_TOP_STAGE) \
+	  BLOCK=fft_top_d0 LANE_VIEWS=$(TOP_D0_VIEWS) CORNER=$$corner PARASITICS_STAGE=$(D0_FLAT_TOP_STAGE) PARASITICS_CLOCK_RC=tree \
 	    $(OPENROAD) flow/d0/placed_parasitics.tcl > $(TOP_D0)/logs/$(D0_FLAT_TOP_STAGE)_spef_$$corner.log & \
 	done; \
 	wait

@@ -413,6 +413,36 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 0 router markers
      - lane 5,793; top 3,834
      - release_2_0.rst
+   * - D0 synthesis levers, lane and top, each to the clock tree
+     - ``93e2956``
+     - clock tree and hold repair, one build for each lever set
+     - lane +1.5 with the adder map and delay target (C0 +0.1)
+     - 0
+     - lane +7.9 (FF)
+     -
+     -
+     - lane 5,173 after the tree (C0 5,753)
+     - d0_synthesis.rst
+   * - D0 lane, frozen netlist
+     - ``167a48d``
+     - global route
+     - placed +3.4, tree +1.5, routed +0.70
+     - 0
+     - +10.2 (+10.0)
+     - 0
+     -
+     - 5,848
+     - d0_placement.rst
+   * - D0 top, frozen netlists
+     - ``167a48d``
+     - global route
+     - placed -7.4, tree +2.9, routed +5.0
+     - placed -30.1, then 0
+     - +23.1 (+10.05)
+     - 0
+     -
+     - 58,860
+     - d0_placement.rst
 
 The top's area and utilization are over its whole core, lanes and macros
 included. The foot alone is at 28.4%.

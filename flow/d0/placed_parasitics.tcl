@@ -7,6 +7,13 @@ if {[info exists lane_views]} {
 set stage $::env(PARASITICS_STAGE)
 read_db $build_dir/$stage.odb
 source $rc_settings
+
+# Clock wires as the tree stage timed them (tree), or at the platform's estimate (platform), which the
+# lane's clock-tree views were written with
+if {$::env(PARASITICS_CLOCK_RC) eq "tree"} {
+  source flow/$block/clock.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
+}
 estimate_parasitics -placement -spef_file $build_dir/$stage.$corner.spef
 # Without taps and end caps, which have no timing view
 if {$corner eq "SS"} {

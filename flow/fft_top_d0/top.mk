@@ -20,14 +20,31 @@ TOP_D0_LANE_ENV = BLOCK=fft_lane_d0 FLOW_SDC=$(LANE_SDC) VIEW_SDC=$(LANE_VIEW_SD
   fft_top_d0.synth fft_top_d0.floorplan fft_top_d0.place fft_top_d0.check fft_top_d0.scan fft_top_d0.cts fft_top_d0.groute \
   fft_top_d0.early
 
+# Cell libraries with each input at the low end of its capacitance range, for the early view at FF,
+# where the top's hold binds
+TOP_D0_EARLY_LIBERTY := $(TOP_D0)/early_liberty
+TOP_D0_FF_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_FF_nldm_211120.lib.gz INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+  OA_$(vt)VT_FF_nldm_211120.lib.gz SEQ_$(vt)VT_FF_nldm_220123.lib SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz,\
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+
+.PHONY: fft_top_d0.early_liberty
+
+fft_top_d0.early_liberty:
+	@mkdir -p $(TOP_D0)/logs
+	$(STAGE) --name $@ --outputs $(TOP_D0_EARLY_LIBERTY)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib --log $(TOP_D0)/logs/early_liberty.log \
+	  --inputs flow/d0/early_liberty.py $(TOP_D0_FF_LIBERTY) \
+	  -- python3 flow/d0/early_liberty.py --out $(TOP_D0_EARLY_LIBERTY) $(TOP_D0_FF_LIBERTY)
+
 # Lane views from the D0 lane's clock tree, one corner a session
-$(addprefix fft_top_d0.lane_cts_view.,$(CORNERS)): fft_top_d0.lane_cts_view.%: $(TOP_D0_LANE_STAGE)
+$(addprefix fft_top_d0.lane_cts_view.,$(CORNERS)): fft_top_d0.lane_cts_view.%: $(TOP_D0_LANE_STAGE) fft_top_d0.early_liberty
 	@mkdir -p $(TOP_D0_VIEWS) $(TOP_D0)/logs
-	$(TOP_D0_LANE_ENV) CORNER=$* LANE_CTS_VIEWS=$(TOP_D0_VIEWS) $(STAGE) --name $@ --log $(TOP_D0)/logs/lane_cts_view_$*.log \
+	$(TOP_D0_LANE_ENV) CORNER=$* LANE_CTS_VIEWS=$(TOP_D0_VIEWS) EARLY_LIBERTY=$(if $(filter FF,$*),$(TOP_D0_EARLY_LIBERTY)) $(STAGE) --name $@ \
+	  --log $(TOP_D0)/logs/lane_cts_view_$*.log \
 	  --outputs $(TOP_D0_VIEWS)/fft_lane_$*.lib $(if $(filter SS,$*),$(TOP_D0_VIEWS)/fft_lane.lef) \
-	  --inputs $(TOP_D0_LANE)/cts.odb $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) $(COMMON_TCL) flow/fft_lane/setup.tcl flow/fft_lane_d0/setup.tcl \
-	    flow/fft_top/lane_cts_views.tcl flow/common/abstract.tcl flow/fft_lane/abstract.tcl \
-	  -- $(OPENROAD) flow/fft_top/lane_cts_views.tcl
+	  --inputs $(TOP_D0_LANE)/cts.odb $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/fft_lane/setup.tcl flow/fft_lane_c0/setup.tcl flow/fft_lane_d0/setup.tcl flow/fft_top_d0/lane_views.tcl \
+	    flow/common/abstract.tcl flow/fft_lane/abstract.tcl $(if $(filter FF,$*),$(TOP_D0_EARLY_LIBERTY)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib) \
+	  -- $(OPENROAD) flow/fft_top_d0/lane_views.tcl
 
 fft_top_d0.lane_cts_views: $(addprefix fft_top_d0.lane_cts_view.,$(CORNERS))
 

@@ -62,13 +62,22 @@ added, took 190 minutes. The routed C0 lane
 and top of the release are `runs/fft_lane_c0_release_2_0.png` and
 `runs/fft_top_c0_release_2_0.png`.
 
+Revision D0 is C0's RTL, unchanged, synthesized for area with a script of
+its own (`flow/d0/synth.tcl`) and placed on outlines derived again from its
+smaller netlist. Its netlists are frozen at `167a48d`, and both levels are
+placed, scan-stitched, clock-tree-built and globally routed. D0 is not
+routed or signed off: closure and release 3.0 are the next work.
+
 ## RTL freeze
 
 A0's RTL is frozen at commit `0a2192c`, and B0 is A0 with the ECO patches
 of `eco/`. C0's RTL is frozen at commit `62bb8f8`, where its bench runs,
 coverage, mutants, unit compares, four-state check and fault-reaction runs
-all pass (`runs/c0_synthesis.rst`, section Verification at the freeze). After a freeze, an RTL change needs a
-reason from a report, a review or a failing test.
+all pass (`runs/c0_synthesis.rst`, section Verification at the freeze).
+D0 keeps that RTL, and its netlists are frozen at `167a48d`, where both pass
+`signoff run --only lock,design,bench,rtl` and the fault-path count
+(`runs/d0_placement.rst`, section Netlist freeze). After a freeze, an RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -89,35 +98,38 @@ of `runs/c0_synthesis.rst` and `runs/c0_placement.rst`). The development
 build's sign-off runs, recorded with `--record` in `runs/signoff.csv`
 and `runs/c0_route.rst` at `0a95112`, read SIGNOFF PASS on a top that
 placement then made with mirrored cells; the flow no longer makes that
-top, and the release's figures replace theirs here.
+top, and the release's figures replace theirs here. The D0 column comes
+from the build of `167a48d`, the netlist freeze, through global route
+(`runs/d0_synthesis.rst`, `runs/d0_placement.rst`). D0 is placed and not
+signed off, and its timing rests on estimated parasitics.
 
 Figures marked (est.) rest on the register files' typical-only views,
 which the SDC derates by 1.5 at SS and by 10% at FF, or on the assumed
 register-file power (4 mW for each 128x64 or 64x64 and 3 mW for each 32x46),
 as the integration notes say.
 
-| target | specification | A0 | B0 | C0 | run |
-|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | release 2.0: lane PASS (28 groups), top PASS (29 groups) | runs/signoff.csv, runs/release_1_0.rst, runs/release_2_0.rst |
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +16.3 ps, top +3.7 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/release_2_0.rst |
-| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | lane +22.4 ps SS, +8.0 ps FF; top +0.9 ps at sign-off's worst corner (shift mode, SS), func +24.7 ps SS, +5.0 ps FF (est.) | as above |
-| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +3.7 ps, hold +6.3 ps SS, +5.0 ps FF (est.) | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0` |
-| ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop | | eco/README.rst |
-| ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) | | runs/eco_b0.rst |
-| equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | each rebuilt unit equal to its B0 module, port for port in every cycle, by simulation | runs/eco_b0.rst, `make check-c0-units` |
-| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker, on the RTL and the final netlists; worst 4 register stages in the final netlists | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0`, `make check-fault-reaction-c0`, `make check-fault-path-c0` |
-| outline | lane 16,840 um2, top box 125,000 um2 (locked goals of A0) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | lane 171.67 x 87.21 um (14,971 um2); top 392.04 x 285.39 um (111,884 um2) | runs/top_channel.rst, runs/c0_placement.rst |
-| channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | 11.88 um | runs/top_channel.rst, runs/c0_placement.rst |
-| notch of the L | about 30% of the box | 30.0% | the same | 30.0% | runs/top_channel.rst, runs/c0_placement.rst |
-| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | 326 nets on 529 free tracks (62%), 224 long ones on 310 M4/M6 tracks (72%); no global-route overflow | runs/top_channel.rst, runs/c0_placement.rst |
-| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um on M1 to M6 inside all four lanes, on the routed top's wires and on the route guides | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0` |
-| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | 1,024 | bench `workload`, `cubes` |
-| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,429 cells, top 0.8% of 28,115 cells, on the final databases | `make check-vt`, `make check-vt-b0`, `make check-vt-c0` |
-| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 1.07% VDD, 1.01% VSS (est.) | runs/signoff.csv, runs/release_2_0.rst |
-| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | lane 48.3 mW; top 252.4 mW with its four lanes (est.) | runs/signoff.csv, runs/release_2_0.rst |
-| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | lane 41,220 and top 22,470 at synthesis; the lane is 65% over the estimate (listed in `tb/pending`) | doc/specification.rst, eco/README.rst, runs/c0_synthesis.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | lane 100% and 100%, top 100% and 100% | the whole sign-off runs; C0: `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | lane 30 and 20, top 30 and 20 | whole sign-off runs, `make ci`; the A0 and B0 survivor is in `tb/README.rst` |
+| target | specification | A0 | B0 | C0 | D0 (placed, not signed off) | run |
+|---|---|---|---|---|---|---|
+| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | release 2.0: lane PASS (28 groups), top PASS (29 groups) | not signed off; `--early` at both levels SIGNOFF PARTIAL with nothing failed; lock, design, bench and rtl pass on both frozen netlists | runs/signoff.csv, runs/release_1_0.rst, runs/release_2_0.rst, runs/d0_placement.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +16.3 ps, top +3.7 ps (est.) | after global route: lane +0.70 ps, top +5.0 ps; placed: lane +3.4 ps, top -7.4 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/release_2_0.rst, runs/d0_placement.rst |
+| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | lane +22.4 ps SS, +8.0 ps FF; top +0.9 ps at sign-off's worst corner (shift mode, SS), func +24.7 ps SS, +5.0 ps FF (est.) | after global route: lane +10.2 ps SS, +10.0 ps FF; top +23.1 ps SS, +10.05 ps FF (est.) | as above |
+| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +3.7 ps, hold +6.3 ps SS, +5.0 ps FF (est.) | FLATD0 | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0`, `make check-flat-timing-d0` |
+| ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop |  | | eco/README.rst |
+| ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) |  | | runs/eco_b0.rst |
+| equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | each rebuilt unit equal to its B0 module, port for port in every cycle, by simulation | both synthesized netlists proved equal to C0's RTL by sign-off's `rtl` (6 of 6 items at each level) | runs/eco_b0.rst, `make check-c0-units`, runs/d0_placement.rst |
+| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker, on the RTL and the final netlists; worst 4 register stages in the final netlists | worst 4 register stages in the synthesized netlists; the RTL is C0's | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0`, `make check-fault-reaction-c0`, `make check-fault-path-c0` |
+| outline | lane 16,840 um2, top box 125,000 um2 (locked goals of A0) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | lane 171.67 x 87.21 um (14,971 um2); top 392.04 x 285.39 um (111,884 um2) | lane 162.92 x 82.89 um (13,505 um2); top 374.54 x 273.24 um (102,340 um2); no locked goal yet | runs/top_channel.rst, runs/c0_placement.rst, runs/d0_placement.rst |
+| channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | 11.88 um | 11.88 um | runs/top_channel.rst, runs/c0_placement.rst |
+| notch of the L | about 30% of the box | 30.0% | the same | 30.0% | 30.0% | runs/top_channel.rst, runs/c0_placement.rst |
+| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | 326 nets on 529 free tracks (62%), 224 long ones on 310 M4/M6 tracks (72%); no global-route overflow | 329 nets on 529 free tracks (62%), 227 long ones on 310 M4/M6 tracks (73%); no global-route overflow | runs/top_channel.rst, runs/c0_placement.rst |
+| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um on M1 to M6 inside all four lanes, on the routed top's wires and on the route guides | not met on the route guides: those of 100 pin nets reach one gcell (0.57 um) further into lanes 0 and 1 on M5 than the check allows, at the pins (open) | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0` |
+| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | 1,024 | 1,024 (C0's RTL) | bench `workload`, `cubes` |
+| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,429 cells, top 0.8% of 28,115 cells, on the final databases | lane 0.2% of 36,682 cells, top 0.3% of 22,824 cells, after global route | `make check-vt`, `make check-vt-b0`, `make check-vt-c0`, `make check-vt-d0` |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 1.07% VDD, 1.01% VSS (est.) | not run; bank columns 0.93% VDD, 1.10% VSS estimated at the floorplan (est.) | runs/signoff.csv, runs/release_2_0.rst |
+| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | lane 48.3 mW; top 252.4 mW with its four lanes (est.) | not run | runs/signoff.csv, runs/release_2_0.rst |
+| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | lane 41,220 and top 22,470 at synthesis; the lane is 65% over the estimate (listed in `tb/pending`) | lane 34,713 and top 18,426 at synthesis; the lane is 39% over the estimate (listed in `tb/pending`) | doc/specification.rst, eco/README.rst, runs/c0_synthesis.rst, runs/d0_synthesis.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | lane 100% and 100%, top 100% and 100% | C0's RTL and figures | the whole sign-off runs; C0: `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | lane 30 and 20, top 30 and 20 | C0's RTL and figures | whole sign-off runs, `make ci`; the A0 and B0 survivor is in `tb/README.rst` |
 
 ## What is closed and what is open
 
@@ -277,35 +289,22 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It covers C0, the revision in development: the model's self-test, `signoff
-run --only lock,design,bench` on the four A0 and B0 configurations, `signoff
-run --only lock,design,bench,coverage,mutants` at both C0 levels, the C0 unit
-compares, the four-state check and the fault-reaction runs on the C0 RTL,
-the C0 lane's flow through the clock tree with its floorplan and scan check,
-the C0 top's flow through scan stitching with its floorplan check, the
-fault-path count on both C0 netlists, and the early sign-off runs of both C0
-levels. The steps run side by side in one make (`flow/ci.mk`), each flow
-stage and sign-off run at a fixed number of threads or cores. A failed step
-shows its output in one block, `make ci` lists every failed step at the end,
-and the whole log stays in `build/ci/make.log`. The longest chain is the C0
-flow, from the lane's synthesis through its clock tree and the top's
-placement and scan to the top's early sign-off run, about 11 minutes.
-`.ci/run` from a clean clone of `0a95112` with an empty home folder passed
-in 15.5 minutes on eight of the machine's 15 cores, against 27.7 minutes
-with the steps in series on seven cores, and from a clean clone of
-`98d4eaa` in 12.3 minutes on all 15, while one flow session of four threads
-ran beside it. On a later machine of the same kind, whose 2.0 GHz cores ran
-the flow's stages 1.9 to 2.7 times slower, it passed from clean clones of
-`576bd3f` in 25.2 minutes and of `b9318dc` in 28.5 minutes, each beside a
-release run's flow sessions, and from a clean clone of `617a6e7` in 22.0
-minutes with nothing else running (installs included). Alone, the C0 flow
-chain took about 21 minutes of that (the lane's synthesis 3.3, floorplan
-0.8, placement 6.1 and clock tree 3.4, the lane's clock-tree views, whose
-SS Liberty the top's synthesis reads, then the top's synthesis 0.9,
-floorplan 1.5, placement 3.8 and scan, and its early sign-off run), so CI
-stays above the requirements' 20 minutes on such a machine. The chain's
-stages run at pinned thread counts for repeatable results and were not
-split further.
+It covers D0, the revision in development, and the RTL-level groups of the
+released revisions: the model's self-test, `signoff run --only
+lock,design,bench` on the four A0 and B0 configurations, `signoff run
+--only lock,design,bench,coverage,mutants` at both C0 levels (whose RTL is
+D0's), the C0 unit compares, the four-state check and the fault-reaction
+runs on that RTL, `signoff run --only lock,design` on both D0
+configurations, the D0 lane's flow through placement and scan stitching with
+its floorplan and scan check and its early sign-off run, the D0 top's
+synthesis against views of the stitched lane and its early sign-off run on
+the synthesized netlist, and the fault-path count on both D0 netlists. CI
+does not place the top. The steps run side by side in one make
+(`flow/ci.mk`), each flow stage and sign-off run at a fixed number of
+threads or cores. A failed step shows its output in one block, `make ci`
+lists every failed step at the end, and the whole log stays in
+`build/ci/make.log`. CITIME The C0 flows are no longer in CI: `make
+signoff-c0` rebuilds them, and `make signoff` those of A0 and B0.
 
 `make signoff` rebuilds all three revisions to GDS, runs `signoff` on the six
 configurations, every own check of each revision and the hand-off copies,
@@ -342,6 +341,15 @@ and `fft_top_c0.lane_cts_views`, `fft_top_c0.synth` to `fft_top_c0.final`
 `fft_top_c0.slew_eco` and `fft_top_c0.boundary_eco`) (`flow/c0.mk`,
 `flow/fft_lane_c0/lane.mk`, `flow/fft_top_c0/top.mk`), and
 `make unit-sizes-b0 unit-sizes-c0` writes the per-unit cell counts.
+Revision D0 is built through global route by `make fft_lane_d0.synth` to
+`fft_lane_d0.groute` and `fft_top_d0.lane_cts_views`, `fft_top_d0.synth` to
+`fft_top_d0.groute` (`flow/d0.mk`, `flow/fft_lane_d0/lane.mk`,
+`flow/fft_top_d0/top.mk`), with `D0_LEVERS` naming another set of the
+synthesis levers for a measurement. `make freeze-d0` runs the freeze's
+sign-off groups and fault-path count, and `check-vt-d0`,
+`check-flat-timing-d0`, `check-view-hold-d0`, `fft_lane_d0.check`,
+`fft_lane_d0.early`, `fft_top_d0.early` and `d0-inverters` the D0 checks
+(`tests/d0_checks.rst`). `make signoff-d0` does not exist yet.
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD with OpenSTA, KLayout, Verilator, Icarus Verilog,
