@@ -37,8 +37,9 @@ freeze-d0: fft_lane_d0.floorplan fft_top_d0.floorplan
 D0_FLAT_TOP_STAGE ?= groute
 D0_FLAT_LANE_STAGE ?= cts
 D0_FLAT = build/checks/flat_timing_d0
-# The lane's clock wires as its views were written (platform), or as its tree was built (tree)
-D0_FLAT_LANE_CLOCK_RC ?= platform
+# The lane's clock wires as its tree stage and its views time them (tree), or at the platform's
+# estimate (platform)
+D0_FLAT_LANE_CLOCK_RC ?= tree
 
 .PHONY: d0-placed-parasitics check-view-hold-d0
 

@@ -39,6 +39,11 @@ file mkdir $view_dir
 read_db $build_dir/cts.odb
 read_sdc $::env(VIEW_SDC)
 source $rc_settings
+
+# Clock wires as the lane's tree stage timed them. At the platform's estimate for clock wires the
+# flat top read the lanes' own paths up to 17 ps worse than the lane's tree stage had.
+source flow/$block/clock.tcl
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $view_dir/${top_module}_$corner.lib
 

@@ -42,7 +42,7 @@ $(addprefix fft_top_d0.lane_cts_view.,$(CORNERS)): fft_top_d0.lane_cts_view.%: $
 	  --log $(TOP_D0)/logs/lane_cts_view_$*.log \
 	  --outputs $(TOP_D0_VIEWS)/fft_lane_$*.lib $(if $(filter SS,$*),$(TOP_D0_VIEWS)/fft_lane.lef) \
 	  --inputs $(TOP_D0_LANE)/cts.odb $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
-	    flow/fft_lane/setup.tcl flow/fft_lane_c0/setup.tcl flow/fft_lane_d0/setup.tcl flow/fft_top_d0/lane_views.tcl \
+	    flow/fft_lane/setup.tcl flow/fft_lane_c0/setup.tcl flow/fft_lane_d0/setup.tcl $(LANE_D0_CLOCK) flow/fft_top_d0/lane_views.tcl \
 	    flow/common/abstract.tcl flow/fft_lane/abstract.tcl $(if $(filter FF,$*),$(TOP_D0_EARLY_LIBERTY)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib) \
 	  -- $(OPENROAD) flow/fft_top_d0/lane_views.tcl
 
