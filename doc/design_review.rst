@@ -395,7 +395,7 @@ it against the requirements and the rest of the plan.
        A lever stays only where placed timing allows it.
      - ``runs/d0_synthesis.rst`` (derivation, the worst paths of each lever
        set); placed setup -7.4 ps at the top and +3.4 ps in the lane, and
-       the FIFO's queue registers at +5.0 ps after global route
+       the FIFO's registers behind ``det_ready`` at +0.16 ps after global route
        (``runs/d0_placement.rst``)
    * - D2
      - The estimate priced the removed cells at C0's average of 0.127 um2,
@@ -434,4 +434,4 @@ One point was not adopted. The reviewer held that the SLVT limit of 25%
 falls with the cell count, so a lane at 22% SLVT in C0 would exceed it in
 D0. C0's final lane held 0.6% SLVT cells, and synthesis maps to LVT and RVT
 only. On the globally routed D0 databases repair has added 72 SLVT cells to
-the lane (0.2%) and 73 to the top (0.3%) (``make check-vt-d0``).
+the lane (0.2%) and 68 to the top (0.3%) (``make check-vt-d0``).

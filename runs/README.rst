@@ -433,15 +433,15 @@ markers. Each record has the reports' lines, the cause and the fix.
      -
      - 5,848
      - d0_placement.rst
-   * - D0 top, frozen netlists
-     - ``167a48d``
+   * - D0 top, frozen netlists, corrected lane views
+     - ``4b6a3d7``
      - global route
-     - placed -7.4, tree +2.9, routed +5.0
+     - placed -7.4, tree +2.9, routed +0.16
      - placed -30.1, then 0
      - +23.1 (+10.05)
      - 0
      -
-     - 58,860
+     - 58,863
      - d0_placement.rst
 
 The top's area and utilization are over its whole core, lanes and macros

@@ -7,9 +7,12 @@ of ``runs/d0_synthesis.rst`` at both levels, 34,713 cells in the lane and
 placement, scan stitching, the clock tree and global route with C0's
 scripts and settings, on outlines derived from D0's netlist. The top's clock
 tree stage is D0's own (``flow/fft_top_d0/cts.tcl``). All figures here are
-from the build of ``167a48d`` (``make fft_lane_d0.groute fft_top_d0.groute``,
-the lane from synthesis to the clock tree in the lever build of the same
-inputs, whose stages the main build took as up to date). Timing is at SS
+from the build of ``4b6a3d7``, whose flow differs from the freeze only in
+the lane views that the top reads (``make fft_lane_d0.groute fft_top_d0.groute``; the
+lane from synthesis to the clock tree came from the lever build of the same
+inputs, whose stages the main build took as up to date). The synthesized
+netlists of the main build equal those of CI's clean build of ``167a48d``
+by hash (lane ``3f12055a269c``, top ``777bb6cf7ecf``). Timing is at SS
 unless FF is named, with ideal clocks before the tree.
 
 Netlist freeze
@@ -130,19 +133,28 @@ is an estimate on the floorplan, with the banks at 4 mW each.
      - power sum's residue check across the channel, as in C0 (-7.3 placed in
        release 2.0's run)
    * - clock tree and repair
-     - 22,732
+     - 22,909
      - +2.9
      - +6.7 FF
-     - 3,042 hold buffers
+     - 3,219 hold buffers
    * - global route and repair
-     - 22,824
-     - +5.0
+     - 22,998
+     - +0.16
      - +23.1 SS, +10.05 FF
-     - no overflow in the first route; 268,662 um; no clock net routed round
+     - no overflow in the first route; 269,287 um; no clock net routed round
 
-After global route the worst setup path is ``det_ready``'s cone into the
-detection FIFO's queue registers (+5.0 ps), the part that synthesis mapped
-against its own 520 ps share.
+After global route the worst setup paths end in the detection FIFO, behind
+``det_ready`` (+0.16 ps at ``u_detection_fifo.det_data[18]``), the part that
+synthesis mapped against its own 520 ps share.
+
+The top was built three times on the same netlist, once for each form of
+the lane's views (section Lane views against flat timing). The first read
+the views as C0 writes them, the second an FF view with early arcs, and
+the third the same with the lane's clock wires estimated as its tree stage
+timed them. Placement is the same in all three. After the tree, hold repair
+added 3,042, 3,077 and 3,219 buffers, and global route read setup +5.0,
++1.95 and +0.16 ps, with hold at FF +10.05, +10.0 and +10.05 ps. The
+figures here are the third build's.
 
 The top's port registers
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -183,7 +195,7 @@ Both levels
      - SIGNOFF PARTIAL, 5 passed, nothing failed (19,498 endpoints timed)
    * - SLVT share after global route (``make check-vt-d0``)
      - 72 of 36,682 cells (0.2%)
-     - 73 of 22,824 cells (0.3%)
+     - 68 of 22,998 cells (0.3%)
    * - scan chains
      - 4 chains of 1,113 and 1,114 flops
      - 24 chains, as in C0
@@ -238,8 +250,23 @@ On the same databases:
     flat minus view: median 1.58 ps, from 1.30 to 8.02 ps
 
 Through the corrected view the top now reads hold 1.3 to 8.0 ps worse than
-flat, never better, so no extra hold uncertainty is needed. Where the rest
-of that margin comes from was not traced. The FF view's early arcs make the
+flat, never better, so no extra hold uncertainty is needed.
+
+Both readings above estimate the lane's clock wires at the platform's
+figure for clock nets, as C0's views do, while the lane's tree stage times
+them on M5 (``set_wire_rc -clock``). Read that way, the flat top also found
+the lane's own paths worse than the lane alone had: setup -1.6 ps at SS
+inside a W16 unit and hold -7.4 ps at FF inside the input FIFO, against
++1.5 ps and +7.9 ps after the lane's tree. The views are now written, and
+the flat check reads the lane, with the clock wires as the tree stage
+estimates them. With both corrections, on the third build of the top:
+
+.. code-block:: text
+
+    worst view 10.04 ps, worst flat 12.45 ps
+    flat minus view: median 2.86 ps, from 2.41 to 8.84 ps
+
+Where the remaining 2.4 to 8.8 ps come from was not traced. The FF view's early arcs make the
 top's setup at FF read the lanes' outputs about 6% early, where the top has
 more than 170 ps of setup slack. Sign-off reads one view for each corner,
 so it reads these. C0's routed views were written by the same command and
@@ -251,7 +278,20 @@ databases (lane clock tree, top global route, placement parasitics), is
 recorded below. It times the top on placement parasitics rather than the
 global route's, so its figures are not those of the flow's reports.
 
-FLATTABLE
+.. code-block:: text
+
+    mode   corner  setup WNS    setup TNS   hold WNS     hold TNS lane setup  lane hold  verdict
+    func   SS            1.5          0.0       22.7          0.0      138.3       36.0  PASS
+    shift  SS          492.9          0.0       22.7          0.0     9195.3      100.1  PASS
+    func   TT          156.8          0.0       15.3          0.0      340.7       20.8  record
+    shift  TT          617.9          0.0       15.3          0.0     9397.7       63.2  record
+    func   FF          221.5          0.0        9.8          0.0      455.7       12.5  PASS
+    shift  FF          688.8          0.0        9.8          0.0     9512.7       41.1  PASS
+    flat_timing: PASS
+
+Its first run could not link the netlists, which held taps (fixed, see
+``tests/d0_checks.rst``), and its second, on the platform's clock-wire
+estimate in the lane, failed on the lane's own paths as described above.
 
 Released revisions
 ------------------

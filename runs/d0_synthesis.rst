@@ -8,10 +8,12 @@ the flow: every adder mapped as a Kogge-Stone tree, ABC's speed script with
 no delay target, and inverters next to the only flop that mapping uses
 (``DFFHQNx1``, with QN alone). The script has one lever for each, and
 ``D0_LEVERS`` picks any subset of them so that each can be measured alone.
-The figures below come from build folders of this commit's flow, one for
-each lever set, with ``make fft_lane_d0.cts D0_LEVERS=...`` and, for the top,
-``make fft_top_d0.cts D0_LEVERS=...`` on the views of the D0 lane's clock
-tree. ``flow/d0/lever_figures.py`` reads them from each folder.
+The figures below come from build folders of the flow of ``93e2956``, one
+for each lever set, with ``make fft_lane_d0.cts D0_LEVERS=...`` and, for the
+top, ``make fft_top_d0.cts D0_LEVERS=...`` on the views of a D0 lane's clock
+tree. The rows of the polarity lever's first form ran on the script as it
+was before that commit, with that form where the second now stands.
+``flow/d0/lever_figures.py`` reads the figures from each folder.
 
 Derivation of the delay target
 ------------------------------
@@ -346,7 +348,9 @@ check across the channel at -97.2 ps (``u_power_sum.u_check_pair_low``,
 C0's worst placed path too, at -16.7 ps in C0's record). Repair after the
 tree brought it to -0.2 ps, and with the target lever as well the top placed
 at -7.4 ps, within the 47 ps of the gate. The detection FIFO, mapped
-against its 520 ps share, is not among the worst paths of any set.
+against its 520 ps share, is not among the worst placed paths of any set.
+After D0's global route its queue registers behind ``det_ready`` are the
+top's worst setup endpoints, at +0.16 ps.
 
 The polarity lever was not run through the proof at the top. Its registers
 are stored inverted in the same way as in the lane, so the proof would

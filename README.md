@@ -99,7 +99,7 @@ build's sign-off runs, recorded with `--record` in `runs/signoff.csv`
 and `runs/c0_route.rst` at `0a95112`, read SIGNOFF PASS on a top that
 placement then made with mirrored cells; the flow no longer makes that
 top, and the release's figures replace theirs here. The D0 column comes
-from the build of `167a48d`, the netlist freeze, through global route
+from the build of `4b6a3d7` (netlists frozen at `167a48d`) through global route
 (`runs/d0_synthesis.rst`, `runs/d0_placement.rst`). D0 is placed and not
 signed off, and its timing rests on estimated parasitics.
 
@@ -111,9 +111,9 @@ as the integration notes say.
 | target | specification | A0 | B0 | C0 | D0 (placed, not signed off) | run |
 |---|---|---|---|---|---|---|
 | sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | release 2.0: lane PASS (28 groups), top PASS (29 groups) | not signed off; `--early` at both levels SIGNOFF PARTIAL with nothing failed; lock, design, bench and rtl pass on both frozen netlists | runs/signoff.csv, runs/release_1_0.rst, runs/release_2_0.rst, runs/d0_placement.rst |
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +16.3 ps, top +3.7 ps (est.) | after global route: lane +0.70 ps, top +5.0 ps; placed: lane +3.4 ps, top -7.4 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/release_2_0.rst, runs/d0_placement.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +16.3 ps, top +3.7 ps (est.) | after global route: lane +0.70 ps, top +0.16 ps; placed: lane +3.4 ps, top -7.4 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/release_2_0.rst, runs/d0_placement.rst |
 | hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | lane +22.4 ps SS, +8.0 ps FF; top +0.9 ps at sign-off's worst corner (shift mode, SS), func +24.7 ps SS, +5.0 ps FF (est.) | after global route: lane +10.2 ps SS, +10.0 ps FF; top +23.1 ps SS, +10.05 ps FF (est.) | as above |
-| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +3.7 ps, hold +6.3 ps SS, +5.0 ps FF (est.) | FLATD0 | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0`, `make check-flat-timing-d0` |
+| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +3.7 ps, hold +6.3 ps SS, +5.0 ps FF (est.) | placed lanes and globally routed top on placement parasitics: func SS setup +1.5 ps, hold +22.7 ps SS, +9.8 ps FF (est.); through the lane views the top reads hold 2.4 to 8.8 ps worse than flat | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0`, `make check-flat-timing-d0` |
 | ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop |  | | eco/README.rst |
 | ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) |  | | runs/eco_b0.rst |
 | equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | each rebuilt unit equal to its B0 module, port for port in every cycle, by simulation | both synthesized netlists proved equal to C0's RTL by sign-off's `rtl` (6 of 6 items at each level) | runs/eco_b0.rst, `make check-c0-units`, runs/d0_placement.rst |
@@ -124,7 +124,7 @@ as the integration notes say.
 | mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | 326 nets on 529 free tracks (62%), 224 long ones on 310 M4/M6 tracks (72%); no global-route overflow | 329 nets on 529 free tracks (62%), 227 long ones on 310 M4/M6 tracks (73%); no global-route overflow | runs/top_channel.rst, runs/c0_placement.rst |
 | top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um on M1 to M6 inside all four lanes, on the routed top's wires and on the route guides | not met on the route guides: those of 100 pin nets reach one gcell (0.57 um) further into lanes 0 and 1 on M5 than the check allows, at the pins (open) | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0` |
 | throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | 1,024 | 1,024 (C0's RTL) | bench `workload`, `cubes` |
-| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,429 cells, top 0.8% of 28,115 cells, on the final databases | lane 0.2% of 36,682 cells, top 0.3% of 22,824 cells, after global route | `make check-vt`, `make check-vt-b0`, `make check-vt-c0`, `make check-vt-d0` |
+| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,429 cells, top 0.8% of 28,115 cells, on the final databases | lane 0.2% of 36,682 cells, top 0.3% of 22,998 cells, after global route | `make check-vt`, `make check-vt-b0`, `make check-vt-c0`, `make check-vt-d0` |
 | static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 1.07% VDD, 1.01% VSS (est.) | not run; bank columns 0.93% VDD, 1.10% VSS estimated at the floorplan (est.) | runs/signoff.csv, runs/release_2_0.rst |
 | power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | lane 48.3 mW; top 252.4 mW with its four lanes (est.) | not run | runs/signoff.csv, runs/release_2_0.rst |
 | size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | lane 41,220 and top 22,470 at synthesis; the lane is 65% over the estimate (listed in `tb/pending`) | lane 34,713 and top 18,426 at synthesis; the lane is 39% over the estimate (listed in `tb/pending`) | doc/specification.rst, eco/README.rst, runs/c0_synthesis.rst, runs/d0_synthesis.rst |
@@ -192,9 +192,52 @@ check-flat-timing`), the injection runs that time the fault reaction of every
 checker class (`make check-fault-reaction`), and the C0 unit compares (`make
 check-c0-units`). For C0, `make checks-c0` runs them all on the final
 databases, and `tests/c0_checks.rst` records each one's failing run on a bad
-input. Static IR drop is judged by the
+input. D0 adds the lane's M5 pin checks (`flow/d0/lane_check_floorplan.py`)
+and runs C0's top checks with its own settings
+(`flow/d0/top_check_floorplan.py`); `tests/d0_checks.rst` records them. Static IR drop is judged by the
 sign-off command itself; `flow/scripts/drop_probe.tcl` and
 `flow/scripts/top_bank_drop.py` are only estimates.
+
+Closed for D0, at the netlist freeze `167a48d` and the flow of the commit
+that records it: the synthesis script with its three levers, each measured
+alone and together on both levels (`runs/d0_synthesis.rst`); both frozen
+netlists passing lock, design, bench and the proof against C0's RTL, with
+the fault path at 4 register stages; outlines derived from the netlist's
+Liberty area with every floorplan check passing, the lane's M5 pin pitch
+included; both levels placed, scan-stitched (24 chains at the top),
+clock-tree-built and globally routed with no overflow and setup and hold
+positive at SS and FF on estimated parasitics; the top's tree balancing all
+423 port registers from its first build; SLVT under 0.5%; `--early` with
+nothing failed at both levels; and the lane views' hold gap against flat
+timing traced to their late arcs and corrected in the FF view, with the
+lanes' clock wires estimated as their tree stage times them, after which
+flat timing on placement parasitics passes (`runs/d0_placement.rst`). CI
+places D0's lane.
+
+Open for D0:
+
+- D0 is not routed, extracted or signed off, and has no `make signoff-d0`.
+  Closure and release 3.0 are the next work.
+- The lane is 34,713 cells at synthesis, 39% above the requirements'
+  estimate of about 25,000 (`tb/pending`). The flop polarity lever, which
+  would take 906 more cells off, stores registers inverted, and sign-off's
+  proof against the RTL then fails (3,619 of 4,025 registers), so it is
+  left out. The library's `xp` cells stay out of mapping, as in C0; freeing
+  them was not tried.
+- The D0 outlines are not yet goals in the locked D0 limits files.
+- The route guides of 100 lane pin nets reach one gcell (0.57 um) further
+  into lanes 0 and 1 on M5 than the top's guide check allows, at the lanes'
+  pins, so that check fails on D0's global route. The check of the routed
+  wires needs the routed top.
+- Sign-off's clock check, with its own count of port registers and its port
+  skew, needs the routed top: on the globally routed top it stopped with
+  "extraction found no routed net". The tree's figures are OpenROAD's.
+- Flat timing has run on placement parasitics only, not on extracted ones.
+- Through the corrected views the top reads the hold of the lanes' outputs
+  2.4 to 8.8 ps worse than flat, and the cause of that margin was not
+  traced.
+  The FF view's early arcs make setup at FF read the lanes' outputs about 6%
+  early.
 
 Open for A0 and B0:
 
@@ -234,8 +277,8 @@ Open for C0:
   estimate of about 25,000 and 47% above the plan's C0 estimate of about
   28,000, after six units were rebuilt at their causes. What is left is
   mostly about 90 residue checkers, 4,454 flops with an inverter behind each
-  true-polarity output, and the butterflies (`runs/c0_synthesis.rst`,
-  `tb/pending`).
+  true-polarity output, and the butterflies (`runs/c0_synthesis.rst`). In
+  `tb/pending` D0's row has taken its place.
 - Release 2.0's run ended in two parts in one build folder, since on the
   machine that ran it a whole run needs about 8.3 hours, more than a
   session. No single uninterrupted run with the port skew round has ended
@@ -263,7 +306,8 @@ Open for C0:
 - Flat timing reads the hold of paths from the lanes' outputs up to 10 ps
   worse than the lanes' FF views do. The top's last round answers it with
   12 ps of extra hold uncertainty on the 180 registers behind the lane
-  outputs, in the flow only. The views themselves were not changed.
+  outputs, in the flow only. The views themselves were not changed. D0
+  traced the cause to the views' late arcs (`runs/d0_placement.rst`).
 - The power sum's residue check across the channel was the top's worst
   path from placement to the first routed round (-16.7 ps placed, -9.6 ps
   routed). The routed rounds closed it without a register stage.
