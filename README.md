@@ -347,7 +347,12 @@ does not place the top. The steps run side by side in one make
 (`flow/ci.mk`), each flow stage and sign-off run at a fixed number of
 threads or cores. A failed step shows its output in one block, `make ci`
 lists every failed step at the end, and the whole log stays in
-`build/ci/make.log`. CITIME The C0 flows are no longer in CI: `make
+`build/ci/make.log`. `.ci/run` from a clean clone of `19d42b6` with an
+empty home folder passed in 12.5 minutes (installs included) on this
+machine, whose 2.0 GHz cores had taken 22.0 minutes for C0's CI. The
+longest chain is the D0 lane's synthesis (2.1 minutes), floorplan (1.1),
+placement (4.1) and scan, the stitched lane's views, the top's synthesis
+and its early sign-off run. The C0 flows are no longer in CI: `make
 signoff-c0` rebuilds them, and `make signoff` those of A0 and B0.
 
 `make signoff` rebuilds all three revisions to GDS, runs `signoff` on the six
