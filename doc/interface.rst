@@ -130,9 +130,10 @@ Detections
 ~~~~~~~~~~
 
 ``det_valid``/``det_ready`` is a valid/ready stream of 64-bit words (format in
-the specification). ``det_data`` is stable while ``det_valid`` is high and
-``det_ready`` is low. Detections of one range bin leave in increasing
-Doppler bin, and range bins leave in order.
+the specification). Once ``det_valid`` is high, it stays high with
+``det_data`` unchanged until ``det_ready`` takes the word, except at a core
+reset. Detections of one range bin leave in increasing Doppler bin, and range
+bins leave in order.
 
 Fault code
 ~~~~~~~~~~
@@ -227,24 +228,29 @@ Node 0: control
      - 0
      - read, write
 
-``GUARD``, ``TRAIN`` and ``ALPHA`` are ring-side values. A write to
-``COMMIT`` copies them into a commit buffer and starts a request to the core,
-which copies the buffer into its pending registers and acknowledges. Pending
-values become active at the next range-bin boundary of the input, or at once
-when no range bin is in progress. Each bank keeps the values that were active
-when its range bin started, and its CFAR pass uses them. Reads of these
-registers return the ring-side values, not the core's active ones.
+``GUARD``, ``TRAIN`` and ``ALPHA`` are ring-side values. A commit (a write of
+1 to bit 0 of ``COMMIT``) copies them into a commit buffer and starts a
+request to the core, which copies the buffer into its pending registers and
+acknowledges. Pending values become active at the next range-bin boundary of
+the input, or at once when no range bin is in progress. Each bank keeps the
+values that were active when its range bin started, and its CFAR pass uses
+them. Reads of these registers return the ring-side values, not the core's
+active ones.
 
 A write to ``INJECT`` with bit 7 set, or to ``FAULT_CLEAR``, crosses to the
 core by a handshake of its own and acts at once, not at a boundary. An armed
 injection inverts bit 0 of the predicted residue of the next checked result
 of that class in the target, then disarms, so it waits while no data flows.
+Each target keeps one arm per class, and arms of different classes wait side
+by side. Arming a class that is already armed there adds nothing, unless the
+arm lands in the cycle in which the first one is used, and then it arms the
+next result of that class.
 A lane takes classes 0 to 4 and the top classes 0, 5, 6 and 7 (its class 0
 is the capture of the lane words); other combinations are accepted and do
-nothing. An ``INJECT`` write without bit 7 or a ``FAULT_CLEAR`` write with a
-zero mask is acknowledged and does nothing. Reads of these three registers
-return only the busy bit. A write to a read-only register is acknowledged
-and changes nothing.
+nothing. A ``COMMIT`` write with bit 0 clear, an ``INJECT`` write without
+bit 7 or a ``FAULT_CLEAR`` write with a zero mask is acknowledged and does
+nothing. Reads of these three registers return only the busy bit. A write to
+a read-only register is acknowledged and changes nothing.
 
 Any write to ``COMMIT``, ``INJECT`` or ``FAULT_CLEAR`` while that register
 reads busy is refused, whatever its data, and nothing changes. The master
@@ -270,8 +276,9 @@ Nodes 1 to 4: lane status
 Node ``1 + k`` holds lane ``k``'s status. Registers 0 to 4 are the event
 counts of classes 0 to 4 in that lane (bits 3:0, saturating at 15). Register
 5 holds the lane's sticky status: bit 0 FIFO overflow, bit 1 FIFO underflow,
-bit 2 framing (``_last`` on a word that is not the last of a frame). All are
-read-only and cleared only by a core reset.
+bit 2 framing (``_last`` on a word that is not the last of a frame, by the
+word count given for ``st_framing`` under Lane ports). All are read-only and
+cleared only by a core reset.
 
 Node 5: fault status
 ~~~~~~~~~~~~~~~~~~~~
@@ -298,7 +305,7 @@ Resets
      - keeps
    * - ``rst_n`` (core) alone
      - lanes, flow control, banks' state, CFAR, detection FIFO, fault flags,
-       counts, the core's pending and active configuration
+       counts, armed injections, the core's pending and active configuration
      - ring registers and commit buffer
    * - ``ring_rst_n`` alone
      - ring registers, commit buffer, commands in flight
@@ -316,6 +323,11 @@ ignored. Each reset passes a two-stage synchronizer, so a reset ends two
 cycles of its clock after its pin rises: commands in those two ``ring_clk``
 cycles are ignored, and the first command after them is served normally.
 Likewise the core leaves reset two ``clk`` cycles after ``rst_n`` rises.
+
+A reset also begins two cycles of its clock after its pin falls. Until then
+the ports work as before (a cube port can take up to three more words and
+node 0 can serve two more commands). Whatever they take in that time is then
+treated as in flight when the reset begins.
 
 A ring reset during a commit drops the request, and the core then either has
 copied the whole buffer or none of it. The buffer is cleared only after the
@@ -425,6 +437,13 @@ pins are on the lane's north edge.
      - scan, stitched after placement
 
 The lane's input FIFO holds 12 words. A word that arrives when it is full is
-lost and raises ``st_overflow``; an advance without ``fc_zero`` while it is
-empty enters a zero word and raises ``st_underflow``. The top's counts keep
-both from happening in normal operation.
+lost and raises ``st_overflow``, unless an advance takes a word in the same
+cycle (``in_valid`` and ``fc_adv`` sampled at the same ``clk`` edge). An
+advance without ``fc_zero`` while it is empty enters a zero word and raises
+``st_underflow``, even when a word arrives in the same cycle, so a word must
+be sampled at least one edge before the advance that takes it. The top's
+counts keep both from happening in normal operation.
+
+``st_framing`` compares ``in_last`` with the count, modulo 256, of the words
+that have arrived since reset. Lost words are counted and inserted zero words
+are not.
