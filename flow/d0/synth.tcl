@@ -38,7 +38,8 @@ foreach line [split $listing "\n"] {
     lappend sources $line
   }
 }
-read_slang --keep-hierarchy --blackboxed-module clock_gate --top $top_module {*}$sources
+set slang_options [expr {[info exists slang_options] ? $slang_options : {}}]
+read_slang --keep-hierarchy --blackboxed-module clock_gate {*}$slang_options --top $top_module {*}$sources
 
 # The clock gate wrapper becomes the kit's ICG, with its test enable on SE.
 set clock_gate_file $build_dir/clock_gate.v

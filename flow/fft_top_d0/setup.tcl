@@ -2,6 +2,13 @@
 
 source flow/fft_top_c0/setup.tcl
 
+# The top's RTL is C0's with the mends of rtl_d0/.
+set rtl_list build/d0/rtl/top/files.f
+
+# The lanes come in as black boxes from their timing view, which carries no BF_WIDTH, so the top's
+# override of it is dropped there. The lanes are hardened at the delivered width, 17.
+set slang_options {-Wno-undefined-param-override}
+
 # Lane views and scan chains come from the D0 lane's own build.
 set lane_build build/fft_lane_d0
 set lane_views build/fft_top_d0/lane_cts_views
