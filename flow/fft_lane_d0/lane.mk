@@ -83,3 +83,107 @@ $(addprefix fft_lane_d0.scan_view.,$(CORNERS)): fft_lane_d0.scan_view.%: fft_lan
 	  -- $(OPENROAD) flow/fft_lane_d0/views.tcl
 
 fft_lane_d0.scan_views: $(addprefix fft_lane_d0.scan_view.,$(CORNERS))
+
+
+# Globally routed lane to GDS and the routed views
+# Detailed routing is the one step allowed more than four threads. Its result depends on the thread
+# count, so the count and the cores are fixed here.
+LANE_D0_ROUTE_THREADS := 8
+LANE_D0_ROUTE_CORES ?= 0-7
+LANE_D0_ROUTE_RUN = taskset -c $(LANE_D0_ROUTE_CORES) openroad -threads $(LANE_D0_ROUTE_THREADS) -no_init -exit
+LANE_D0_VIEWS := $(LANE_D0)/views
+
+.PHONY: fft_lane_d0.route fft_lane_d0.timing_eco fft_lane_d0.timing_eco2 fft_lane_d0.supply_eco fft_lane_d0.final fft_lane_d0.gds fft_lane_d0.routed_views \
+  $(addprefix fft_lane_d0.routed_view.,$(CORNERS)) fft_lane_d0.final_picture
+
+fft_lane_d0.route: fft_lane_d0.groute
+	$(LANE_D0_ENV) ROUTE_THREADS=$(LANE_D0_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(LANE_D0)/route.odb \
+	  --log $(LANE_D0)/logs/route.log \
+	  --inputs $(LANE_D0)/groute.odb $(COMMON_TCL) flow/common/route.tcl $(LANE_D0_SETUP) $(LANE_D0_ROUTING) \
+	  -- $(LANE_D0_ROUTE_RUN) flow/common/route.tcl
+	cat $(LANE_D0)/reports/route_summary.txt
+
+# The last hold and setup misses are repaired on the routed database, judged on its extracted parasitics.
+fft_lane_d0.timing_eco: fft_lane_d0.route
+	$(LANE_D0_ENV) EXTRACT_SOURCE=route $(STAGE) --name fft_lane_d0.route_spef --outputs $(LANE_D0)/route.spef \
+	  --log $(LANE_D0)/logs/route_spef.log \
+	  --inputs $(LANE_D0)/route.odb flow/common/platform.tcl flow/common/corners.tcl flow/common/extract.tcl $(LANE_D0_SETUP) \
+	  -- $(OPENROAD) flow/common/extract.tcl
+	$(LANE_D0_ENV) ROUTE_THREADS=$(LANE_D0_ROUTE_THREADS) $(STAGE) --name $@ --outputs $(LANE_D0)/route_eco.odb \
+	  --log $(LANE_D0)/logs/timing_eco.log \
+	  --inputs $(LANE_D0)/route.odb $(LANE_D0)/route.spef $(LANE_D0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/common/corners.tcl flow/common/timing_eco_c0.tcl flow/common/route_access.tcl $(LANE_D0_SETUP) $(LANE_D0_CLOCK) \
+	    $(LANE_D0_ROUTING) \
+	  -- $(LANE_D0_ROUTE_RUN) flow/common/timing_eco_c0.tcl
+	head -4 $(LANE_D0)/reports/route_eco_after.txt
+
+# A second round repairs what the first one's register-file clock buffers moved, on the parasitics
+# extracted after it. After the first round the lane read hold -11.0 ps at FF, where the round's own
+# estimate had read +10.0.
+fft_lane_d0.timing_eco2: fft_lane_d0.timing_eco
+	$(LANE_D0_ENV) ROUTE_THREADS=$(LANE_D0_ROUTE_THREADS) ECO_SOURCE=route_eco ECO_OUTPUT=route_eco2 $(STAGE) --name $@ \
+	  --outputs $(LANE_D0)/route_eco2.odb --log $(LANE_D0)/logs/timing_eco2.log \
+	  --inputs $(LANE_D0)/route_eco.odb $(LANE_D0)/route_eco.spef $(LANE_D0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/common/corners.tcl flow/common/timing_eco_c0.tcl flow/common/route_access.tcl $(LANE_D0_SETUP) $(LANE_D0_CLOCK) \
+	    $(LANE_D0_ROUTING) \
+	  -- $(LANE_D0_ROUTE_RUN) flow/common/timing_eco_c0.tcl
+	head -4 $(LANE_D0)/reports/route_eco2_after.txt
+
+# The register-file clock buffers that the first round placed away from the core's straps move beside
+# them, and their nets are routed again.
+fft_lane_d0.supply_eco: fft_lane_d0.timing_eco2
+	$(LANE_D0_ENV) ROUTE_THREADS=$(LANE_D0_ROUTE_THREADS) ECO_SOURCE=route_eco2 ECO_OUTPUT=supply_eco $(STAGE) --name $@ \
+	  --outputs $(LANE_D0)/supply_eco.odb $(LANE_D0)/supply_eco.spef --log $(LANE_D0)/logs/supply_eco.log \
+	  --inputs $(LANE_D0)/route_eco2.odb $(LANE_D0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/common/corners.tcl flow/common/route_access.tcl flow/d0/supply_eco.tcl $(LANE_D0_SETUP) $(LANE_D0_CLOCK) \
+	    $(LANE_D0_ROUTING) \
+	  -- $(LANE_D0_ROUTE_RUN) flow/d0/supply_eco.tcl
+	grep "^supply_eco:" $(LANE_D0)/logs/supply_eco.log
+	head -4 $(LANE_D0)/reports/supply_eco_after.txt
+
+# LANE_D0_FINAL_SOURCE takes an earlier round's database instead (route, route_eco, route_eco2).
+LANE_D0_FINAL_SOURCE ?= supply_eco
+LANE_D0_STAGE_OF_route := fft_lane_d0.route
+LANE_D0_STAGE_OF_route_eco := fft_lane_d0.timing_eco
+LANE_D0_STAGE_OF_route_eco2 := fft_lane_d0.timing_eco2
+LANE_D0_STAGE_OF_supply_eco := fft_lane_d0.supply_eco
+
+fft_lane_d0.final: $(LANE_D0_STAGE_OF_$(LANE_D0_FINAL_SOURCE))
+	$(LANE_D0_ENV) FINAL_SOURCE=$(LANE_D0_FINAL_SOURCE) $(STAGE) --name $@ \
+	  --outputs $(LANE_D0)/final.odb $(LANE_D0)/final.def $(LANE_D0)/final.v $(addprefix $(LANE_D0)/final.,$(addsuffix .spef,$(CORNERS))) \
+	  --log $(LANE_D0)/logs/final.log \
+	  --inputs $(LANE_D0)/$(LANE_D0_FINAL_SOURCE).odb $(LANE_D0_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    flow/common/corners.tcl flow/common/final.tcl $(LANE_D0_SETUP) \
+	  -- $(OPENROAD) flow/common/final.tcl
+	head -4 $(LANE_D0)/reports/final_slack.txt
+	$(MAKE) fft_lane_d0.gds fft_lane_d0.routed_views fft_lane_d0.final_picture
+
+# The register files have no layout in the kit, so their cells stay empty in the stream.
+fft_lane_d0.gds:
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(LANE_D0)/klayout.lyt --reference-dir $(LANE_D0) --lef-files $(LANE_LEF_FILES)
+	GDS_ALLOW_EMPTY='fake.*' $(STAGE) --name $@ --outputs $(LANE_D0)/final.gds --log $(LANE_D0)/logs/gds.log \
+	  --inputs $(LANE_D0)/final.def $(LANE_D0)/klayout.lyt $(LANE_GDS_FILES) \
+	  -- klayout -zz -rd design_name=fft_lane -rd in_def=$(LANE_D0)/final.def -rd in_files="$(LANE_GDS_FILES)" \
+	    -rd seal_file= -rd layer_map= -rd out_file=$(LANE_D0)/final.gds -rd tech_file=$(LANE_D0)/klayout.lyt \
+	    -r $(FLOW_HOME)/util/def2stream.py
+
+# Views of the routed lane on its extracted parasitics, one corner a session, the FF view with early
+# arcs (flow/fft_lane_d0/routed_views.tcl). The top's routed stages and sign-off read these.
+$(addprefix fft_lane_d0.routed_view.,$(CORNERS)): fft_lane_d0.routed_view.%: fft_top_d0.early_liberty
+	@mkdir -p $(LANE_D0_VIEWS)
+	$(LANE_D0_ENV) VIEW_SDC=$(LANE_VIEW_SDC) CORNER=$* VIEW_DIR=$(LANE_D0_VIEWS) \
+	  EARLY_LIBERTY=$(if $(filter FF,$*),$(TOP_D0_EARLY_LIBERTY)) $(STAGE) --name $@ \
+	  --log $(LANE_D0)/logs/routed_view_$*.log \
+	  --outputs $(LANE_D0_VIEWS)/fft_lane_$*.lib $(if $(filter SS,$*),$(LANE_D0_VIEWS)/fft_lane.lef) \
+	  --inputs $(LANE_D0)/final.odb $(LANE_D0)/final.$*.spef $(LANE_VIEW_SDC) $(LANE_CONSTRAINTS) flow/common/platform.tcl \
+	    $(LANE_D0_SETUP) flow/fft_lane_d0/routed_views.tcl flow/common/abstract.tcl flow/fft_lane/abstract.tcl \
+	    $(if $(filter FF,$*),$(TOP_D0_EARLY_LIBERTY)/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib) \
+	  -- $(OPENROAD) flow/fft_lane_d0/routed_views.tcl
+
+fft_lane_d0.routed_views: $(addprefix fft_lane_d0.routed_view.,$(CORNERS))
+
+fft_lane_d0.final_picture:
+	$(STAGE) --name $@ --outputs $(LANE_D0)/reports/final.png --log $(LANE_D0)/logs/final_picture.log \
+	  --inputs $(LANE_D0)/final.odb flow/scripts/layout_picture.py \
+	  -- $(OPENROAD_PYTHON) flow/scripts/layout_picture.py $(LANE_D0)/final.odb $(LANE_D0)/reports/final.png
