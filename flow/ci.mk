@@ -1,8 +1,8 @@
 # Checks that run on every landing
 # Revision D0 is the design in development, and CI places its lane. A0, B0 and C0 are released, and
 # make signoff and make signoff-c0 rebuild their flows in full; here their RTL-level groups still run,
-# so that a change to a shared file shows at once. D0's RTL is C0's, so C0's coverage and mutants
-# stand for both.
+# so that a change to a shared file shows at once. D0's lane RTL is C0's, so C0's lane coverage and
+# mutants stand for both, and D0's top has its own.
 
 # D0's stages, which CI builds
 -include flow/d0.mk
@@ -28,11 +28,14 @@ ci:
 	$(MAKE) --jobs=$(CI_JOBS) --output-sync=target --keep-going --no-print-directory ci-steps $(CI_TOP_D0) 2>&1 | tee $(CI_LOG) \
 	  || { echo "make ci: failed steps"; grep -F '***' $(CI_LOG); exit 1; }
 
-CI_RELEASED := fft_lane fft_top fft_lane_b0 fft_top_b0
+CI_RELEASED := fft_lane fft_top fft_lane_b0 fft_top_b0 fft_top_c0
 
-ci-steps: ci-early.fft_top_d0 ci-c0.fft_top_c0 ci-c0.fft_lane_c0 check-fault-reaction-c0 check-c0-units check-x-c0 \
+# The runs of D0's mends pass on D0's RTL and fail on C0's, which still has the faults.
+CI_D0_BENCH := check-d0-bench check-d0-bench-c0 check-d0-bench-w20 check-d0-bench-w20-c0
+
+ci-steps: ci-early.fft_top_d0 ci-d0.fft_top_d0 ci-c0.fft_lane_c0 check-fault-reaction-c0 check-c0-units check-x-c0 \
   $(addprefix ci-bench.,$(CI_RELEASED)) $(addprefix ci-lock.,fft_lane_d0 fft_top_d0) fft_lane_d0.check ci-early.fft_lane_d0 \
-  ci-fault-path-d0
+  ci-fault-path-d0 check-x-d0 check-fault-reaction-d0 $(CI_D0_BENCH)
 
 # Verilator's make, started by the unit compares, would join our job server and fill every free
 # slot with compiles.
@@ -48,17 +51,21 @@ CI_BENCH_CORES := 1
 CI_MUTANT_CORES := 3
 CI_EARLY_CORES := 6
 
-.PHONY: $(addprefix ci-bench.,$(CI_RELEASED)) ci-c0.fft_lane_c0 ci-c0.fft_top_c0 $(addprefix ci-lock.,fft_lane_d0 fft_top_d0) \
+.PHONY: $(addprefix ci-bench.,$(CI_RELEASED)) ci-c0.fft_lane_c0 ci-d0.fft_top_d0 $(addprefix ci-lock.,fft_lane_d0 fft_top_d0) \
   ci-early.fft_lane_d0 ci-early.fft_top_d0 ci-fault-path-d0
 
 # Every step that reads build/eco/rtl_b0 or build/c0/rtl waits for c0-rtl, which empties its folder.
 $(addprefix ci-bench.,$(CI_RELEASED)): ci-bench.%: c0-rtl
 	signoff run -j $(CI_BENCH_CORES) signoff/$*.toml --only lock,design,bench
 
-ci-c0.fft_lane_c0 ci-c0.fft_top_c0: ci-c0.%: c0-rtl
+ci-c0.fft_lane_c0: ci-c0.%: c0-rtl
 	signoff run -j $(CI_MUTANT_CORES) signoff/$*.toml --only lock,design,bench,coverage,mutants
 
-$(addprefix ci-lock.,fft_lane_d0 fft_top_d0): ci-lock.%: c0-rtl
+ci-d0.fft_top_d0: d0-rtl
+	signoff run -j $(CI_MUTANT_CORES) signoff/fft_top_d0.toml --out build/signoff/fft_top_d0_rtl \
+	  --only lock,design,bench,coverage,mutants
+
+$(addprefix ci-lock.,fft_lane_d0 fft_top_d0): ci-lock.%: d0-rtl
 	signoff run -j $(CI_BENCH_CORES) signoff/$*.toml --out build/signoff/$*_lock --only lock,design
 
 ci-early.fft_lane_d0: fft_lane_d0.scan

@@ -16,6 +16,7 @@ REVISIONS = {
     "A0": {"fft_lane": "build/fft_lane", "fft_top": "build/fft_top"},
     "B0": {"fft_lane": "build/fft_lane_b0", "fft_top": "build/fft_top_b0"},
     "C0": {"fft_lane": "build/fft_lane_c0", "fft_top": "build/fft_top_c0"},
+    "D0": {"fft_lane": "build/fft_lane_d0", "fft_top": "build/fft_top_d0"},
 }
 
 
@@ -30,7 +31,10 @@ def views(revision):
         "A0": "",
         "B0": "the A0 file, because the ECOs change no constraint",
         "C0": "the A0 file, because C0 keeps A0's ports, clocks and budgets",
+        "D0": "the A0 file, because D0 keeps A0's ports, clocks and budgets",
     }[revision]
+    early_note = "early arcs, timed on cell copies at the low end of each input's capacitance range, for hold"
+    lib_note = {"D0": {"FF": early_note}}.get(revision, {})
 
     return {
         "gds": [
@@ -43,7 +47,7 @@ def views(revision):
         ],
         "lib": [
             ("fft_lane", f"{lane}/views/fft_lane_{corner}.lib", f"{lane_target}.routed_views",
-             [f"{lane}/final.odb", f"{lane}/final.{corner}.spef"], "")
+             [f"{lane}/final.odb", f"{lane}/final.{corner}.spef"], lib_note.get(corner, ""))
             for corner in CORNERS
         ],
         "netlist": [

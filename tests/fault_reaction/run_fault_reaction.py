@@ -14,13 +14,15 @@ REPO = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 BENCH = os.path.join(REPO, "tests/fault_reaction/fault_reaction_tb.sv")
 MACRO_MODELS = os.path.join(REPO, "tests/fault_reaction/regfile_models.v")
 CONFIGS = ["rtl-a0", "rtl-b0", "netlist-a0", "netlist-b0"]
-# Revision C0 runs only when named.
-OTHER_CONFIGS = ["rtl-c0", "netlist-c0"]
-DESIGNS = {"a0": "designs/fft_top.json", "b0": "designs/fft_top_b0.json", "c0": "designs/fft_top_c0.json"}
+# Revisions C0 and D0 run only when named.
+OTHER_CONFIGS = ["rtl-c0", "netlist-c0", "rtl-d0", "netlist-d0"]
+DESIGNS = {"a0": "designs/fft_top.json", "b0": "designs/fft_top_b0.json", "c0": "designs/fft_top_c0.json",
+           "d0": "designs/fft_top_d0.json"}
 NETLISTS = {
     "a0": ("build/fft_lane/final.v", "build/fft_top/final.v"),
     "b0": ("build/fft_lane_b0/final.v", "build/fft_top_b0/final.v"),
     "c0": ("build/fft_lane_c0/final.v", "build/fft_top_c0/final.v"),
+    "d0": ("build/fft_lane_d0/final.v", "build/fft_top_d0/final.v"),
 }
 CELL_GROUPS = ["AO", "INVBUF", "OA", "SIMPLE"]
 
@@ -62,7 +64,8 @@ def rtl_sources(revision):
                       if name.endswith(".v"))
     for path in sources:
         if not os.path.exists(path):
-            hint = {"b0": " (make eco-rtl writes the B0 RTL)", "c0": " (make c0-rtl writes the C0 RTL)"}.get(revision, "")
+            hint = {"b0": " (make eco-rtl writes the B0 RTL)", "c0": " (make c0-rtl writes the C0 RTL)",
+                    "d0": " (make d0-rtl writes the D0 RTL)"}.get(revision, "")
             raise CheckError(f"{path} is missing{hint}")
     return sources
 
