@@ -41,7 +41,7 @@ $(addprefix release-,$(filter-out check-x-d0 check-units-d0,$(RELEASE_D0_CHECKS)
 $(addprefix release-,$(RELEASE_D0_CHECKS) $(RELEASE_D0_BENCH)): release-%:
 	@mkdir -p $(RELEASE)
 	$(RELEASE_STEP) $* $(MAKE) $* D0_CHECK_STAGE=final D0_FAULT_PATH_STAGE=final D0_VT_STAGE=final \
-	  D0_FAULT_REACTION_RUNS="rtl-d0 netlist-d0"
+	  D0_FAULT_REACTION_RUNS="rtl-d0 netlist-d0" D0_BENCH_TOP_STAGE=final D0_BENCH_LANE_STAGE=final
 
 # Hand-off views of D0, beside those of the released revisions
 handoff-d0: $(D0_FINALS)

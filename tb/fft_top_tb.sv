@@ -1,7 +1,9 @@
 // Self-checking testbench of fft_top against the reference model's vectors
 `timescale 1ns / 1ps
 
-module fft_top_tb;
+module fft_top_tb #(
+  parameter int BF_WIDTH = 17
+);
 
   localparam int LANES = 4;
   localparam int RANGE_WORDS = 1024;
@@ -46,6 +48,7 @@ module fft_top_tb;
   localparam logic [31:0] REFUSED = 32'h0002_0000;
   localparam logic [15:0] FRAMING = 16'h0004;
   localparam int LONG_GAP = 1000;
+  localparam real RING_QUARTER_NS = 2.5;
 
   // clocks
   real period_ns = 0.943;
@@ -96,7 +99,17 @@ module fft_top_tb;
     end
   end
 
+  // Sign-off builds the bench without parameter overrides, also around netlists that have no
+  // parameters, so BF_WIDTH reaches the design only where DUT_BF_WIDTH_OVERRIDE is defined.
+`ifdef DUT_BF_WIDTH_OVERRIDE
+  localparam bit WIDTH_PASSED = 1'b1;
+  fft_top #(
+    .BF_WIDTH(BF_WIDTH)
+  ) dut (
+`else
+  localparam bit WIDTH_PASSED = 1'b0;
   fft_top dut (
+`endif
     .clk(clk),
     .rst_n(rst_n),
     .cube0_valid(cube_valid[0]),
@@ -145,6 +158,8 @@ module fft_top_tb;
   // bench state
   string test_name = "workload";
   string revision = "A0";
+  string detection_root = "tests/cases";
+  string part_name = "all";
   bit failed = 1'b0;
   int seed = 1;
   int cycle = 0;
@@ -719,11 +734,7 @@ module fft_top_tb;
     string path;
     int length;
 
-    path = $sformatf("tests/cases/%s/%s.det.hex", name, case_name);
-    // B0 has detections of its own and shares inputs and schedules with A0
-    if (revision == "B0") begin
-      path = $sformatf("tests/cases/b0/%s/%s.det.hex", name, case_name);
-    end
+    path = $sformatf("%s/%s/%s.det.hex", detection_root, name, case_name);
     if (!file_exists(path)) begin
       fail({"missing ", path});
     end
@@ -1737,9 +1748,164 @@ module fft_top_tb;
     finish_run();
   endtask
 
-  // Each frame's exact bin 0 is the mean of its samples. Along the exact value the error of bin 0 is
-  // about (power - exact power) / (2 |exact|), and round half up leaves a quarter LSB in each of the
-  // eight butterflies.
+  // rst_n falls and rises on falling edges of clk, low over exactly width rising edges, so the
+  // synchronized core reset lasts width cycles
+  task automatic core_reset_pulse(input int width);
+    @(negedge clk);
+    rst_n <= 1'b0;
+    repeat (width) @(negedge clk);
+    rst_n <= 1'b1;
+    @(posedge clk);
+    fault_allow = '0;
+    for (int n = 0; n < MAX_DEADLINES; n++) begin
+      deadline_used[n] = 1'b0;
+    end
+    clear_events();
+    restart_expectations();
+  endtask
+
+  // A short core reset while the lanes put out a power word in every cycle, then a checked cube
+  task automatic core_pulse(input int width);
+    int first_bin;
+    int waited;
+
+    play("clutter_edge", "default");
+    first_bin = expected_in_range(0);
+    wait_words(1500, 4 * RANGE_WORDS);
+    waited = 0;
+    while (expected_taken[0] < first_bin) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > DRAIN_BOUND) begin
+        fail("range bin 0 does not leave");
+      end
+    end
+    $display("core pulse: %0d cycles at lane word %0d", width, word_index[0]);
+    core_reset_pulse(width);
+
+    // the new cube waits until the reset has taken ready away, so no word of it is lost
+    waited = 0;
+    while (ready_seen[0] || ready_seen[1] || ready_seen[2] || ready_seen[3]) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > RESET_SETTLE + 4) begin
+        fail($sformatf("cube ready stays high after a core reset of %0d cycles", width));
+      end
+    end
+    stream_on = 1'b0;
+    restart_streams();
+    wait_ready(READY_BOUND);
+    play("clutter_edge", "default");
+    wait_drain();
+  endtask
+
+  // A ring reset, and a command in the first ring_clk cycle that it serves. The pin rises a
+  // quarter period after edge R, away from both edges of ring_clk, so that the synchronizer
+  // first sees it at R + 1 in every simulator. The ring ignores R + 1 and R + 2, and the
+  // command is sampled at R + 3.
+  task automatic ring_reset_then(input logic [31:0] command);
+    int ticket;
+    int released;
+    logic [31:0] response;
+    bit lost;
+
+    if (ring_sent != ring_next) begin
+      fail("ring commands pending before the ring reset");
+    end
+    ring_reset_start();
+    repeat (4) @(posedge ring_clk);
+    ring_issue(command, ticket);
+    @(posedge ring_clk);
+    #(RING_QUARTER_NS);
+    ring_rst_n = 1'b1;
+    released = ring_cycle;
+    ring_wait(ticket, response, lost);
+    if (ring_issue_cycle[ticket % RING_SLOTS] != released + RING_RELEASE + 1) begin
+      fail($sformatf("command sent %0d ring cycles after the reset pin rose",
+                     ring_issue_cycle[ticket % RING_SLOTS] - released));
+    end
+    if (lost || response !== (command | ACKNOWLEDGED)) begin
+      fail($sformatf("first command after the ring reset %08x answered %08x", command, response));
+    end
+    $display("first after ring reset: %08x answered %08x", command, response);
+  endtask
+
+  // INJECT to the top's class 7, which only the next CFAR pass can take
+  task automatic first_inject();
+    fault_allow[7] = 1'b1;
+    count_event(5, top_register(7));
+    ring_reset_then(ring_word(1'b1, NODE_CONTROL, REG_INJECT, 16'h00C7));
+    ring_wait_idle(REG_INJECT, 7);
+    wait_fault(7, FAULT_BOUND);
+    expect_count(TOP_TARGET, 7);
+    clear_fault(7);
+  endtask
+
+  // FAULT_CLEAR of every class, with all eight flags set beforehand
+  task automatic first_clear();
+    int waited;
+
+    for (int fault_class = 0; fault_class <= 4; fault_class++) begin
+      arm_injection((fault_class + 1) % LANES, fault_class);
+    end
+    arm_injection(TOP_TARGET, 5);
+    arm_injection(TOP_TARGET, 6);
+    arm_injection(TOP_TARGET, 7);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      wait_fault(bit_index, FAULT_BOUND);
+    end
+
+    ring_reset_then(ring_word(1'b1, NODE_CONTROL, REG_FAULT_CLEAR, 16'h00FF));
+    waited = 0;
+    while (fault_seen != 8'h00) begin
+      @(posedge clk);
+      waited = waited + 1;
+      if (waited > CLEAR_BOUND) begin
+        fail($sformatf("fault_code %02x after the first FAULT_CLEAR of a ring reset", fault_seen));
+      end
+    end
+    fault_allow = '0;
+    ring_wait_idle(REG_FAULT_CLEAR, 0);
+    wait_cycles(LONG_GAP);
+    for (int fault_class = 0; fault_class <= 4; fault_class++) begin
+      expect_count((fault_class + 1) % LANES, fault_class);
+    end
+    expect_count(TOP_TARGET, 5);
+    expect_count(TOP_TARGET, 6);
+    expect_count(TOP_TARGET, 7);
+  endtask
+
+  // core pulses of one and two cycles, then INJECT and FAULT_CLEAR first after a ring reset,
+  // each alone with +part=pulse1, pulse2, inject or clear
+  task automatic run_after_reset();
+    bit all;
+
+    all = (part_name == "all");
+    if (!all && part_name != "pulse1" && part_name != "pulse2" && part_name != "inject" && part_name != "clear") begin
+      fail({"unknown part ", part_name});
+    end
+    if (all || part_name == "pulse1") begin
+      core_pulse(1);
+    end
+    if (all || part_name == "pulse2") begin
+      core_pulse(2);
+    end
+    if (all || part_name == "inject" || part_name == "clear") begin
+      play("workload", "default");
+      wait_words(RANGE_WORDS + 64, 4 * RANGE_WORDS);
+    end
+    if (all || part_name == "inject") begin
+      first_inject();
+    end
+    if (all || part_name == "clear") begin
+      first_clear();
+    end
+    finish_run();
+  endtask
+
+  // Each frame's exact bin 0 is the mean of its samples as they enter the lane. Along the exact
+  // value the error of bin 0 is about (power - exact power) / (2 |exact|), and round half up leaves
+  // a quarter LSB in each of the eight butterflies.
   task automatic check_zero_doppler();
     logic [39:0] word;
     real re;
@@ -1748,8 +1914,10 @@ module fft_top_tb;
     real error_sum;
     real magnitude_sum;
     real error;
+    real input_scale;
     int range_bins;
 
+    input_scale = real'(1 << (BF_WIDTH - 17));
     range_bins = word_count / RANGE_WORDS;
     error_sum = 0.0;
     magnitude_sum = 0.0;
@@ -1764,8 +1932,8 @@ module fft_top_tb;
             re = re + real'($signed(word[35:20]));
             im = im + real'($signed(word[19:4]));
           end
-          re = re / 256.0;
-          im = im / 256.0;
+          re = re * input_scale / 256.0;
+          im = im * input_scale / 256.0;
           exact_power = exact_power + re * re + im * im;
           magnitude_sum = magnitude_sum + 2.0 * $sqrt(re * re + im * im);
         end
@@ -1804,10 +1972,23 @@ module fft_top_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("revision=%s", revision));
+    void'($value$plusargs("part=%s", part_name));
     void'($urandom(seed));
     $display("test %s, clk period %0.3f ns, revision %s", test_name, period_ns, revision);
     if (revision != "A0" && revision != "B0") begin
       fail({"unknown revision ", revision});
+    end
+
+    // B0 and each other width have detections of their own, and share inputs and schedules with A0
+    if (BF_WIDTH != 17) begin
+      $display("BF_WIDTH %0d", BF_WIDTH);
+      detection_root = $sformatf("tests/cases_w%0d", BF_WIDTH);
+    end
+    if (BF_WIDTH != 17 && !WIDTH_PASSED) begin
+      fail($sformatf("BF_WIDTH %0d does not reach the design without DUT_BF_WIDTH_OVERRIDE", BF_WIDTH));
+    end
+    if (revision == "B0") begin
+      detection_root = {detection_root, "/b0"};
     end
 
     startup();
@@ -1823,6 +2004,7 @@ module fft_top_tb;
       "ring_reset": run_ring_reset();
       "corners": run_corners();
       "eco": run_eco();
+      "after_reset": run_after_reset();
       default: fail({"unknown test ", test_name});
     endcase
     if (!failed) begin
