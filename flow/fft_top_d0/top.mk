@@ -118,7 +118,7 @@ TOP_D0_ROUTE_CORES ?= 8-14
 TOP_D0_ROUTE_RUN = taskset -c $(TOP_D0_ROUTE_CORES) openroad -threads $(TOP_D0_ROUTE_THREADS) -no_init -exit
 TOP_D0_SESSION = flow/common/platform.tcl $(TOP_D0_SETUP) $(TOP_D0_CLOCK) flow/fft_top_d0/corners.tcl
 
-.PHONY: fft_top_d0.route fft_top_d0.timing_eco fft_top_d0.supply_eco fft_top_d0.setup_eco fft_top_d0.hold_eco fft_top_d0.final \
+.PHONY: fft_top_d0.route fft_top_d0.timing_eco fft_top_d0.supply_eco fft_top_d0.setup_eco fft_top_d0.slew_eco fft_top_d0.hold_eco fft_top_d0.final \
   fft_top_d0.gds fft_top_d0.final_picture
 
 fft_top_d0.route: fft_top_d0.groute
@@ -158,7 +158,9 @@ fft_top_d0.supply_eco: fft_top_d0.timing_eco
 	grep "^supply_eco:" $(TOP_D0)/logs/supply_eco.log
 	head -4 $(TOP_D0)/reports/supply_eco_after.txt
 
-# Setup and slew at SS, then hold at FF, each in a session with its one corner
+# Setup and slew at SS, then hold at FF, each in a session with its one corner. After the supply
+# round sign-off read 14 drivers over the slew limit at SS (place2636 at 406 ps against 320), so the
+# final database comes from the SS rounds.
 TOP_D0_CORNER_INPUTS = $(TOP_D0_FINAL_VIEW_FILES) $(TOP_D0_SDC) $(TOP_D0_CONSTRAINTS) flow/common/platform.tcl \
   $(TOP_D0_SETUP) $(TOP_D0_CLOCK) flow/fft_top/routing.tcl flow/fft_top_c0/routing.tcl flow/fft_top_d0/routing.tcl \
   flow/common/route_access.tcl flow/fft_top_d0/corner_eco.tcl
@@ -170,6 +172,16 @@ fft_top_d0.setup_eco: fft_top_d0.supply_eco
 	  -- $(TOP_D0_ROUTE_RUN) flow/fft_top_d0/corner_eco.tcl
 	cat $(TOP_D0)/reports/setup_eco_after.txt
 
+# The SS round's new buffers, judged on estimated wires, left three drivers over the slew limit once
+# routed (place2660 at 361 ps against 320 at sign-off), so a last round at SS sizes up the driver of
+# every pin over 290 ps and repairs setup again, as C0's slew round does.
+fft_top_d0.slew_eco: fft_top_d0.setup_eco
+	$(TOP_D0_FINAL_ENV) CORNER=SS ECO_SOURCE=setup_eco ECO_OUTPUT=slew_eco $(STAGE) --name $@ \
+	  --outputs $(TOP_D0)/slew_eco.odb $(TOP_D0)/slew_eco.spef --log $(TOP_D0)/logs/slew_eco.log \
+	  --inputs $(TOP_D0)/setup_eco.odb $(TOP_D0)/setup_eco.spef $(TOP_D0_CORNER_INPUTS) flow/fft_top_d0/slew_eco.tcl \
+	  -- $(TOP_D0_ROUTE_RUN) flow/fft_top_d0/slew_eco.tcl
+	cat $(TOP_D0)/reports/slew_eco_after.txt
+
 fft_top_d0.hold_eco: fft_top_d0.setup_eco
 	$(TOP_D0_FINAL_ENV) CORNER=FF ECO_SOURCE=setup_eco ECO_OUTPUT=hold_eco $(STAGE) --name $@ \
 	  --outputs $(TOP_D0)/hold_eco.odb $(TOP_D0)/hold_eco.spef --log $(TOP_D0)/logs/hold_eco.log \
@@ -178,11 +190,12 @@ fft_top_d0.hold_eco: fft_top_d0.setup_eco
 	cat $(TOP_D0)/reports/hold_eco_after.txt
 
 # TOP_D0_FINAL_SOURCE names the round whose database becomes the final one.
-TOP_D0_FINAL_SOURCE ?= supply_eco
+TOP_D0_FINAL_SOURCE ?= slew_eco
 TOP_D0_STAGE_OF_route := fft_top_d0.route
 TOP_D0_STAGE_OF_route_eco := fft_top_d0.timing_eco
 TOP_D0_STAGE_OF_supply_eco := fft_top_d0.supply_eco
 TOP_D0_STAGE_OF_setup_eco := fft_top_d0.setup_eco
+TOP_D0_STAGE_OF_slew_eco := fft_top_d0.slew_eco
 TOP_D0_STAGE_OF_hold_eco := fft_top_d0.hold_eco
 
 fft_top_d0.final: $(TOP_D0_STAGE_OF_$(TOP_D0_FINAL_SOURCE)) $(TOP_D0_FINAL_LANE_STAGE)
