@@ -51,6 +51,23 @@ fft_lane_c0,setup_slack_ns,0.021473
 fft_lane_c0,synth_cells,41220
 fft_lane_c0,timed_endpoints,18248
 fft_lane_c0,wire_length_um,212355
+fft_lane_d0,bench_cube_gap_cycles,1279
+fft_lane_d0,bench_cube_range_bin_cycles,1024
+fft_lane_d0,bench_drain_cycles,536
+fft_lane_d0,bench_dummy_frames,1
+fft_lane_d0,bench_range_bin_cycles,1024
+fft_lane_d0,cell_area_um2,5200.09
+fft_lane_d0,core_area_um2,12978
+fft_lane_d0,die_area_um2,13504.3
+fft_lane_d0,excepted_endpoints,8
+fft_lane_d0,exceptions,4
+fft_lane_d0,hold_slack_ns,0.008441
+fft_lane_d0,period_ns,0.943
+fft_lane_d0,power_mw,46.2566
+fft_lane_d0,setup_slack_ns,0.018693
+fft_lane_d0,synth_cells,34713
+fft_lane_d0,timed_endpoints,18248
+fft_lane_d0,wire_length_um,184926
 fft_top,bench_cube_gap_cycles,1279
 fft_top,bench_cube_range_bin_cycles,1024
 fft_top,bench_drain_cycles,536
@@ -106,3 +123,21 @@ fft_top_c0,setup_slack_ns,0.005818
 fft_top_c0,synth_cells,22470
 fft_top_c0,timed_endpoints,19498
 fft_top_c0,wire_length_um,230797
+fft_top_d0,bench_cube_gap_cycles,1279
+fft_top_d0,bench_cube_range_bin_cycles,1024
+fft_top_d0,bench_drain_cycles,536
+fft_top_d0,bench_dummy_frames,1
+fft_top_d0,bench_range_bin_cycles,1024
+fft_top_d0,cell_area_um2,3427.26
+fft_top_d0,core_area_um2,100946
+fft_top_d0,die_area_um2,102340
+fft_top_d0,excepted_endpoints,672
+fft_top_d0,exceptions,10
+fft_top_d0,hold_slack_ns,0.006097
+fft_top_d0,max_delays_ns,0.943
+fft_top_d0,period_ns,0.943
+fft_top_d0,power_mw,243.562
+fft_top_d0,setup_slack_ns,0.01274
+fft_top_d0,synth_cells,18453
+fft_top_d0,timed_endpoints,19502
+fft_top_d0,wire_length_um,197948
