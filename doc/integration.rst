@@ -8,8 +8,10 @@ and its 45.5 um short leg on the west holds the top's own logic, its register
 files and every port. Two revisions are handed over: A0, the base design, and
 B0, which adds ECO A in the lane and ECO B in the top. Both have the same
 outline, pins, power grid and constraints, so the chip sees B0 as a change of
-views only. Revision C0, in development, keeps the pins and constraints on a
-smaller outline (section Revision C0).
+views only. Revision C0, released after them, keeps the pins and constraints
+on a smaller outline (section Revision C0). Revision D0, in development,
+mends three faults at the ports that the released revisions carry (section
+Known faults of the released revisions).
 
 These notes are for the chip team that places the block. The ports, registers
 and resets are specified in the interface document, and the numerics in the
@@ -380,3 +382,20 @@ cleared by a write to ``FAULT_CLEAR`` or by a core reset. The per-lane and
 per-class event counts on the ring tell the safety software where a fault
 came from. Every class can be exercised in the field with ``INJECT``, which
 arms one injection in one lane or in the top.
+
+Known faults of the released revisions
+--------------------------------------
+
+Revisions A0, B0 and C0 carry three faults at the ports, which revision D0
+mends. A chip that uses a released revision should work around them:
+
+- Hold ``rst_n`` low over at least three rising edges of ``clk``. After a
+  core reset of one or two cycles in traffic the lanes leave reset after the
+  top has already taken their last words, and every later frame is misplaced
+  in Doppler.
+- Keep ``BF_WIDTH`` at 17. The top does not pass it to the lanes, so at 18 to
+  20 the lanes compute at 17 and the powers are about 64 times too small at 20.
+- After a ring reset, send no ``INJECT`` or ``FAULT_CLEAR`` in the first
+  ``ring_clk`` cycle that node 0 serves (the third edge after the pin rises).
+  Such a command is acknowledged but acts with the reset payload (lane 0 class
+  0, or an empty clear mask). One cycle later it acts as written.

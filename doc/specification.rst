@@ -716,11 +716,15 @@ long ones against 310 free M4 and M6 tracks (72%).
 Revision D0
 -----------
 
-Revision D0 is C0's RTL as frozen at ``62bb8f8``, unchanged, synthesized
-for area at both levels and placed on outlines derived again. Everything
-seen at the ports and ring registers is C0's, cycle for cycle, so the same
-testbench and vectors judge it, and sign-off's proof ties each D0 netlist
-to that RTL. ``BF_WIDTH`` stays 17.
+Revision D0 is C0's RTL as frozen at ``62bb8f8`` with three mends in the
+top, synthesized for area at both levels and placed on outlines derived
+again. The lanes' outputs are kept from the top's logic until the lanes' own
+reset has reached them, so a core reset of any width gives the detections
+of power-up. ``BF_WIDTH`` reaches the lanes. A command served in the first
+``ring_clk`` cycle after a ring reset carries its own payload. Apart from
+these, everything seen at the ports and ring registers is C0's, cycle for
+cycle, so the same testbench and vectors judge it, and sign-off's proof ties
+each D0 netlist to D0's RTL. The delivered ``BF_WIDTH`` stays 17.
 
 D0's synthesis (``flow/d0/synth.tcl``) differs from C0's in two ways. The
 adders' carry logic takes Yosys's default Brent-Kung map, with Kogge-Stone
@@ -745,9 +749,9 @@ each lever's effect.
      - 4,652.9
      - 4,454
    * - ``fft_top``
-     - 18,426
-     - 2,677.7
-     - 4,574
+     - 18,453
+     - 2,681.1
+     - 4,575
 
 The lane stays 39% above the requirements' estimate of about 25,000 cells,
 and D0's planned size is its synthesized count.
@@ -769,10 +773,10 @@ um apart and the short leg 45.50 um wide, with the height that puts the
 notch at 30% of the box. The box is 374.54 x 273.24 um (102,340 um2), and
 the notch spans x 45.50 to 374.54 and y 179.82 to 273.24 um (30.0%). The
 bank columns with their halos reach 72.48 um, below the mouth at 83.97 um,
-and the top's 18,426 cells with the 15% allowance need 35.5% of the short
-leg's rows, so the leg does not widen. The mouth carries 329 nets against
-529 free tracks (62%) and 227 long ones against 310 free M4 and M6 tracks
-(73%).
+and the top's 18,453 cells with the 15% allowance need 35.6% of the short
+leg's rows, so the leg does not widen. The mouth carries 331 nets against
+529 free tracks (63%) and 229 long ones against 310 free M4 and M6 tracks
+(74%).
 
 The top's clock tree balances every register that the timer finds on a path
 from or to a clk-domain port, 423 of them, the detection FIFO's queue

@@ -443,6 +443,46 @@ markers. Each record has the reports' lines, the cause and the fix.
      -
      - 58,863
      - d0_placement.rst
+   * - D0 lane, second timing round's database
+     - ``d341560``
+     - sign-off, failed on static drop (VSS 0.94%)
+     - +18.7
+     - 0
+     - +22.2 (+8.1)
+     - 0
+     - 0 router markers
+     -
+     - d0_route.rst
+   * - D0 lane, supply round
+     - ``d341560``
+     - sign-off, SIGNOFF PASS
+     - +18.7
+     - 0
+     - +25.9 (+8.4)
+     - 0
+     - 0 router markers
+     - 5,200
+     - d0_route.rst
+   * - D0 top with its mends, supply round's database
+     - ``d341560``
+     - sign-off, failed on slew at SS (14 drivers)
+     - +16.8
+     - 0
+     - +9.7 (sign-off's worst)
+     - 0
+     - 0 router markers
+     -
+     - d0_route.rst
+   * - D0 top with its mends, slew round
+     - ``d341560``
+     - sign-off, SIGNOFF PASS
+     - +12.7
+     - 0
+     - +6.1 (FF, sign-off's worst)
+     - 0
+     - 0 router markers
+     - 3,427
+     - d0_route.rst
 
 The top's area and utilization are over its whole core, lanes and macros
 included. The foot alone is at 28.4%.
