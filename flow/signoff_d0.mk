@@ -27,7 +27,10 @@ release-step-names: RELEASE_STEPS += $(RELEASE_D0_STEPS)
 release-steps: release-steps-d0
 
 release-signoff-fft_lane_d0: fft_lane_d0.final
-release-signoff-fft_top_d0: $(D0_FINALS)
+# The top's levels check and its power read the lane's own run, which empties its folder when it
+# starts, so the top waits for it. Run beside it, the top failed levels and read 58.5 mW without
+# the lanes.
+release-signoff-fft_top_d0: $(D0_FINALS) release-signoff-fft_lane_d0
 
 $(addprefix release-signoff-,$(RELEASE_D0_LEVELS)): release-signoff-%:
 	@mkdir -p $(RELEASE)
