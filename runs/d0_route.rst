@@ -198,6 +198,47 @@ rounds:
        supply round 11.3, SS round about 25, slew round about 13, final 0.7,
        GDS 0.2
 
+make signoff-d0
+---------------
+
+``make signoff-d0`` ran at ``94bfcd0`` in the same build folder, whose stages
+were all up to date, with ``SIGNOFF_JOBS=4``, and took 24 minutes:
+
+.. code-block:: text
+
+    PASS    signoff-fft_lane_d0         7 min  SIGNOFF PASS fft_lane_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    PASS    signoff-fft_top_d0         15 min  SIGNOFF PASS fft_top_d0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS    check-x-d0                  0 min
+    PASS    check-units-d0              3 min
+    PASS    check-fault-path-d0         0 min
+    PASS    check-vt-d0                 0 min
+    PASS    check-scan-shift-d0         4 min
+    PASS    check-flat-timing-d0        6 min
+    PASS    check-floorplan-final-d0    0 min
+    FAIL    check-lane-crossing-d0      0 min
+    PASS    check-fault-reaction-d0    17 min
+    PASS    check-d0-bench              0 min
+    PASS    check-d0-bench-w20          0 min
+    PASS    check-d0-bench-gates        7 min
+    PASS    handoff-d0                  0 min
+    make signoff (release-steps-d0): 24 min, make exit 2
+
+Flat timing on the final databases read func SS setup +12.7 ps and hold
++22.6 ps, and hold +8.3 ps at FF, where sign-off reads +6.1 ps through the
+lanes' views. The injections reacted within 4 cycles from a lane checker and
+3 from a top checker, on the RTL and on the final netlists, with the same 12
+detections. The fault path is at most 4 register stages, SLVT 0.2% at both
+levels.
+
+The first run of ``make signoff-d0``, at ``d341560`` with two jobs, started
+both sign-off runs at once. The top's ``levels`` check and its power read the
+lane's own report, which the lane's run had just emptied, so the top failed
+``levels`` (no run of the lane's own had judged its GDS) and ``record``
+(58.5 mW against the recorded 243.6, without the lanes). It was stopped, the
+top's step now waits for the lane's (``flow/signoff_d0.mk``), and the run
+above followed. C0's release file has the same order of steps and was left
+as released.
+
 What was not run or failed
 --------------------------
 

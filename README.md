@@ -20,7 +20,8 @@ notch left empty for the safety island. The routed lane is in
 [runs/](runs/README.rst), and so are the routed C0 lane and top
 (`runs/fft_lane_c0_final.png`, `runs/fft_top_c0_final.png`, from
 `make fft_lane_c0.final` at `bf2de41` and `make fft_top_c0.final` at
-`0a95112`).
+`0a95112`), and the routed D0 lane and top (`runs/fft_lane_d0_final.png`,
+`runs/fft_top_d0_final.png`, from the build of `d341560`).
 
 ## Releases and revisions
 
@@ -62,11 +63,31 @@ added, took 190 minutes. The routed C0 lane
 and top of the release are `runs/fft_lane_c0_release_2_0.png` and
 `runs/fft_top_c0_release_2_0.png`.
 
-Revision D0 is C0's RTL, unchanged, synthesized for area with a script of
-its own (`flow/d0/synth.tcl`) and placed on outlines derived again from its
-smaller netlist. Its netlists are frozen at `167a48d`, and both levels are
-placed, scan-stitched, clock-tree-built and globally routed. D0 is not
-routed or signed off: closure and release 3.0 are the next work.
+Revision D0 is C0's lane RTL and C0's top RTL with three mends, whose
+files stand in `rtl_d0/top/` (`make d0-rtl` puts them over a copy of C0's
+RTL). It is synthesized for area with a script of its own
+(`flow/d0/synth.tcl`) and laid out on outlines derived again from its
+smaller netlist. Both levels are routed to GDS and read SIGNOFF PASS in the
+build of `d341560` (`runs/d0_route.rst`). No release holds D0 yet: no
+release run from an empty build folder has been made, and release 3.0 is
+the next work.
+
+The three mends are for faults at `fft_top`'s ports that the released
+revisions still carry. A core reset of one or two `clk` cycles in traffic
+misplaces every later frame, because the lanes leave reset two cycles after
+the top and the top took their last words from before the reset. `BF_WIDTH`
+set at the top does not reach the lanes, so at 18 to 20 the powers are
+those of W = 17. An `INJECT` or `FAULT_CLEAR` served in the first `ring_clk`
+cycle after a ring reset carries the reset payload. The bench cases of
+`tests/d0_bench.rst` show each of them on C0's RTL (`make
+check-d0-bench-c0`, `make check-d0-bench-w20-c0`) and pass on D0's RTL,
+the reset and ring cases also on its final netlists. A0's and B0's top RTL has the same three files as C0's, so they
+carry the same faults, though the cases were not run on them. Releases 1.0
+and 2.0 stay as released, and at the delivered width of 17 only the first
+and third fault apply to them. No ECO script or patch of theirs became
+unneeded, since D0 was laid out anew. D0's own FF round
+(`fft_top_d0.hold_eco`) was not needed: it stays in
+`flow/fft_top_d0/top.mk`, outside the build and CI, and has not run.
 
 ## RTL freeze
 
@@ -74,10 +95,14 @@ A0's RTL is frozen at commit `0a2192c`, and B0 is A0 with the ECO patches
 of `eco/`. C0's RTL is frozen at commit `62bb8f8`, where its bench runs,
 coverage, mutants, unit compares, four-state check and fault-reaction runs
 all pass (`runs/c0_synthesis.rst`, section Verification at the freeze).
-D0 keeps that RTL, and its netlists are frozen at `167a48d`, where both pass
-`signoff run --only lock,design,bench,rtl` and the fault-path count
-(`runs/d0_placement.rst`, section Netlist freeze). After a freeze, an RTL
-change needs a reason from a report, a review or a failing test.
+D0 kept that RTL for its netlist freeze at `167a48d`, where both netlists
+pass `signoff run --only lock,design,bench,rtl` and the fault-path count
+(`runs/d0_placement.rst`, section Netlist freeze). D0's top RTL then took
+the three mends at `421c211`, each for a bench case that fails on C0's RTL
+(`tests/d0_bench.rst`). The lane's RTL and netlist are those of the freeze,
+and the top was synthesized again (18,453 cells) and proved equal to D0's
+RTL by sign-off's `rtl` (`runs/d0_route.rst`). After a freeze, an RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
@@ -99,37 +124,38 @@ build's sign-off runs, recorded with `--record` in `runs/signoff.csv`
 and `runs/c0_route.rst` at `0a95112`, read SIGNOFF PASS on a top that
 placement then made with mirrored cells; the flow no longer makes that
 top, and the release's figures replace theirs here. The D0 column comes
-from the build of `4b6a3d7` (netlists frozen at `167a48d`) through global route
-(`runs/d0_synthesis.rst`, `runs/d0_placement.rst`). D0 is placed and not
-signed off, and its timing rests on estimated parasitics.
+from the build of `d341560` (the lane netlist frozen at `167a48d`, the top
+synthesized again after the mends of `421c211`), whose sign-off runs read
+SIGNOFF PASS at both levels and are recorded with `--record` in
+`runs/signoff.csv` (`runs/d0_route.rst`). D0 is not released.
 
 Figures marked (est.) rest on the register files' typical-only views,
 which the SDC derates by 1.5 at SS and by 10% at FF, or on the assumed
 register-file power (4 mW for each 128x64 or 64x64 and 3 mW for each 32x46),
 as the integration notes say.
 
-| target | specification | A0 | B0 | C0 | D0 (placed, not signed off) | run |
+| target | specification | A0 | B0 | C0 | D0 (signed off in the build of `d341560`) | run |
 |---|---|---|---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | release 2.0: lane PASS (28 groups), top PASS (29 groups) | not signed off; `--early` at both levels SIGNOFF PARTIAL with nothing failed; lock, design, bench and rtl pass on both frozen netlists | runs/signoff.csv, runs/release_1_0.rst, runs/release_2_0.rst, runs/d0_placement.rst |
-| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +16.3 ps, top +3.7 ps (est.) | after global route: lane +0.70 ps, top +0.16 ps; placed: lane +3.4 ps, top -7.4 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/release_2_0.rst, runs/d0_placement.rst |
-| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | lane +22.4 ps SS, +8.0 ps FF; top +0.9 ps at sign-off's worst corner (shift mode, SS), func +24.7 ps SS, +5.0 ps FF (est.) | after global route: lane +10.2 ps SS, +10.0 ps FF; top +23.1 ps SS, +10.05 ps FF (est.) | as above |
-| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +3.7 ps, hold +6.3 ps SS, +5.0 ps FF (est.) | placed lanes and globally routed top on placement parasitics: func SS setup +1.5 ps, hold +22.7 ps SS, +9.8 ps FF (est.); through the lane views the top reads hold 2.4 to 8.8 ps worse than flat | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0`, `make check-flat-timing-d0` |
+| sign-off | SIGNOFF PASS at every level | lane PASS (29 groups), top PASS (29 groups); release 1.0: lane 28, top 29 | lane PASS (29 groups), top PASS (30 groups); release 1.0: lane 29, top 30 | release 2.0: lane PASS (28 groups), top PASS (29 groups) | lane PASS (28 groups), top PASS (30 groups) in `make signoff-d0`; not released | runs/signoff.csv, runs/release_1_0.rst, runs/release_2_0.rst, runs/d0_route.rst |
+| core clock, setup at SS | 943 ps, WNS >= 0 | lane +19.0 ps, top +8.6 ps (est.) | lane +19.1 ps, top +8.8 ps (est.) | lane +16.3 ps, top +3.7 ps (est.) | lane +18.7 ps, top +12.7 ps (est.) | runs/lane_route.rst, runs/top_channel.rst, runs/eco_b0.rst, runs/release_2_0.rst, runs/d0_route.rst |
+| hold at SS and FF | >= 0 | lane +25.2 ps SS, +6.5 ps FF; top +1.3 ps at sign-off's worst corner (est.) | lane +25.0 ps SS, +6.0 ps FF; top +0.9 ps at sign-off's worst corner (est.) | lane +22.4 ps SS, +8.0 ps FF; top +0.9 ps at sign-off's worst corner (shift mode, SS), func +24.7 ps SS, +5.0 ps FF (est.) | lane +25.9 ps SS, +8.4 ps FF; top +6.1 ps at sign-off's worst corner (FF), +20.0 ps at SS (est.) | as above |
+| flat timing across the levels | WNS >= 0 at every corner and mode | func SS setup +8.6 ps, hold +10.3 ps SS, +6.3 ps FF (est.) | func SS setup +8.8 ps, hold +10.3 ps SS, +6.4 ps FF (est.) | func SS setup +3.7 ps, hold +6.3 ps SS, +5.0 ps FF (est.) | func SS setup +12.7 ps, hold +22.6 ps SS, +8.3 ps FF (est.), on the final databases with extracted parasitics; through the lanes' views sign-off reads hold +6.1 ps at FF | `make check-flat-timing`, `make check-flat-timing-b0`, `make check-flat-timing-c0`, `make check-flat-timing-d0` |
 | ECO size | A about 120 gates; B about 100 gates and up to 4 flops | | A: 160 cells, no flop; B: 274 cells added and 248 removed, no flop |  | | eco/README.rst |
 | ECO disturbance | at most 1% of instances moved; macros, pins and clock tree fixed | | 0 cells moved at both levels; `frozen` passes (pins, outline, clock tree, and every A0 place in the lane) |  | | runs/eco_b0.rst |
-| equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | each rebuilt unit equal to its B0 module, port for port in every cycle, by simulation | both synthesized netlists proved equal to C0's RTL by sign-off's `rtl` (6 of 6 items at each level) | runs/eco_b0.rst, `make check-c0-units`, runs/d0_placement.rst |
-| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker, on the RTL and the final netlists; worst 4 register stages in the final netlists | worst 4 register stages in the synthesized netlists; the RTL is C0's | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0`, `make check-fault-reaction-c0`, `make check-fault-path-c0` |
-| outline | lane 16,840 um2, top box 125,000 um2 (locked goals of A0) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | lane 171.67 x 87.21 um (14,971 um2); top 392.04 x 285.39 um (111,884 um2) | lane 162.92 x 82.89 um (13,505 um2); top 374.54 x 273.24 um (102,340 um2); no locked goal yet | runs/top_channel.rst, runs/c0_placement.rst, runs/d0_placement.rst |
+| equivalence | each ECO equal to its changed RTL | | lane 4,785 of 4,785 registers, top 4,579 of 4,579, equal to the B0 synthesis | each rebuilt unit equal to its B0 module, port for port in every cycle, by simulation | both final netlists proved equal to D0's RTL by sign-off's `rtl` (6 of 6 items at each level; top 4,654 registers and 110 outputs) | runs/eco_b0.rst, `make check-c0-units`, runs/d0_route.rst |
+| fault reaction | within 6 cycles of the checked result's register | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker (the CFAR noise and product checks that ECO B feeds included), on the RTL and the final netlists; worst 4 register stages in the netlists | the same | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker, on the RTL and the final netlists; worst 4 register stages in the final netlists | injected through the ring into every checker class: 4 cycles from a lane checker, 3 from a top checker, on the RTL and the final netlists (12 detections, as on the RTL); worst 4 register stages in the final netlists | `make check-fault-reaction`, `make check-fault-path`, `make check-fault-path-b0`, `make check-fault-reaction-c0`, `make check-fault-path-c0` |
+| outline | lane 16,840 um2, top box 125,000 um2 (locked goals of A0) | lane 182.36 x 92.34 um (16,839 um2); top 413.42 x 299.97 um (124,015 um2) | the same | lane 171.67 x 87.21 um (14,971 um2); top 392.04 x 285.39 um (111,884 um2) | lane 162.92 x 82.89 um (13,505 um2); top 374.54 x 273.24 um (102,340 um2); no locked goal | runs/top_channel.rst, runs/c0_placement.rst, runs/d0_placement.rst |
 | channel between the lane rows | at most 12 um | 11.88 um; columns 2.12 um apart | the same | 11.88 um | 11.88 um | runs/top_channel.rst, runs/c0_placement.rst |
 | notch of the L | about 30% of the box | 30.0% | the same | 30.0% | 30.0% | runs/top_channel.rst, runs/c0_placement.rst |
-| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | 326 nets on 529 free tracks (62%), 224 long ones on 310 M4/M6 tracks (72%); no global-route overflow | 329 nets on 529 free tracks (62%), 227 long ones on 310 M4/M6 tracks (73%); no global-route overflow | runs/top_channel.rst, runs/c0_placement.rst |
-| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um on M1 to M6 inside all four lanes, on the routed top's wires and on the route guides | not met on the route guides: those of 100 pin nets reach one gcell (0.57 um) further into lanes 0 and 1 on M5 than the check allows, at the pins (open) | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0` |
-| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | 1,024 | 1,024 (C0's RTL) | bench `workload`, `cubes` |
-| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,429 cells, top 0.8% of 28,115 cells, on the final databases | lane 0.2% of 36,682 cells, top 0.3% of 22,998 cells, after global route | `make check-vt`, `make check-vt-b0`, `make check-vt-c0`, `make check-vt-d0` |
-| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 1.07% VDD, 1.01% VSS (est.) | not run; bank columns 0.93% VDD, 1.10% VSS estimated at the floorplan (est.) | runs/signoff.csv, runs/release_2_0.rst |
-| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | lane 48.3 mW; top 252.4 mW with its four lanes (est.) | not run | runs/signoff.csv, runs/release_2_0.rst |
-| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | lane 41,220 and top 22,470 at synthesis; the lane is 65% over the estimate (listed in `tb/pending`) | lane 34,713 and top 18,426 at synthesis; the lane is 39% over the estimate (listed in `tb/pending`) | doc/specification.rst, eco/README.rst, runs/c0_synthesis.rst, runs/d0_synthesis.rst |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | lane 100% and 100%, top 100% and 100% | C0's RTL and figures | the whole sign-off runs; C0: `make ci` |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | lane 30 and 20, top 30 and 20 | C0's RTL and figures | whole sign-off runs, `make ci`; the A0 and B0 survivor is in `tb/README.rst` |
+| mouth of the channel | nets within the router's free tracks | 328 nets on 529 free tracks (62%), 226 long ones on 310 M4/M6 tracks (73%); no global-route overflow | the same floorplan | 326 nets on 529 free tracks (62%), 224 long ones on 310 M4/M6 tracks (72%); no global-route overflow | 331 nets on 529 free tracks (63%), 229 long ones on 310 M4/M6 tracks (74%); no global-route overflow | runs/top_channel.rst, runs/c0_placement.rst, runs/d0_route.rst |
+| top signals over the lanes | none below M7 | 0 um on M1 to M6 inside all four lanes | 0 um | 0 um on M1 to M6 inside all four lanes, on the routed top's wires and on the route guides | 0 um on M1 to M6 inside all four lanes on the routed top's wires; the route guides of 100 lane pin nets reach one gcell further than the guide check allows into lanes 0 and 1 on M5, at the pins (open) | `make check-lane-crossing`, `make check-lane-crossing-b0`, `make check-lane-crossing-c0`, `make check-lane-crossing-d0` |
+| throughput | one range bin every 1,024 cycles | 1,024 within a cube and across back-to-back cubes | 1,024 | 1,024 | 1,024 | bench `workload`, `cubes` |
+| SLVT share | at most 25% of cells | lane 1.2%, top 0.7% (28,903 cells) | lane 1.2%, top 0.7% (28,929 cells) | lane 0.6% of 43,429 cells, top 0.8% of 28,115 cells, on the final databases | lane 0.2% of 36,915 cells, top 0.2% of 23,130 cells, on the final databases | `make check-vt`, `make check-vt-b0`, `make check-vt-c0`, `make check-vt-d0` |
+| static IR drop | 0.8% lane, 1.2% top | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.68% VSS; top 0.88% VDD, 0.94% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 1.07% VDD, 1.01% VSS (est.) | lane 0.46% VDD, 0.45% VSS; top 0.86% VDD, 0.78% VSS (est.) | runs/signoff.csv, runs/release_2_0.rst, runs/d0_route.rst |
+| power at TT (a record; the requirements set no budget) | | lane 50.8 mW; top 262.4 mW with its four lanes (est.) | lane 50.8 mW; top 262.2 mW (est.) | lane 48.3 mW; top 252.4 mW with its four lanes (est.) | lane 46.3 mW; top 243.6 mW with its four lanes (est.) | runs/signoff.csv, runs/release_2_0.rst, runs/d0_route.rst |
+| size | lane about 25,000, top about 12,000 cells | lane 48,493 and top 22,189 at synthesis (the specification's size table) | lane 48,897 and top 22,470 at synthesis | lane 41,220 and top 22,470 at synthesis; the lane is 65% over the estimate (listed in `tb/pending`) | lane 34,713 and top 18,453 at synthesis; the lane is 39% over the estimate (listed in `tb/pending`) | doc/specification.rst, eco/README.rst, runs/c0_synthesis.rst, runs/d0_synthesis.rst, runs/d0_route.rst |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | 100% and 100% | lane 100% and 100%, top 100% and 100% | lane 100% and 100% (C0's lane RTL), top 100% and 100% (884 lines, 305 branches) | the whole sign-off runs; `make ci` |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 and 20; top 29 and 20 | lane 30 and 20; top 29 and 20 | lane 30 and 20, top 30 and 20 | lane 30 and 20, top 30 and 20 | whole sign-off runs, `make ci`; the A0 and B0 survivor is in `tb/README.rst` |
 
 ## What is closed and what is open
 
@@ -192,7 +218,7 @@ check-flat-timing`), the injection runs that time the fault reaction of every
 checker class (`make check-fault-reaction`), and the C0 unit compares (`make
 check-c0-units`). For C0, `make checks-c0` runs them all on the final
 databases, and `tests/c0_checks.rst` records each one's failing run on a bad
-input. D0 adds the lane's M5 pin checks (`flow/d0/lane_check_floorplan.py`)
+input. `make checks-d0` does the same for D0. D0 adds the lane's M5 pin checks (`flow/d0/lane_check_floorplan.py`)
 and runs C0's top checks with its own settings
 (`flow/d0/top_check_floorplan.py`); `tests/d0_checks.rst` records them. Static IR drop is judged by the
 sign-off command itself; `flow/scripts/drop_probe.tcl` and
@@ -214,33 +240,58 @@ lanes' clock wires estimated as their tree stage times them, after which
 flat timing on placement parasitics passes (`runs/d0_placement.rst`). CI
 places D0's lane.
 
+Closed for D0 in the build of `d341560`: the three mends of the top's RTL,
+each with a bench case that fails on C0's RTL and passes on D0's RTL and on
+its netlists (`tests/d0_bench.rst`); the top synthesized again and proved
+equal to D0's RTL; both levels detailed-routed with no marker, repaired in
+the rounds of `runs/d0_route.rst` and signed off, lane SIGNOFF PASS in 27
+groups and top in 29 in the runs recorded in `runs/signoff.csv`, and 28 and
+30 in `make signoff-d0`, whose runs also compare the recorded figures; and D0's
+own checks on the final databases and netlists, all passing in `make signoff-d0` but the top's route-guide check (below): the four-state check, the unit compares, the fault path (worst 4 register stages), the SLVT share, the scan shift through all 24 chains, flat timing, the floorplan checks, the routed wires inside the lanes, the fault-reaction injections on the RTL and the final netlists, and the bench cases on the RTL at both widths and on the final netlists.
+
 Open for D0:
 
-- D0 is not routed, extracted or signed off, and has no `make signoff-d0`.
-  Closure and release 3.0 are the next work.
+- No release holds D0. `make signoff-d0` ran at `94bfcd0` in the main build
+  folder, whose stages were up to date, in 24 minutes at four jobs: both
+  levels read SIGNOFF PASS (lane 28 groups, top 30) and every step passed
+  but `check-lane-crossing-d0`, so the run reads FAIL (`runs/d0_route.rst`).
+  No run from an empty build folder has been made. Release 3.0 is the next
+  work.
 - The lane is 34,713 cells at synthesis, 39% above the requirements'
   estimate of about 25,000 (`tb/pending`). The flop polarity lever, which
   would take 906 more cells off, stores registers inverted, and sign-off's
   proof against the RTL then fails (3,619 of 4,025 registers), so it is
   left out. The library's `xp` cells stay out of mapping, as in C0; freeing
   them was not tried.
-- The D0 outlines are not yet goals in the locked D0 limits files.
-- The route guides of 100 lane pin nets reach one gcell (0.57 um) further
-  into lanes 0 and 1 on M5 than the top's guide check allows, at the lanes'
-  pins, so that check fails on D0's global route. The check of the routed
-  wires needs the routed top.
-- Sign-off's clock check, with its own count of port registers and its port
-  skew, needs the routed top: on the globally routed top it stopped with
-  "extraction found no routed net". The tree's figures are OpenROAD's.
-- Flat timing has run on placement parasitics only, not on extracted ones.
-- Through the corrected views the top reads the hold of the lanes' outputs
-  2.4 to 8.8 ps worse than flat, and the cause of that margin was not
-  traced.
-  The FF view's early arcs make setup at FF read the lanes' outputs about 6%
-  early.
+- The D0 outlines are not goals in the locked D0 limits files, so sign-off
+  judges no outline goal for D0.
+- The top's route-guide check (`make check-lane-crossing-d0`) fails: the
+  guides of 100 lane pin nets reach one gcell (0.57 um) further into lanes 0
+  and 1 on M5 than it allows, at the lanes' pins (57 um in each). The routed
+  wires have 0 um on M1 to M6 inside all four lanes.
+- The top's hold at FF is +6.1 ps at sign-off, on a path from lane 2's
+  `pwr_data` through the lane's FF view, whose early arcs make the view read
+  hold about 2 ps worse than flat timing does (+8.4 ps). The FF view's early
+  arcs also make setup at FF read the lanes' outputs about 6% early.
+- The existing `ring_reset` run raises `ring_rst_n` at a `ring_clk` edge,
+  and Verilator lets the synchronizer take it at that edge, so its "first
+  command after the reset" is sampled one cycle late and does not test the
+  first served cycle. That is why it passed on C0. The new `after_reset`
+  run tests that cycle. The old run is unchanged.
+- The width case (`BF_WIDTH` 20) runs on the RTL only, since the lanes are
+  hardened at 17. The gate-level cases run in Verilator from all-zero flops,
+  with our own models of the kit's flops and clock gates
+  (`tests/d0_bench_cells.v`), because Verilator dropped a stage with the
+  kit's sequential models and Icarus was too slow for the bench.
 
 Open for A0 and B0:
 
+- Their top RTL carries the faults that D0 mends (section Releases and
+  revisions): a core reset of one or two cycles in traffic misplaces every
+  later frame, an `INJECT` or `FAULT_CLEAR` served first after a ring reset
+  carries the reset payload, and a `BF_WIDTH` above 17 would not reach the
+  lanes. The bench cases ran on C0's RTL, whose three files are A0's and
+  B0's, and not on A0's or B0's own builds.
 - `make signoff` ran in full at `ef344a2` only. The two release steps
   that `9e029f2` corrects and adds ran alone afterwards.
 - The injection runs (`tests/fault_reaction/README.rst`) start the netlists
@@ -273,6 +324,9 @@ Open for A0 and B0:
 
 Open for C0:
 
+- C0's RTL carries the three faults that D0 mends. Each of D0's new bench
+  cases fails on it (`make check-d0-bench-c0`, `make check-d0-bench-w20-c0`,
+  `tests/d0_bench.rst`), and CI runs them there so that this stays shown.
 - The lane is 41,220 cells at synthesis, 65% above the requirements'
   estimate of about 25,000 and 47% above the plan's C0 estimate of about
   28,000, after six units were rebuilt at their causes. What is left is
@@ -335,30 +389,29 @@ The test command, which `.ci/run` calls, is
 
 It covers D0, the revision in development, and the RTL-level groups of the
 released revisions: the model's self-test, `signoff run --only
-lock,design,bench` on the four A0 and B0 configurations, `signoff run
---only lock,design,bench,coverage,mutants` at both C0 levels (whose RTL is
-D0's), the C0 unit compares, the four-state check and the fault-reaction
-runs on that RTL, `signoff run --only lock,design` on both D0
+lock,design,bench` on the four A0 and B0 configurations and on C0's top,
+`signoff run --only lock,design,bench,coverage,mutants` on C0's lane (whose
+RTL is D0's lane) and on D0's top, the C0 unit compares, the four-state
+check and the fault-reaction runs on C0's and on D0's RTL, D0's bench cases
+of its mends on D0's RTL (pass) and on C0's RTL (must fail), at
+`BF_WIDTH` 17 and 20, `signoff run --only lock,design` on both D0
 configurations, the D0 lane's flow through placement and scan stitching with
 its floorplan and scan check and its early sign-off run, the D0 top's
 synthesis against views of the stitched lane and its early sign-off run on
 the synthesized netlist, and the fault-path count on both D0 netlists. CI
-does not place the top. The steps run side by side in one make
-(`flow/ci.mk`), each flow stage and sign-off run at a fixed number of
-threads or cores. A failed step shows its output in one block, `make ci`
+does not place the top or route either level. The steps run side by side in
+one make (`flow/ci.mk`), each flow stage and sign-off run at a fixed number
+of threads or cores. A failed step shows its output in one block, `make ci`
 lists every failed step at the end, and the whole log stays in
-`build/ci/make.log`. `.ci/run` from a clean clone of `19d42b6` with an
-empty home folder passed in 12.5 minutes (installs included) on this
-machine, whose 2.0 GHz cores had taken 22.0 minutes for C0's CI. The
-longest chain is the D0 lane's synthesis (2.1 minutes), floorplan (1.1),
-placement (4.1) and scan, the stitched lane's views, the top's synthesis
-and its early sign-off run. The C0 flows are no longer in CI: `make
-signoff-c0` rebuilds them, and `make signoff` those of A0 and B0.
+`build/ci/make.log`. `.ci/run` from a clean clone of `8714df5` with an empty home folder passed in 9.3 minutes (560 s, installs included) on this machine, with nothing else running beside it. The C0 flows are not in CI: `make
+signoff-c0` rebuilds them, `make signoff-d0` D0's, and `make signoff` those
+of every revision.
 
-`make signoff` rebuilds all three revisions to GDS, runs `signoff` on the six
+`make signoff` rebuilds all four revisions to GDS, runs `signoff` on the eight
 configurations, every own check of each revision and the hand-off copies,
 and passes only when each level reads SIGNOFF PASS and every check passes.
-`make signoff-c0` does the same for C0 alone, in `build/signoff_run_c0/`. It is
+`make signoff-c0` does the same for C0 alone, in `build/signoff_run_c0/`, and
+`make signoff-d0` for D0 alone, in `build/signoff_run_d0/`. It is
 one make with two jobs (`SIGNOFF_JOBS`), so that the lane's and the top's
 stages, the ECOs and the sign-off runs overlap where their inputs allow, and
 `build/signoff_run/summary.txt` lists every step with its time and verdict.
@@ -370,8 +423,9 @@ top's port skew. The seventh, release 2.0's, needed about 8.3 hours on a
 machine with slower cores and ended in a second part (159 minutes) at
 `ee9fa9f`, with every step passing.
 `make handoff` copies the GDS, LEF, Liberty, netlists, SPEF and SDC of each
-revision with a manifest into `build/handoff/A0/`, `build/handoff/B0/` and
-`build/handoff/C0/` (`make handoff-c0` for C0 alone). Single stages are `make fft_lane.synth` to
+revision with a manifest into `build/handoff/A0/`, `build/handoff/B0/`,
+`build/handoff/C0/` and `build/handoff/D0/` (`make handoff-c0` and `make
+handoff-d0` for one revision alone). Single stages are `make fft_lane.synth` to
 `fft_lane.final` (through `fft_lane.groute`, `fft_lane.route`,
 `fft_lane.timing_eco` and `fft_lane.timing_eco2`) and `fft_top.synth` to
 `fft_top.final` (through `fft_top.route`, the timing ECO `fft_top.timing_eco`,
@@ -390,15 +444,26 @@ and `fft_top_c0.lane_cts_views`, `fft_top_c0.synth` to `fft_top_c0.final`
 `fft_top_c0.slew_eco` and `fft_top_c0.boundary_eco`) (`flow/c0.mk`,
 `flow/fft_lane_c0/lane.mk`, `flow/fft_top_c0/top.mk`), and
 `make unit-sizes-b0 unit-sizes-c0` writes the per-unit cell counts.
-Revision D0 is built through global route by `make fft_lane_d0.synth` to
-`fft_lane_d0.groute` and `fft_top_d0.lane_cts_views`, `fft_top_d0.synth` to
-`fft_top_d0.groute` (`flow/d0.mk`, `flow/fft_lane_d0/lane.mk`,
-`flow/fft_top_d0/top.mk`), with `D0_LEVERS` naming another set of the
-synthesis levers for a measurement. `make freeze-d0` runs the freeze's
-sign-off groups and fault-path count, and `check-vt-d0`,
-`check-flat-timing-d0`, `check-view-hold-d0`, `fft_lane_d0.check`,
-`fft_lane_d0.early`, `fft_top_d0.early` and `d0-inverters` the D0 checks
-(`tests/d0_checks.rst`). `make signoff-d0` does not exist yet.
+Revision D0 is built by `make d0-rtl`, then `fft_lane_d0.synth` to
+`fft_lane_d0.final` (through `fft_lane_d0.groute`, `fft_lane_d0.route`,
+`fft_lane_d0.timing_eco`, `fft_lane_d0.timing_eco2` and
+`fft_lane_d0.supply_eco`) and `fft_top_d0.lane_cts_views`,
+`fft_top_d0.synth` to `fft_top_d0.final` (through `fft_top_d0.groute`,
+`fft_top_d0.route`, `fft_top_d0.timing_eco`, `fft_top_d0.supply_eco`,
+`fft_top_d0.setup_eco` and `fft_top_d0.slew_eco`) (`flow/d0.mk`,
+`flow/fft_lane_d0/lane.mk`, `flow/fft_top_d0/top.mk`), with `D0_LEVERS`
+naming another set of the synthesis levers for a measurement. The bench
+cases of D0's mends are `make check-d0-bench`, `check-d0-bench-w20` and
+`check-d0-bench-gates` (netlists, `D0_BENCH_TOP_STAGE` and
+`D0_BENCH_LANE_STAGE`), and `check-d0-bench-c0` and
+`check-d0-bench-w20-c0` show the faults on C0's RTL (`tests/d0_bench.mk`). `make freeze-d0` runs the freeze's
+sign-off groups and fault-path count. `make checks-d0` runs D0's own checks
+on the final databases, `check-flat-timing-placed-d0` and
+`check-view-hold-d0` time the placed levels, and `fft_lane_d0.check`,
+`fft_lane_d0.early`, `fft_top_d0.early` and `d0-inverters` check the
+placed or synthesized levels (`tests/d0_checks.rst`). `make signoff-d0`
+rebuilds both D0 levels to GDS, signs them off, runs every own check and
+copies the hand-off views, in `build/signoff_run_d0/`.
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with
 read_slang, OpenROAD with OpenSTA, KLayout, Verilator, Icarus Verilog,
