@@ -26,3 +26,8 @@ uncertainty_ns = [0.008, 0.028]
 macro_mw.fakeregfile_128x64 = 4.0
 macro_mw.fakeregfile_64x64 = 4.0
 macro_mw.fakeregfile_32x46 = 3.0
+
+# Outline at 46% utilization from D0's count at its netlist freeze, 162.92 x 82.89 um
+[[goal]]
+figure = "die_area_um2"
+max = 13510

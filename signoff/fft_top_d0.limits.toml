@@ -70,3 +70,8 @@ macro_mw.fakeregfile_64x64 = 4.0
 [[goal]]
 figure = "bench_range_bin_cycles"
 max = 1024
+
+# Bounding box of the L at D0's netlist freeze, 374.54 x 273.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 102400
