@@ -144,9 +144,12 @@ check-lane-crossing-final-d0:
 	python3 flow/scripts/top_wire_over_lanes.py --routed $(D0_CHECK_TOP)/$(D0_CHECK_STAGE).def \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(D0_CHECK_LANE_VIEWS)/fft_lane.lef
 
-# The same on the routed top's DEF and then on the global router's guides
+# The same on the routed top's DEF and then on the global router's guides. D0's lanes 0 and 1 end
+# 0.18 um into a gcell, so their pins (0.384 um deep) have their access points in the second gcell
+# from the edge: the guides may also hold the gcells of their own net's lane pin (--pin-gcells).
 check-lane-crossing-d0: check-lane-crossing-final-d0
-	$(OPENROAD_PYTHON) flow/scripts/top_c0_guides_over_lanes.py $(D0_CHECK_TOP)/groute.odb $(D0_CHECK_TOP)/groute.guide
+	$(OPENROAD_PYTHON) flow/scripts/top_c0_guides_over_lanes.py $(D0_CHECK_TOP)/groute.odb $(D0_CHECK_TOP)/groute.guide \
+	  --pin-gcells
 
 # A netlist run (netlist-d0) takes about a quarter of an hour.
 D0_FAULT_REACTION_RUNS ?= rtl-d0
