@@ -483,6 +483,36 @@ markers. Each record has the reports' lines, the cause and the fix.
      - 0 router markers
      - 3,427
      - d0_route.rst
+   * - D0 lane, final, with the locked outline goal
+     - ``6a69941`` (limits of ``4ddfbec``)
+     - sign-off, SIGNOFF PASS, die 13,504 um2 of at most 13,510
+     - +18.7
+     - 0
+     - +25.9 (+8.4)
+     - 0
+     - 0 router markers
+     - 5,200
+     - d0_route.rst
+   * - D0 top, final, with the locked outline goal
+     - ``ba1eb10``
+     - sign-off, SIGNOFF PASS, box 102,340 um2 of at most 102,400
+     - +12.7
+     - 0
+     - +6.1 (FF, sign-off's worst)
+     - 0
+     - 0 router markers
+     - 3,427
+     - d0_route.rst
+   * - ``make signoff-d0``
+     - ``ba1eb10``
+     - both levels SIGNOFF PASS, every own check of D0 passed
+     - +12.7
+     - 0
+     - +6.1 (FF, sign-off's worst)
+     - 0
+     - 0 router markers
+     -
+     - d0_route.rst
 
 The top's area and utilization are over its whole core, lanes and macros
 included. The foot alone is at 28.4%.

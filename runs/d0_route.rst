@@ -239,13 +239,86 @@ top's step now waits for the lane's (``flow/signoff_d0.mk``), and the run
 above followed. C0's release file has the same order of steps and was left
 as released.
 
+Sign-off under the outline goals
+--------------------------------
+
+The lock was copied again at ``4ddfbec``: the D0 limits now hold the
+outlines of D0's netlist freeze as goals, the lane's die at most 13,510 um2
+and the top's box at most 102,400 um2. No other locked file changed
+(``signoff lock``: 0 of 98 locked files missing or changed). No stage ran
+again; the runs below read the final databases of the build of
+``d341560``.
+
+The route-guide failure above was in the check. The 200 guide pieces that
+it counted, 100 in lane 0 and 100 in lane 1, are each the gcell of its own
+net's north pin on M5. The pins are 0.384 um deep, and lanes 0 and 1 end at
+y = 83.97 um, 0.18 um into a row of the global router's grid (rows of
+0.57 um from 0), so each pin's centre lies 12 nm inside the second row from
+the edge and the guide that reaches the pin holds that row. C0's lanes end
+where their pins lie in the edge row. ``check-lane-crossing-d0`` now runs
+the script with ``--pin-gcells`` (``ba1eb10``), which also allows the gcells
+of a guide's own net's lane pin on the pin's layer and counts the rest as
+before. Its failing runs on edited copies of the guides are in
+``tests/d0_checks.rst``. On the top's guides it reads::
+
+    u_lane0    M5           0.00      0        100
+    u_lane1    M5           0.00      0        100
+    4 lanes, 206747 guides, 0.00 um of top guides on M1 to M6 inside them
+    PASS: no top guide inside a lane on M1 to M6
+
+Recorded sign-off runs with the copied limits, ``--record``: the lane's at
+``6a69941`` with the limits that ``4ddfbec`` commits, the top's at
+``ba1eb10``. Their rows in ``runs/signoff.csv`` are unchanged, since every
+figure is the same as in the first recorded runs.
+
+.. code-block:: text
+
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS fft_lane_d0: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS fft_top_d0: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The goal items in the runs' ``report.json``: the lane's ``die_area_um2``
+"13504 (at most 13510)"; the top's ``die_area_um2`` "1.0234e+05 (at most
+1.024e+05)" and ``bench_range_bin_cycles`` "1024 (at most 1024)". Every
+other figure is that of the first recorded runs: lane setup +18.7 ps, hold
++8.4 ps, 46.3 mW; top setup +12.7 ps, hold +6.1 ps, 243.6 mW.
+
+``make signoff-d0`` then ran at ``ba1eb10`` in the same build folder, whose
+stages were all up to date, with ``SIGNOFF_JOBS=4``, and took 27 minutes:
+
+.. code-block:: text
+
+    PASS    signoff-fft_lane_d0         6 min  SIGNOFF PASS fft_lane_d0: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS    signoff-fft_top_d0         17 min  SIGNOFF PASS fft_top_d0: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    PASS    check-x-d0                  0 min
+    PASS    check-units-d0              3 min
+    PASS    check-fault-path-d0         0 min
+    PASS    check-vt-d0                 0 min
+    PASS    check-scan-shift-d0         3 min
+    PASS    check-flat-timing-d0        6 min
+    PASS    check-floorplan-final-d0    0 min
+    PASS    check-lane-crossing-d0      0 min
+    PASS    check-fault-reaction-d0    20 min
+    PASS    check-d0-bench              0 min
+    PASS    check-d0-bench-w20          0 min
+    PASS    check-d0-bench-gates        7 min
+    PASS    handoff-d0                  0 min
+    make signoff (release-steps-d0): 27 min, make exit 0
+
+Both levels judged the outline goals (``goals``), the top its lanes'
+reports (``levels``) and both compared their figures with the recorded ones
+(``record``, 19 and 20 items). Flat timing read the same as at ``94bfcd0``:
+func SS setup +12.7 ps and hold +22.6 ps, hold +8.3 ps at FF. The
+injections reacted within 4 cycles on the RTL and the final netlists, with
+the same 12 detections.
+
 What was not run or failed
 --------------------------
 
-- The top's route-guide check (``check-lane-crossing-d0``) still fails: the
-  guides of 100 lane pin nets reach one gcell (0.57 um) further into lanes 0
-  and 1 on M5 than it allows, at the pins. The routed wires themselves
-  (``check-lane-crossing-final-d0``) have 0 um on M1 to M6 inside all four
-  lanes.
+- No ``make signoff-d0`` has run from an empty build folder; both runs above
+  found every stage up to date.
 - The width case runs on the RTL only, since the netlists are built at
   ``BF_WIDTH`` 17.
