@@ -405,7 +405,7 @@ does not place the top or route either level. The steps run side by side in
 one make (`flow/ci.mk`), each flow stage and sign-off run at a fixed number
 of threads or cores. A failed step shows its output in one block, `make ci`
 lists every failed step at the end, and the whole log stays in
-`build/ci/make.log`. `.ci/run` from a clean clone of `399638f` with an empty home folder passed in 8.4 minutes (505 s, installs included) on this machine, with nothing else running beside it. The C0 flows are not in CI: `make
+`build/ci/make.log`. `.ci/run` from a clean clone of `9a2dcf0` with an empty home folder passed in 10.4 minutes (621 s, installs included) on this machine, with nothing else running beside it. The C0 flows are not in CI: `make
 signoff-c0` rebuilds them, `make signoff-d0` D0's, and `make signoff` those
 of every revision.
 
